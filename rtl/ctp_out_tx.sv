@@ -1,0 +1,50 @@
+// Output link transmitter sending each event as four 16-bit words.
+module ctp_out_tx (
+  input  logic        clk,
+  input  logic        rst_n,
+
+  // EVENT STREAM
+  input  logic        rd_valid,
+  input  logic [63:0] rd_data,
+  output logic        rd_ready,
+
+  // OUTPUT LINK
+  output logic [15:0] tx_data,
+  output logic        tx_frame
+);
+
+  logic [1:0]  words_left_reg;    // words of the event still to send
+  logic [47:0] rest_reg;
+  logic [15:0] tx_data_reg;
+  logic        tx_frame_reg;
+
+  // A new event is taken while the last word of the previous one is on
+  // the link, so events follow each other without a gap.
+  assign rd_ready = words_left_reg == 2'd0;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      words_left_reg <= 2'd0;
+      rest_reg <= 48'd0;
+      tx_data_reg <= 16'd0;
+      tx_frame_reg <= 1'b0;
+    end else if (words_left_reg != 2'd0) begin
+      words_left_reg <= words_left_reg - 2'd1;
+      rest_reg <= {rest_reg[31:0], 16'd0};
+      tx_data_reg <= rest_reg[47:32];
+      tx_frame_reg <= 1'b0;
+    end else if (rd_valid) begin
+      words_left_reg <= 2'd3;
+      rest_reg <= rd_data[47:0];
+      tx_data_reg <= rd_data[63:48];
+      tx_frame_reg <= 1'b1;
+    end else begin
+      tx_data_reg <= 16'd0;
+      tx_frame_reg <= 1'b0;
+    end
+  end
+
+  assign tx_data = tx_data_reg;
+  assign tx_frame = tx_frame_reg;
+
+endmodule
