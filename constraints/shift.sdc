@@ -1,0 +1,54 @@
+# CLOCKS
+create_clock -name clk_core -period 40.0 [get_ports clk_core]
+set_clock_uncertainty -setup 1.2 [get_clocks clk_core]
+set_clock_uncertainty -hold 0.05 [get_clocks clk_core]
+
+# MODE
+# Scan mode: every clock mux selects clk_core, each domain's reset comes
+# straight from rst_n, and the soft resets and the SPI frame clear are gated
+# off. scan_en stays free so that shift and capture are both timed, capture
+# with every domain on clk_core and hold checked between domains.
+set_case_analysis 1 [get_ports scan_mode]
+
+# LOADS AND DRIVERS
+set_load 10.0 [all_outputs]
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+
+# OCV
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+source /opt/signoff/sdc.tcl
+
+# TESTER INPUTS AND OUTPUTS
+# Scan chains enter on lnk_*_data[1:0] and leave on out_data[7:0]. The other
+# ports are driven and strobed by the tester against the same clock.
+set tester_inputs [get_ports {lnk_*_data[*] lnk_*_frame lnk_*_clk clk_sys spi_sclk spi_cs_n spi_mosi scan_en}]
+set_input_delay -clock clk_core -max 10.0 $tester_inputs
+set_input_delay -clock clk_core -min 0.0 $tester_inputs
+
+set tester_outputs [all_outputs]
+set_output_delay -clock clk_core -max 10.0 $tester_outputs
+set_output_delay -clock clk_core -min 0.0 $tester_outputs
+
+# RESET
+# rst_n resets every domain directly in scan mode and is held by the tester
+# while the chains shift. The zero delay only gives its paths a start, the wire
+# to the registers is bounded instead, and removal is not timed.
+set_input_delay -clock clk_core 0.0 [get_ports rst_n]
+set_max_delay 7.0 -ignore_clock_latency -from [get_ports rst_n]
+set_false_path -hold -from [get_ports rst_n]
+
+# MONITOR
+# tpmon has no clock and is not in a scan chain. Its outputs are held stable
+# from 20 ns before ready rises, so the capture paths are bounded and their
+# hold is not timed. The bound starts at the macro pins, which have neither
+# arcs nor a clock.
+set monitor_outputs [get_pins {u_tpmon/ready u_tpmon/temp[*] u_tpmon/ro_count[*]}]
+set_max_delay 7.0 -ignore_clock_latency -from $monitor_outputs
+set_false_path -hold -from $monitor_outputs
+
+# The monitor samples start and ack asynchronously.
+set_max_delay 7.0 -ignore_clock_latency -through [get_pins {u_tpmon/start u_tpmon/ack}]
