@@ -1,0 +1,124 @@
+chervil-ctp design review
+=========================
+
+The plan was reviewed before design work against the requirements alone, by working concrete cases through it: area and pins against the floorplan, budgets across clocks and corners, the clock and power plans, and the design's own hazards.
+Findings DR-01 to DR-15 come from the first plan, and R1 to R6 from the revised plan after those fixes.
+Every fix is part of the specification.
+
+Testbench runs are named by their ``+test=`` value, flow runs by their make target, and sign-off checks by the check.
+Rows whose run comes after scan stitching or routing say so.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 32 8 30 24
+
+   * - case
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-01
+     - Eight crystals open slots within 3 ns and a ninth window needs one. The merge was held for a free slot, the stream time stopped, no slot became due, and every link FIFO overflowed after 10.24 us.
+     - high
+     - The merge is never held for want of a slot. The oldest slot is closed early, flagged in its event and counted in ``FORCED_CLOSES``. One slot per crystal and ``SLOT_AGE_LIMIT`` cover a stream whose time stops.
+     - ``dr01_slots`` (nine crystals opening within 5 ns), ``workload`` (no forced close)
+   * - DR-02
+     - Two channels of one crystal with skews of +64 u and -64 u. The photon that is first in corrected time arrived second, so the window opened 0.5 ns late, split in two, or grew to nearly 10 ns.
+     - high
+     - A reorder stage after the skew add releases hits in corrected-time order once c <= S + ``MIN_SKEW``, so windows open on the true first photon.
+     - ``dr02_skew`` (opposite skews in one crystal against the model's first photon, and a run that overflows the reorder stage)
+   * - DR-03
+     - BGO light keeps arriving after 5 ns, so each gamma opened a tail window of about three hits, which gave a second event or doubled the slot demand.
+     - medium
+     - One open slot per crystal. Hits after the 5 ns window and before the due time only add to the hit count and energy.
+     - ``dr03_windows`` (late hits after the window, one event per pulse), ``workload``
+   * - DR-04
+     - Photons at 262,100 to 262,180 u, wrapping to 6 to 36 u, gave a weighted mean 2.048 us off for about 0.12% of events.
+     - medium
+     - Lanes use each rank's time relative to rank 0, which is added back modulo 2^18.
+     - ``dr03_windows`` (windows straddling the wrap)
+   * - DR-05
+     - A pipelined divide added 3 to 9 cycles, and eight slots due on one marker closed over 8 cycles, so the last event took up to 22 cycles. Closing was not visible at the ports.
+     - medium
+     - The reciprocal runs in parallel with the lanes (13 cycles from closing to the FIFO write). A window closes when it leaves the cluster builder, the due-to-close wait is at most ``EVENT_SLOTS`` - 1 cycles, and both figures are kept in ``LAT_CLOSE_MAX`` and ``LAT_DUE_MAX``.
+     - ``workload`` (``LAT_CLOSE_MAX`` at most 16), ``dr05_due`` (every slot due on one marker)
+   * - DR-06
+     - With ``spi_cs_n`` released through two SCLK stages, the first two bits of each frame were lost, and the request toggle returning to 0 made the core repeat an access with reset values.
+     - high
+     - ``spi_cs_n`` clears only the bit counter and shift register, asynchronously. The toggles and held data are reset by ``rst_n`` alone. Read frames carry eight dummy clocks.
+     - ``dr06_spi`` (back-to-back writes and reads at 10 MHz, a frame straight after ``rst_n``, an odd number of requests per frame)
+   * - DR-07
+     - Every scan flip-flop of the kit has an asynchronous reset, and the reset synchronizers and soft-reset bits sit in the chains, so shifting 0101 cleared whole domains.
+     - high
+     - With ``scan_mode`` high each domain's reset comes straight from ``rst_n``, and the soft resets and the ``spi_cs_n`` clear are gated off.
+     - scan shift simulation through every chain with alternating and random patterns. Comes later, after scan stitching.
+   * - DR-08
+     - An output-link reset with 10 events queued left the core side reading 300 of 256 entries, and 300 stale events were sent.
+     - medium
+     - Every reset that touches an asynchronous FIFO clears both pointers and holds the writer until both sides are out of reset. The core pipeline reset empties all five FIFOs.
+     - ``dr08_soft_resets`` (each soft reset alone in mid-traffic, in each cycle of a four-word event, at the minimum length), ``resets``
+   * - DR-09
+     - A table load takes 2.9 ms, about 700 wraps, so open slots read as not due on restart and stale FIFO words broke the time order. Closing windows still read the tables that SPI was writing.
+     - high
+     - When ``CTRL.run`` falls the merge stops, every slot closes, the estimator drains and ``STATUS.idle`` rises. Only then can SPI reach the tables. A run starts with empty FIFOs and heads.
+     - ``dr09_restart`` (stop, table reload and restart in mid-traffic)
+   * - DR-10
+     - ``tpmon`` has no reset and drops ``ready`` only after ``ack``. A reset after ``ready`` rose left it high for ever, and every later conversion timed out.
+     - medium
+     - The interface acknowledges any high ``ready`` in every state, discards data nobody asked for, and raises ``start`` only after seeing ``ready`` low with ``ack`` low.
+     - ``dr10_monitor`` (a reset in each handshake state, ``ready`` high at power-up, a monitor that answers late or never)
+   * - DR-11
+     - The 16 mA pad allows 2.1 pF and 2.5 ns at slow and slews 3.75 ns into 10 pF. No output cell meets 10 pF within its Liberty limits, although the tables reach 15 pF.
+     - high
+     - The output pad pins are listed as macro pins with that reason and held to their tables. The pad strength is chosen by the output timing. Two I/O supply pairs sit on the east edge beside the 18 outputs.
+     - sign-off electrical and port-budget checks on the output link, and the board timing sheet from the same run. Comes later, after routing.
+   * - DR-12
+     - Rotated upright, a macro's Metal4 supply stripes run east-west, parallel to Metal5, so four of the six 2P macros were left unpowered.
+     - high
+     - The macro grid depends on orientation: TopMetal1 straps with via stacks over upright macros, at least two per net over each.
+     - ``make check-floorplan``, the unconnected-supply check of ``make place``, sign-off power grid check
+   * - DR-13
+     - All pins of a flat SRAM are on one edge and Metal5 runs east-west, so receivers between the pads and FIFOs C and D reached the write port only by a 1.2 mm detour. The same held for the transmitter and for a row of flat tables.
+     - medium
+     - Only capture registers sit at the pads. Captured bits cross upright macros or go round flat ones, and the output FIFOs face a shared channel with the transmitter at its end.
+     - ``make check-floorplan`` (pin sides, orientations). The global-route congestion map and layout picture of the first placement come later.
+   * - DR-14
+     - Address and data hold at slow is 0.85 to 1.0 ns against a 0.33 ns launch, about -0.6 ns of slack on some 460 macro pins.
+     - medium
+     - Every macro is clocked about 0.8 ns ahead of its registers by the clock tree script, which also widens the read window to about 2.0 ns.
+     - hold and setup on every macro pin at both corners in the first routed run. Comes later. ``make early`` gives the placed estimate meanwhile.
+   * - DR-15
+     - The keep-out banned routing below TopMetal1, yet all 25 monitor signal pins are on its south edge and signals may use only Metal1 to Metal5. The whole 2% AVDD budget went to the chip's route and left none for the monitor.
+     - medium
+     - The keep-out admits only the monitor's own signal nets, straight south from each pin, as a Metal1 to Metal5 blockage with one opening per pin. The chip's AVDD and AVSS route gets 12 mV of the 24 mV.
+     - ``make check-floorplan`` (keep-out). The monitor skew script and the AVDD and AVSS drop script come later, with extracted parasitics.
+   * - R1
+     - After a burst, one link's words lag the stream by more than half the 18-bit range (2.05 us), so the 18-bit signed compare takes them as later and the merge pops out of order.
+     - high
+     - Each link keeps a 2-bit wrap count and every comparison uses 20-bit extended times. First words align to the run's reference within 2 us, and the front-end backlog stays below 4 us.
+     - ``dr02_skew`` (a burst on one link across the wrap), ``workload`` (backlog measured below 4 us)
+   * - R2
+     - A slot due but still waiting for its close receives the first photon of the next pulse of its crystal. That photon joined the old event, and the new window opened on the second photon.
+     - medium
+     - Membership goes by hit time. A hit at or after the slot's due time closes the slot at once and opens a new window with itself in the same cycle.
+     - ``dr03_windows`` (second pulse after the due time of the first)
+   * - R3
+     - A single noise hit opens a slot that stays open for 5 ns plus ``HOLDOFF``. The crystal's real pulse in that time becomes late hits of the noise slot, and its event is lost.
+     - medium
+     - ``MIN_PHOTONS`` is compared with the window hits only, and a window that ends below it frees its slot at once, without an event.
+     - ``dr03_windows`` (noise hit shortly before a pulse)
+   * - R4
+     - Every slot open and the output FIFO full: a hit that needs a forced close has no entry for its event, which was either lost or stalled the builder with no bound.
+     - high
+     - The merge is held only while the hit at the cluster input needs a slot and no output entry is free. Nothing is discarded inside, and link FIFO overflow is then counted in ``DROPPED_X``.
+     - ``r4_out_full`` (every slot open with the output FIFO full)
+   * - R5
+     - When ``run`` falls, S stops, and hits waiting in the reorder stage were never released. Slots closed without them, ``STATUS.idle`` rose, and the hits leaked into the next run.
+     - medium
+     - After a stop the reorder stage drains in corrected-time order before slots close, and idle requires the merge pipeline and reorder stage to be empty.
+     - ``dr09_restart`` (stop with hits in the reorder stage)
+   * - R6
+     - The shift constraints held ``scan_en`` high, so scan capture (``scan_en`` low, every tree on ``clk_core``, none of the functional crossing exceptions) was never timed, and hold between domains would fail on the tester.
+     - medium
+     - The shift constraints leave ``scan_en`` free, so capture is timed in the shift mode, and hold misses between domains are repaired by the flow.
+     - sign-off setup and hold in the ``shift`` mode. Scan capture timing on the routed design comes later.

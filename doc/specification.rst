@@ -1,0 +1,754 @@
+chervil-ctp specification
+=========================
+
+chervil-ctp is the timing processor of one BGO TOF-PET detector module of 16 crystals.
+Four front-end links deliver photon hits from the module's 256 SiPM sub-pixels.
+The chip puts the hits in time order, gathers the first eight photons of each crystal's pulse in a 5 ns window, classifies the pulse, and sends one 64-bit event per pulse with a walk-, weight- and temperature-corrected time on a 16-bit output link.
+The analog team's temperature and process monitor (``tpmon``) sits in the northeast corner of the core and supplies the temperature for the correction.
+
+The chip is built in IHP SG13G2 as one flat level, ``chervil_ctp``, with the pad ring, about 31,000 cells, nine SRAM macros and the monitor as a black box.
+A partition would buy nothing in run time at this size and would cost boundary budgets.
+
+Ports, word formats, the SPI frame, the register map, resets and the outcome of conflicting requests are specified in the interface specification.
+The findings that shaped this design and the tests that cover them are listed in the design review table.
+
+Design
+------
+
+Every link sends one 32-bit word every four link cycles.
+A word is either a hit (channel, 18-bit time, time over threshold) or a time marker, which the front end sends when it has no hit.
+Each link writes its words into its own asynchronous FIFO.
+
+The merge pops the earliest word of the four links every core cycle, adds the channel's skew to each hit, and passes the hits through a reorder stage that releases them in corrected-time order.
+The cluster builder keeps one open window (slot) per crystal and inserts each hit into that crystal's sorted list of the first eight photon times.
+Once a window is due it closes, the classifier counts prompt photons and chooses a rise-shape class and an energy bin, and the estimator reads the walk and weight tables at that address and forms the event time in eight lanes.
+Events go through a 64-bit asynchronous FIFO to the transmitter, which sends each as four 16-bit words.
+
+SPI loads the tables and registers and reads status, counters and the monitor result.
+
+.. list-table:: Units
+   :header-rows: 1
+   :widths: 18 10 52 20
+
+   * - instance (module)
+     - clock
+     - function
+     - memory
+   * - ``u_link_rx_a`` .. ``_d`` (``ctp_link_rx``)
+     - link
+     - capture registers at the pads, word assembly at the FIFO
+     -
+   * - ``u_fifo_a`` .. ``_d`` (``ctp_link_fifo``)
+     - link, core
+     - asynchronous FIFO, Gray pointers, first-word fall-through read side
+     - 2P 256x32 each
+   * - ``u_merge`` (``ctp_merge``)
+     - core
+     - link heads with wrap counts, selection, skew add, reorder stage
+     - 1P 256x16 skew table
+   * - ``u_cluster`` (``ctp_cluster``)
+     - core
+     - ``EVENT_SLOTS`` slots, one insertion per cycle, closes
+     - flip-flops
+   * - ``u_classify`` (``ctp_classify``)
+     - core
+     - prompt count, class, energy bin, table address
+     -
+   * - ``u_estimate`` (``ctp_estimate``)
+     - core
+     - walk correction and weighting in eight lanes, normalisation, event word
+     - 1P 256x32 walk table, 1P 256x64 weight table
+   * - ``u_out_fifo`` (``ctp_out_fifo``)
+     - core, sys
+     - asynchronous event FIFO, free-entry count for the cluster builder
+     - two 2P 256x32
+   * - ``u_out_tx`` (``ctp_out_tx``)
+     - sys
+     - four words per event, ``out_frame`` on the first
+     -
+   * - ``u_spi`` (``ctp_spi``)
+     - spi
+     - SPI mode 0 slave, request and reply toggles
+     -
+   * - ``u_regs`` (``ctp_regs``)
+     - core
+     - registers, counters, ``irq``, table access, temperature term
+     -
+   * - ``u_monitor_if`` (``ctp_monitor_if``)
+     - core
+     - start and acknowledge handshake with ``u_tpmon``
+     -
+
+Two top-level parameters shape the chip:
+
+- ``EVENT_SLOTS`` sets the number of open windows (8, legal 4 to 16). It sets the size of the cluster builder, which is the largest logic block.
+- ``REORDER_DEPTH`` sets the entries of the reorder stage (8).
+
+Times are counted in u = 1/64 ns. Link times are 18 bits and wrap at 2^18 u (4.096 us).
+The estimator works in f = 1/1024 ns (u/16).
+
+Clocking
+--------
+
+.. list-table:: Clocks
+   :header-rows: 1
+   :widths: 20 18 16 46
+
+   * - clock
+     - source
+     - frequency
+     - drives
+   * - ``clk_core``
+     - pad, north
+     - 137.5 MHz (7.272 ns)
+     - link FIFO read sides, merge, cluster builder, classifier, estimator, output FIFO write side, registers, monitor interface
+   * - ``lnk_a_clk`` .. ``lnk_d_clk``
+     - forwarded by each front end
+     - 100 MHz
+     - that link's receiver and FIFO write side
+   * - ``clk_sys``
+     - pad, north
+     - 100 MHz
+     - output FIFO read side, transmitter
+   * - ``out_clk``
+     - generated from ``clk_sys``
+     - 100 MHz
+     - forwarded clock of the output link
+   * - ``spi_sclk``
+     - pad, north
+     - up to 10 MHz
+     - SPI slave
+
+All source clocks are asynchronous to each other.
+The chip has two modes:
+
+- ``func``: ``scan_mode`` and ``scan_en`` low, every domain on its own clock.
+- ``shift``: ``scan_mode`` and ``scan_en`` high, every domain on ``clk_core`` at 25 MHz (40 ns). Scan capture is ``scan_mode`` high with ``scan_en`` low, and it is timed in the same constraint set because ``scan_en`` is left free there.
+
+Setup uncertainty is 3% of each period (0.218 ns on ``clk_core``, 0.3 ns on the 100 MHz clocks, 3.0 ns on ``spi_sclk``, 1.2 ns in ``shift``) and hold uncertainty is 50 ps.
+Timing is signed at slow (1.08 V, 125 C) with 5% OCV, and hold also at fast.
+
+Clock structure:
+
+- Every domain clock except ``clk_core`` passes a ``ctp_clock_mux`` (instances ``u_clk_mux_lnk_a`` .. ``_d``, ``u_clk_mux_sys``, ``u_clk_mux_spi``) that selects ``clk_core`` when ``scan_mode`` is high.
+- ``out_clk`` is the system tree's clock inverted by ``u_out_clk_inv`` and driven through its own output pad, so the receiver samples each word in its middle.
+- The capture registers of each link sit next to their pads on a short local branch of that link's tree.
+- Every SRAM clock pin is reached about 0.8 ns ahead of the registers around it. The clock tree script sets this by design (see SRAM read and hold below).
+- Clock gates are ``ctp_clock_gate`` wrappers around ``sg13g2_slgcp_1`` with the test enable on ``scan_en``. They gate the slot registers, the pipeline stages on their valid bits, the link word assemblers, the FIFO output registers and the register file.
+
+Each domain has a ``ctp_reset_sync`` (asynchronous assertion, two-stage release).
+The core has two, ``u_rst_core_regs`` (``rst_n`` only) for the registers, the SPI crossing and the monitor interface, and ``u_rst_core_pipe`` (``rst_n`` and ``CTRL.core_reset``) for the data path.
+A link domain is also reset by its ``CTRL.link_reset`` bit and the system domain by ``CTRL.out_reset``, and both by ``CTRL.core_reset``.
+The SPI domain has no synchronizer. With ``scan_mode`` high every domain reset comes straight from ``rst_n``.
+
+.. list-table:: Clock domain crossings
+   :header-rows: 1
+   :widths: 45 55
+
+   * - crossing
+     - scheme
+   * - FIFO pointers, link to core and core to system
+     - Gray code, two-stage synchronizer, one more register before use
+   * - FIFO read data
+     - macro output registered at the pins, qualified by the synchronized pointer
+   * - FIFO out-of-reset flags
+     - two-stage synchronizer
+   * - dropped-hit count, link to core
+     - 4-bit Gray count, two-stage synchronizer
+   * - SPI request to core, reply to SPI
+     - data held in the sending domain, qualified by a synchronized toggle
+   * - ``tpmon`` ready
+     - two-stage synchronizer
+   * - ``tpmon`` temperature and ring count
+     - held data, captured while the synchronized ready is high
+   * - ``rst_n`` and soft resets
+     - reset synchronizers
+
+Every path between asynchronous clocks is bounded by 7.0 ns, below one core period, so the bits of one pointer arrive within one capture cycle of each other. Hold is not timed on these paths.
+
+Data path
+---------
+
+Link receiver and link FIFO
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The receiver captures ``lnk_X_data[7:0]`` and ``lnk_X_frame`` on the rising edge of ``lnk_X_clk``.
+A captured frame bit starts a word, and the next three bytes complete it, most significant byte first.
+A frame bit in the middle of a word drops the partial word and starts a new one.
+The complete word is written one link cycle after its last byte is captured, so a link writes at most one word every four link cycles.
+
+The FIFO holds 256 words, which is 10.24 us of a link at full rate.
+A word that finds the FIFO full is dropped, and a dropped hit (time over threshold not zero) is counted in ``DROPPED_X``.
+The writer writes, drops and counts nothing until both sides of the FIFO are out of reset.
+
+The read side sees a new write pointer three core cycles after the link domain moves it (two synchronizer stages and a binary register).
+It reads ahead into a four-word output queue through a register at the macro pins, so its head is always a register and it sustains one pop per cycle.
+
+Merge
+~~~~~
+
+The merge keeps a head and one spare word for each link.
+A link is eligible when it is enabled in ``CTRL.link_enable`` and not lost.
+While ``CTRL.run`` is low, and for a link that is not eligible, every FIFO word is read and discarded, so the FIFOs start every run empty.
+
+Extended time:
+
+- Each link keeps a 2-bit wrap count. When a word's 18-bit time is smaller than the link's previous word time, the count steps by one. The extended time is {wrap, time}, 20 bits.
+- Every comparison in the merge, the reorder stage and the cluster builder is the sign of a 20-bit difference, which is valid while the compared times lie within 2^19 u (8.19 us).
+- The first word read into a head in a run is the reference. Every link's first word takes the wrap count that puts it within 2^17 u (2.05 us) of the reference.
+- The front end must keep its backlog (the time of its oldest unsent word behind its newest sent one) below 4 us, and at run start every link's first word must lie within 2 us of the others. Under that rule the choice of reference changes no difference between extended times, and the earliest head by 18-bit signed difference is popped first.
+
+Selection:
+
+- The merge pops only when every eligible link has a head, so the merged stream is in raw-time order.
+- It pops the head with the smallest extended time. Ties go to the lower link (A before B before C before D).
+- A link that has had no head for ``LINK_TIMEOUT`` core cycles while running is lost. It leaves the merge and sets ``STATUS.link_lost`` until the next run start. ``LINK_TIMEOUT`` = 0 turns this off.
+- The raw stream time S is the extended time of the last popped word, hit or marker. Hits are counted per link at the pop.
+
+Skew and reorder:
+
+- A popped hit's channel addresses the skew table, and the corrected time is c = raw extended time + skew (sign-extended, 20-bit wrap). Markers get no skew.
+- The reorder stage holds up to ``REORDER_DEPTH`` hits sorted by c, stable for equal c. It releases its earliest hit once c <= S + ``MIN_SKEW``, because no later word can then be earlier. One hit enters and one leaves per cycle, and a new hit earlier than a leaving one leaves in its place.
+- A hit that arrives when the stage is full forces the earliest entry out at once, due or not, and counts a reorder overflow.
+- ``MIN_SKEW`` must equal the smallest skew in the table. A larger value releases hits early, and they reach the cluster builder out of order.
+
+The cluster time T is the released hit's c in a cycle with a release and S + ``MIN_SKEW`` otherwise, so markers move T forward.
+T never decreases except after a reorder overflow.
+
+The cluster builder can hold the merge, and it does so only while the hit at its input needs a slot to close and no output FIFO entry is free.
+A hold stops the whole merge pipeline and loses nothing.
+
+When ``CTRL.run`` falls the merge stops popping.
+The words in flight reach the reorder stage, which then releases everything in corrected-time order regardless of S.
+Only then does the merge report drained.
+When ``run`` rises the heads, wrap counts, lost flags and the reference are cleared.
+
+Cluster builder
+~~~~~~~~~~~~~~~
+
+A slot holds:
+
+- the crystal and the opening time o (20-bit extended),
+- a list of up to eight photons sorted by time, each with its offset d = c - o (9 bits, 0 to 319) and time over threshold (6 bits),
+- the window hit count n_w (0 to 8), the hit count (8 bits, saturating at 255) and the summed time over threshold (14 bits, saturating at 16383),
+- its age in core cycles and the cycle in which it became due.
+
+A crystal has at most one open slot.
+A released hit of crystal k with corrected time c is applied as follows, with d = c - o as a signed 20-bit difference.
+
+.. list-table:: Hit rules
+   :header-rows: 1
+   :widths: 34 66
+
+   * - case
+     - action
+   * - no open slot for k
+     - open the lowest free slot with o = c, list {0}, n_w = 1, hits = 1, energy = ToT. If no slot is free, the oldest slot closes in this cycle (forced, unless it was already due) and the hit opens in the freed slot in the same cycle.
+   * - 0 <= d < 320 (inside the 5 ns window)
+     - insert into the sorted list, n_w + 1 (saturating at 8), hits + 1, energy + ToT. A hit that is not earlier than the eighth entry of a full list is not listed. Equal offsets keep arrival order.
+   * - 320 <= d < 320 + ``HOLDOFF``
+     - late hit: hits + 1, energy + ToT
+   * - d >= 320 + ``HOLDOFF``
+     - the hit lies after the slot's due time. The slot closes now (reason due) and the hit opens a new window in the same slot in the same cycle.
+   * - d < 0 (only after a reorder overflow or a wrong ``MIN_SKEW``)
+     - late hit, as above
+
+The list compares the new offset with all eight entries and shifts in one cycle, so back-to-back hits of one crystal need no forwarding.
+
+Closes in each cycle, evaluated against T before the cycle's hit is applied:
+
+- Window end: a slot whose window has ended (T - o >= 320) with n_w < ``MIN_PHOTONS`` is freed at once, without an event and without waiting for ``HOLDOFF``. Any number of slots can be freed in one cycle. ``MIN_PHOTONS`` counts only the hits inside the window.
+- Due: a slot with T - o >= 320 + ``HOLDOFF`` is due.
+- Age: a slot open for more than ``SLOT_AGE_LIMIT`` core cycles closes like a due slot, with reason age. 0 turns this off.
+- Run stop: once the merge has drained with ``run`` low, every slot closes with reason run stop.
+
+At most one slot closes per cycle.
+The hit's own close (a forced close or a hit after the due time) takes the cycle first.
+Otherwise the oldest candidate closes (smallest o, ties to the lower slot index), and the slot of the crystal that the cycle's hit belongs to waits for that hit.
+Because due is monotonic in o, the oldest open slot is due whenever any slot is due, so a forced close never overtakes a due slot.
+
+A close that gives an event (n_w >= ``MIN_PHOTONS``) needs an output FIFO entry that is free and not claimed by an event in flight.
+The cluster builder keeps the count of events in flight between its closes and the FIFO writes and closes with an event only while the FIFO's free count exceeds it.
+A close that gives no event needs no entry.
+
+A window closes in the cycle in which it leaves the cluster builder (``close_valid``).
+While the output FIFO has room, a slot waits at most ``EVENT_SLOTS`` - 1 cycles from due to closing, and the largest wait is kept in ``LAT_DUE_MAX``.
+
+Classifier
+~~~~~~~~~~
+
+For a closed window with n ranks (d_0 = 0 <= d_1 <= ... <= d_(n-1)):
+
+- prompt count = number of ranks k < n with d_k <= ``PROMPT_WINDOW``.
+- rise = d[``RISE_TO``] - d[``RISE_FROM``] as a signed number when both ranks are below n, and 511 otherwise. With ``RISE_TO`` below ``RISE_FROM`` the rise is negative, so the class is 0.
+- class = (rise > T1) + (rise > T2) + (rise > T3), with the three 9-bit thresholds of ``CLASS_T``.
+- energy bin = (energy > ``ENERGY_T1``) + (energy > ``ENERGY_T2``) + (energy > ``ENERGY_T3``), on the summed time over threshold of every hit of the slot.
+- table address = {crystal[3:0], class[1:0], energy bin[1:0]}.
+
+The classifier takes two cycles: the compares and the rise in the first, the counts and sums in the second.
+
+Estimator
+~~~~~~~~~
+
+The estimator reads a 32-bit walk word and a 64-bit weight word at the table address and forms the event time in eight lanes.
+The arithmetic below is exact, and the reference model and the RTL must agree with it bit for bit.
+
+Table words:
+
+- offset O = walk[15:0], signed, in f.
+- slope SL = walk[31:16], signed, in f per unit of time over threshold.
+- weight w_k = weight[8k+7:8k], unsigned, for rank k.
+
+Lanes (k = 0 to 7, rank k present when k < n):
+
+- walk_k = O + SL x ToT_k (signed, 23 bits)
+- corr_k = 16 x d_k - walk_k (signed, 24 bits, in f)
+- p_k = corr_k x w_k (signed, 32 bits), 0 for an absent rank
+- P = sum of p_k (signed, 35 bits)
+- W = sum of w_k over the present ranks (11 bits, at most 2040)
+
+Normalisation:
+
+- W = 0 gives M = 0.
+- Otherwise e is the index of W's leading one (0 to 10), m = W << (10 - e) (1024 to 2047) and r = floor(2^22 / m) (2049 to 4096, 13 bits).
+- M = (P x r) >>> (12 + e), an arithmetic shift (floor), in f. Because r is about 2^(12+e) / W, M is the weighted mean of the corrected offsets.
+
+Event time:
+
+- t = (o[17:0] + (M >>> 4) - TTERM) mod 2^18, where M >>> 4 is a floor shift from f to u.
+- TTERM = (``TEMP_COEF`` x (temp - ``TEMP_REF``)) >>> 8, with ``TEMP_COEF`` signed 16 bits, temp and ``TEMP_REF`` unsigned 12 bits, their difference signed 13 bits, and a floor shift. temp is the last converted temperature, 0 before the first conversion.
+
+The widths are sufficient. SL x ToT_k lies within 2^15 x 63 < 2^21 of zero, 16 x d_k is at most 5104, p_k lies within 2^23 x 255 < 2^31 of zero, and eight lanes add three bits.
+The floor of the reciprocal moves M towards zero by at most 1/2049 of its value, 2.4 ps at the 5 ns end of the window.
+
+Since the sum is taken modulo 2^18, the order of the additions does not change t.
+The RTL subtracts TTERM from the opening time as the event enters the estimator.
+TTERM is held in a register, recomputed by a serial multiply within 16 core cycles of a completed conversion or of a write to ``TEMP_COEF`` or ``TEMP_REF``.
+An event uses the term held in the cycle in which it enters the estimator, two cycles after its window closed.
+
+The reciprocal is formed in parallel with the lanes: the leading one and the first quotient bit in the weighting stage, then four stages of three quotient bits each.
+The estimator never stalls.
+
+Output FIFO and transmitter
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The output FIFO is two 2P 256x32 macros (``u_out_fifo_hi`` holds bits 63:32, ``u_out_fifo_lo`` bits 31:0), written together at ``clk_core`` on port A and read together at ``clk_sys`` on port B.
+256 events are 10.24 us of the output link.
+The write side reports its free entries as ``free`` (0 to 256), which the cluster builder uses as its credit.
+
+The read side reads one event into the register at the macro pins whenever that register is empty and no read is in flight.
+The transmitter takes an event while the last word of the previous one is on the link, so queued events follow each other without a gap.
+It sends bits 63:48 first with ``out_frame`` high, then three more words, one per ``clk_sys`` cycle.
+With no event, ``out_data`` and ``out_frame`` are 0.
+
+Acquisition control
+~~~~~~~~~~~~~~~~~~~
+
+``CTRL.run`` starts acquisition.
+When it falls:
+
+#. the merge stops popping, its words in flight reach the reorder stage, and the reorder stage drains in corrected-time order,
+#. every open slot closes, oldest first, one per cycle,
+#. the classifier and estimator drain,
+#. ``STATUS.idle`` rises.
+
+The words left in the link FIFOs are discarded.
+The tables are reached over SPI only while ``STATUS.idle`` is 1, and an access at any other time is refused and flagged.
+When ``run`` rises again every link FIFO and merge head starts empty.
+
+Monitor interface
+~~~~~~~~~~~~~~~~~
+
+``tpmon`` has no reset.
+After ``start`` it converts, holds ``temp`` and ``ro_count`` stable from 20 ns before ``ready`` rises until it sees ``ack``, and then drops ``ready``.
+
+The interface runs on ``clk_core`` and brings ``ready`` in through a two-stage synchronizer:
+
+- ``ack`` follows the synchronized ``ready`` in every state, so any high ``ready`` is acknowledged, including one left from before a reset or a power-up.
+- ``start`` rises only when a conversion is requested and the interface has seen ``ready`` low and ``ack`` low, and not in the first two cycles after reset, while the synchronizer fills.
+- ``start`` stays high until ``ready`` is seen high or until ``MON_TIMEOUT`` cycles have passed. A timeout sets ``STATUS.mon_timeout`` and drops ``start``.
+- The data is captured on the edge on which ``ack`` rises, when ``start`` is high and the synchronized ``ready`` is high. A ``ready`` with no conversion outstanding is acknowledged and its data discarded.
+- Conversions are requested every ``MON_INTERVAL`` cycles (0 turns this off) and by ``CTRL.mon_start``. A request made while a conversion is outstanding is served after it, and several such requests are served once.
+
+The last result is kept for the temperature term and for ``MON_RESULT``.
+
+Pipeline and latency
+--------------------
+
+The hit path from a pop to a window leaving the cluster builder, as built:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 30 60
+
+   * - cycle
+     - stage
+     - work in the cycle
+   * - 0
+     - link heads
+     - compare the heads, pop the earliest
+   * - 1
+     - pop stage
+     - skew table read issued at the channel's address
+   * - 2
+     - read stage
+     - skew word on the macro outputs
+   * - 3
+     - skew stage
+     - skew registered at the pins, c = raw + skew and S + ``MIN_SKEW`` formed
+   * - 4
+     - corrected stage
+     - insertion into the reorder stage, S + ``MIN_SKEW`` registered
+   * - 5
+     - reorder stage
+     - release of the earliest hit against the new S + ``MIN_SKEW``
+   * - 6
+     - reorder output
+     - released hit and T, flags of the hit against every slot
+   * - 7
+     - cluster beat
+     - insert, open and close decisions
+   * - 8
+     - ``close_valid``
+     - the window leaves the cluster builder (closing)
+
+A marker moves T in cycle 6 as well. A new hit that is earlier than a hit leaving the reorder stage in cycle 4 leaves in its place, one cycle sooner.
+
+From closing to the output FIFO write:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 12 58
+
+   * - stage
+     - cycles
+     - work
+   * - classifier
+     - 2
+     - compares and rise, counts, class and bin
+   * - table read
+     - 2
+     - address at the macros and TTERM subtracted, table words registered at the pins
+   * - correction
+     - 1
+     - corr_k in each lane, W
+   * - weighting
+     - 1
+     - p_k, leading one of W, m, first quotient bit
+   * - lane sum
+     - 2
+     - two sums of four lanes, then P
+   * - wait for r
+     - 2
+     - P waits while the last two reciprocal stages finish
+   * - product
+     - 2
+     - four partial products of P x r, then their sum
+   * - event word
+     - 1
+     - shift by e, addition to the opening time
+   * - total
+     - 13
+     - the output FIFO is written in the 13th cycle after closing
+
+The requirement is 16 cycles from closing to the FIFO write, so 3 cycles are spare.
+The estimator carries a cycle stamp with each event and reports the figure per event, and ``LAT_CLOSE_MAX`` keeps the largest.
+The sustained workload reads it.
+
+Throughput
+----------
+
+- Links: four links of one word per four 100 MHz cycles deliver 4 x 25 Mwords/s = 100 Mwords/s. The merge pops one word per core cycle, 137.5 Mpops/s, so it runs at 100 / 137.5 = 73% load when every word is a hit.
+- Cluster builder: one hit per core cycle, the same 137.5 Mhits/s.
+- Estimator: one event per core cycle.
+- Output link: four words per event at 100 MHz give 25 Mevents/s. At 100 Mhits/s the workload must keep its mean hits per event above 100 / 25 = 4, counting every hit of a slot including late hits and hits of windows that close without an event.
+- Reorder stage: it holds the hits whose raw time lies within the skew spread (largest minus smallest skew) behind S, so its mean occupancy is the hit rate times the spread. At 100 Mhits/s a 10 ns spread holds one hit on average, against 8 entries.
+- Merge hold: while the cluster builder holds the merge, the link FIFOs absorb 10.24 us of input before they drop words.
+
+Floorplan
+---------
+
+Die and pad ring
+~~~~~~~~~~~~~~~~
+
+The die is square, 2,400 um on a side, with 22 pads on each edge, four corner cells, bond pads outside the pad cells, a seal ring and fill.
+Signals use Metal1 to Metal5, and TopMetal1 and TopMetal2 carry power.
+
+.. list-table:: Pad edges
+   :header-rows: 1
+   :widths: 12 68 20
+
+   * - edge
+     - pads
+     - count
+   * - west
+     - link A (clock, 8 data, frame) north of link B, one VDD and VSS pair
+     - 20 + 2
+   * - south
+     - link C west of link D, one VDD and VSS pair
+     - 20 + 2
+   * - east
+     - ``out_clk``, ``out_data[15:0]``, ``out_frame``, two IOVDD and IOVSS pairs among the outputs
+     - 18 + 4
+   * - north
+     - ``clk_core``, ``clk_sys``, SPI (4), ``rst_n``, ``scan_en``, ``scan_mode``, ``irq``, four VDD and VSS pairs, one IOVDD and IOVSS pair, ``AVDD`` and ``AVSS`` at the east end
+     - 10 + 12
+
+The pad ring's VDD and VSS rails are continuous, so the core ring is fed from all four edges.
+``AVDD`` and ``AVSS`` use ``sg13g2_IOPadAnalog``, whose pad pin reaches the core side, because a supply pad cell would join them to the ring's VDD and VSS.
+The pad order is kept in the floorplan's pad list.
+
+Macro placement
+~~~~~~~~~~~~~~~
+
+The SRAMs block Metal1 to Metal4 and have every pin of both ports on one long edge (the south edge as drawn).
+Over a macro only Metal5 is free, and it runs east-west.
+A signal can therefore cross an upright macro but must go round the end of one that lies flat, and the placement follows from that and from the data flow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 22 18 28
+
+   * - instance
+     - place
+     - orientation
+     - pins face
+   * - ``u_fifo_a/u_ram/u_mem``
+     - west edge, north
+     - upright (R90)
+     - east
+   * - ``u_fifo_b/u_ram/u_mem``
+     - west edge, south
+     - upright (R90)
+     - east
+   * - ``u_fifo_c/u_ram/u_mem``
+     - south edge, west
+     - flat (MX)
+     - north
+   * - ``u_fifo_d/u_ram/u_mem``
+     - south edge, east
+     - flat (MX)
+     - north
+   * - ``u_merge/u_skew_table/u_mem``
+     - inside the southwest corner
+     - flat
+     - the merge
+   * - ``u_estimate/u_weight_table/u_mem``
+     - east of the centre, north of the lanes
+     - flat (R0)
+     - south, to the lanes
+   * - ``u_estimate/u_walk_table/u_mem``
+     - east of the centre, south of the lanes
+     - flat (MX)
+     - north, to the lanes
+   * - ``u_out_fifo/u_out_fifo_hi/u_mem``
+     - east edge, upper
+     - flat (R0)
+     - south, to the shared channel
+   * - ``u_out_fifo/u_out_fifo_lo/u_mem``
+     - east edge, lower
+     - flat (MX)
+     - north, to the shared channel
+   * - ``u_tpmon``
+     - northeast core corner
+     - R0
+     - south
+
+Placement rules:
+
+- The capture registers of links A and B sit in a strip between the core edge and their macro. Only the nine captured bits and the link clock cross the macro on Metal5. Word assembly and the write side sit at the pins.
+- The capture registers of links C and D sit below their macros, and the captured bits go round the macro ends.
+- The merge, the skew table and the reorder stage sit where the four read ports meet in the southwest corner. Read data is registered at each macro and travels one more registered cycle to the merge.
+- The cluster builder fills the centre.
+- The classifier and the estimator lie east of the cluster builder between the two tables. The weight table's data bits run in order along its pin edge (bit 0 at the west end), so lane k sits below byte k and the weight word's fan-out stays local.
+- The two output FIFOs lie against the east edge with their pins facing a shared channel, and the transmitter sits at the east end of that channel beside the output pads.
+- The SPI slave, the registers and the monitor interface run along the north edge, and the capture registers for the monitor sit just south of its keep-out.
+
+We keep 40 um channels at every pin edge and between macros.
+The channel around the estimator carries all of its connections to the north strip and to the cluster builder, so it is kept free of other logic.
+
+Monitor keep-out
+~~~~~~~~~~~~~~~~
+
+A 25 um keep-out around ``u_tpmon`` holds no cells and no VDD or VSS straps.
+Its routing below TopMetal1 is limited to the monitor's own 25 signal nets, each running straight south from its pin on the macro's south edge.
+The keep-out is built as a Metal1 to Metal5 blockage with one opening per pin.
+``AVDD`` and ``AVSS`` run from their pads on TopMetal2 and TopMetal1 to the monitor's TopMetal1 pins and reach nothing else.
+
+Power grid
+~~~~~~~~~~
+
+- VDD and VSS use a core ring on TopMetal1 and TopMetal2, Metal1 rails along the rows, and straps on TopMetal1 (vertical) and TopMetal2 (horizontal). The straps end at the monitor keep-out.
+- The SRAM supply pins (``VDD!``, ``VDDARRAY!``, ``VSS!``) are Metal4 stripes across the pin edge. Over a flat macro they run north-south and Metal5 straps cross them.
+- Over an upright macro the stripes run east-west, parallel to Metal5, so TopMetal1 straps with via stacks down to Metal4 cross them, at least two per net over each macro.
+- The grid is fed only from the pads.
+
+Sizes and margins
+-----------------
+
+Pads and die
+~~~~~~~~~~~~
+
+- Pad ring edge: 22 pads x 80 um = 1,760 um, plus two 180 um corners = 2,120 um.
+- Die: 2,120 um + 2 x (70 um bond pad + 70 um seal-ring offset) = 2,400 um.
+- Inside of the pad ring: 2,400 um - 2 x (70 + 70 + 180) um = 1,760 um.
+- Core: we leave 30 um on each side for the core ring and its spacing to the pads, which gives a core of about 1,700 um (2.89 mm2).
+
+Macro area
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 10 25 25
+
+   * - macro
+     - count
+     - size (um)
+     - area (um2)
+   * - ``RM_IHPSG13_2P_256x32_c2_bm_bist``
+     - 6
+     - 702.83 x 136.97
+     - 577,600
+   * - ``RM_IHPSG13_1P_256x16_c2_bm_bist``
+     - 1
+     - 236.80 x 118.78
+     - 28,127
+   * - ``RM_IHPSG13_1P_256x32_c2_bm_bist``
+     - 1
+     - 416.64 x 118.78
+     - 49,488
+   * - ``RM_IHPSG13_1P_256x64_c2_bm_bist``
+     - 1
+     - 784.48 x 118.78
+     - 93,181
+   * - ``tpmon``
+     - 1
+     - 200 x 160
+     - 32,000
+   * - total
+     -
+     -
+     - 780,396 (0.78 mm2)
+
+Fit along the tight edges:
+
+- West: two upright FIFOs of 702.83 um and a 40 um channel take 1,446 um. The south row of FIFOs C and D takes 40 um (capture strip) + 137 um + 40 um (pin channel) = 217 um, which leaves 1,483 um above it.
+- South: two flat FIFOs and the channel between them take 1,446 um of the 1,700 um, which leaves 254 um at the east end.
+- East: the two output FIFOs and their shared 40 um channel take 2 x 137 + 40 = 314 um of height.
+
+Utilization
+~~~~~~~~~~~
+
+- Cell area (estimate): 31,000 cells x 20 um2 = 0.62 mm2. 20 um2 is the mean of a netlist in which a fifth of the cells are scan flip-flops (``sg13g2_sdfrbpq_1``, 63.5 um2) and the rest average an ``sg13g2_a21oi_1`` (9.1 um2).
+- Macros and cells: 0.78 + 0.62 = 1.40 mm2.
+- Core at 53% utilization: 1.40 / 0.53 = 2.64 mm2, a 1,625 um core. The pad ring asks for 1,700 um, so the pads set the die.
+- Utilization of the 1,700 um core: 1.40 / 2.89 = 48%.
+- Cell density in the core left after macros and the monitor keep-out ring (20,500 um2): 0.62 / 2.09 = 30%.
+- The pad ring keeps setting the die until macros and cells reach 53% of 2.89 mm2, which is 0.75 mm2 of cells or about 37,600 cells at 20 um2.
+
+The cell area is measured at the first synthesis, and the outline is fixed at RTL freeze from the measured figure.
+
+SRAM read and hold
+~~~~~~~~~~~~~~~~~~
+
+The SRAM Liberty gives a clock-to-output of 5.0 to 5.6 ns at slow and an input hold of 0.85 to 1.0 ns on address and data.
+
+- Read, balanced clocks: 7.272 ns - 0.218 ns uncertainty - 5.6 ns x 1.05 (OCV) = 1.17 ns for the wire and the setup of the capture register.
+- Write, balanced clocks: a register launches its data about 0.33 ns after the clock, against a hold of up to 1.0 ns plus 0.05 ns uncertainty, so hold fails by 0.57 to 0.72 ns.
+- With every macro clocked 0.8 ns early, input hold has 0.33 + 0.8 - 1.0 - 0.05 = 0.08 ns to 0.23 ns before OCV on the clock branches, and the read path has 1.17 + 0.8 = 1.97 ns to a register placed at the macro's pins.
+- Macro inputs pay the 0.8 ns in setup, which leaves about 6.2 ns from a register to a macro input. Their setup requirement is small.
+- Read paths at ``clk_sys`` (the output FIFO's port B) have 10 ns - 0.3 ns - 5.88 ns = 3.8 ns even with balanced clocks.
+
+The 0.08 ns worst hold margin is thin, so the clock tree keeps the early branches short, and any remainder is repaired at routing.
+These figures rest on the kit's SRAM Liberty and are checked on every macro pin at both corners in the first routed run.
+
+Register paths
+~~~~~~~~~~~~~~
+
+A register-to-register path in the core has 7.272 - 0.218 - about 0.45 ns (clock-to-output and setup at slow) = about 6.6 ns.
+Long paths are split in the RTL, not left to synthesis, which is why the lane sum, the reciprocal and the product each take several stages.
+
+Link input window
+~~~~~~~~~~~~~~~~~
+
+Link data and frame are valid from 2.0 ns before to 1.5 ns after the rising edge of the forwarded clock at the pads, a window of 3.5 ns.
+
+- Input delay against the link clock: max 10.0 - 2.0 = 8.0 ns, min 1.5 ns.
+- Setup: 2.0 ns - 0.3 ns uncertainty - t_setup must cover the data path's delay beyond the clock path's (pad to capture register).
+- Hold: 1.5 ns - 0.05 ns - t_hold must cover the clock path's delay beyond the data path's.
+- The difference between the data and clock insertion delays must therefore lie between -(1.45 ns - t_hold) and 1.7 ns - t_setup, about 3.0 ns wide. The pad delays are common to both paths, so the budget is spent on the clock tree. The capture registers sit next to their pads on a short local branch, because 5% OCV on a long tree would take a noticeable share of it.
+
+Output link
+~~~~~~~~~~~
+
+Data is launched on the rising edge of ``clk_sys`` and ``out_clk`` rises half a period (5 ns) later, at the falling edge.
+With t_d the delay from the ``clk_sys`` edge to the data pins and t_c the delay to the ``out_clk`` pin:
+
+- Setup at the FPGA: 5 ns + t_c - t_d >= 2.5 ns, so t_d - t_c <= 2.5 ns.
+- Hold at the FPGA: the next data change comes at 10 ns + t_d, so 10 + t_d - (5 + t_c) >= 1.5 ns, or t_d - t_c >= -3.5 ns.
+- The data may lag ``out_clk`` by 2.5 ns and lead it by 3.5 ns, a 6 ns window (10 - 2.5 - 1.5). After uncertainty (0.3 ns setup, 0.05 ns hold) 2.2 ns and 3.45 ns remain.
+- This assumes a 50% duty cycle on ``clk_sys``. Each 1% of duty-cycle error moves 0.1 ns between the setup and the hold side.
+- As output delays against ``out_clk`` at its pin: 2.5 ns (max) and -1.5 ns (min).
+
+Every output drives 10 pF.
+At that load the output pads lie beyond their Liberty limits for capacitance and transition but inside their tables, so their pad pins are listed as macro pins with that reason, and the pad strength (16 mA or 30 mA) is chosen by the output timing.
+Data and ``out_clk`` leave through the same pad type at the same load, so their large pad delays cancel to first order.
+
+Crossings and monitor skew
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Crossing paths are bounded by 7.0 ns, less than the 7.272 ns core period, so every bit of a Gray pointer or a held word is captured within one cycle of the others.
+- Monitor data is stable 20 ns before ``ready`` rises at the macro. With no data bit arriving more than 5 ns after ``ready`` at the capture registers, the data is settled 15 ns before ``ready`` reaches its synchronizer, and the capture comes at least one core period after that.
+- The data is captured on the edge that raises ``ack``, and the monitor changes it only after it has seen ``ack``, so the capture has no hold exposure.
+
+IR drop
+~~~~~~~
+
+- VDD and VSS: 3% of 1.2 V = 36 mV static drop, fed from the 12 core supply pads only.
+- AVDD and AVSS: 2% of 1.2 V = 24 mV, shared between the monitor's own distribution and the chip's route from pad to pin, which gets 12 mV on each rail.
+- At 1.5 mA, 12 mV allows 12 mV / 1.5 mA = 8 ohm on each rail. At 0.021 ohm per square on TopMetal1, 8 ohm is 380 squares, 3.8 mm of a 10 um strap, while the route from the pads at the east end of the north edge to the monitor's TopMetal1 pins is a few hundred um.
+
+Reset handshakes
+~~~~~~~~~~~~~~~~
+
+The minimum reset lengths in the interface specification follow from these times:
+
+- Assertion is asynchronous in every domain and reaches every flip-flop through the reset tree within a few ns.
+- Release takes two cycles of the domain's own clock (at most 20 ns on a 100 MHz domain).
+- A FIFO side sees the other side's out-of-reset flag change through two synchronizer stages, and its pointer one register later, so three cycles of its own clock (at most 30 ns) after the change.
+- A domain whose clock is stopped enters reset at once but leaves it only after two edges of its clock, and until then the other side of its FIFO stays empty.
+
+Scan and clock gating
+---------------------
+
+Every flip-flop is a scan flip-flop in one of eight chains of about equal length.
+The chains enter on ``lnk_X_data[1:0]`` and leave on ``out_data[7:0]`` through the ``u_scan_out_mux_<i>`` multiplexers when ``scan_mode`` is high. The interface specification gives the chain order.
+They are stitched by location after the first placement, with a lockup latch where a chain passes from one clock tree to another.
+No chain ends on the first stage of a synchronizer.
+
+With ``scan_mode`` high, every reset comes straight from ``rst_n``, and the soft resets and the ``spi_cs_n`` frame clear are gated off, so shifting through reset synchronizers and control bits never clears a domain.
+Hold between domains in scan capture is repaired by the flow.
+
+Figures and their basis
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - figure
+     - basis
+   * - 31,000 cells, 0.62 mm2, 48% utilization
+     - estimate, measured at the first synthesis
+   * - die 2,400 um, core about 1,700 um
+     - pad and seal-ring dimensions, fixed at RTL freeze
+   * - SRAM read margin 1.97 ns, hold margin 0.08 ns
+     - kit SRAM Liberty at slow, checked after routing
+   * - 13 cycles from closing to the FIFO write
+     - RTL stage count, measured by ``LAT_CLOSE_MAX`` in the sustained workload
+   * - 73% merge load, 25 Mevents/s
+     - arithmetic from the clock rates
+   * - AVDD and AVSS route resistance
+     - TopMetal1 sheet resistance from the kit's technology LEF, checked by the project's drop script
+   * - register path about 6.6 ns, launch 0.33 ns
+     - estimate from typical cell figures, replaced by the routed timing
