@@ -1,0 +1,383 @@
+// Four-link merge in raw-time order with skew correction and reordering.
+module ctp_merge #(
+  parameter int REORDER_DEPTH = 8
+) (
+  input  logic          clk,
+  input  logic          rst_n,
+  input  logic          scan_en,
+
+  // link FIFO read sides, link a in bits 31:0
+  input  logic [3:0]    link_valid,
+  input  logic [127:0]  link_data,
+  output logic [3:0]    link_ready,
+
+  // control and configuration
+  input  logic          run,
+  input  logic [3:0]    link_enable,
+  input  logic [15:0]   link_timeout,
+  input  logic [15:0]   min_skew,
+
+  // stream to the cluster builder
+  output logic          hit_valid,
+  output logic [7:0]    hit_channel,
+  output logic [19:0]   hit_time,
+  output logic [5:0]    hit_tot,
+  output logic [19:0]   cluster_time,
+  input  logic          hold,
+
+  // status
+  output logic          drained,
+  output logic [3:0]    link_lost,
+  output logic [3:0]    hit_popped,
+  output logic          reorder_overflow,
+
+  // skew table access
+  input  logic          tbl_req,
+  input  logic          tbl_write,
+  input  logic [8:0]    tbl_addr,
+  input  logic [31:0]   tbl_wdata,
+  output logic [31:0]   tbl_rdata,
+  output logic          tbl_done
+);
+
+  logic advance;
+  logic run_last;
+  logic run_rise;
+
+  assign advance = !hold;
+  assign run_rise = run && !run_last;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      run_last <= 1'b0;
+    end else begin
+      run_last <= run;
+    end
+  end
+
+  // LINK HEADS
+  logic [3:0]  eligible;
+  logic [3:0]  head_valid;
+  logic [7:0]  head_channel [4];
+  logic [5:0]  head_tot [4];
+  logic [19:0] head_time [4];
+  logic [3:0]  first_take;
+  logic [17:0] word_time [4];
+  logic [3:0]  pop;
+  logic [19:0] base_time;
+
+  for (genvar x = 0; x < 4; x++) begin : g_link
+    ctp_merge_link u_link (
+      .clk          (clk),
+      .rst_n        (rst_n),
+      .scan_en      (scan_en),
+      .run          (run),
+      .run_rise     (run_rise),
+      .enable       (link_enable[x]),
+      .timeout      (link_timeout),
+      .fifo_valid   (link_valid[x]),
+      .fifo_data    (link_data[32 * x +: 32]),
+      .fifo_ready   (link_ready[x]),
+      .base_time    (base_time),
+      .first_take   (first_take[x]),
+      .word_time    (word_time[x]),
+      .pop          (pop[x]),
+      .eligible     (eligible[x]),
+      .head_valid   (head_valid[x]),
+      .head_channel (head_channel[x]),
+      .head_tot     (head_tot[x]),
+      .head_time    (head_time[x]),
+      .lost         (link_lost[x])
+    );
+  end
+
+  // ALIGNMENT BASE
+  // The first word taken in a run is the reference, with wrap count 0. Once
+  // words are popped, the last popped time serves, so a link that joins late
+  // still lands next to the stream.
+  logic        base_valid;
+  logic [19:0] base_last;
+  logic [17:0] first_time;
+
+  always_comb begin
+    first_time = word_time[3];
+    for (int x = 2; x >= 0; x--) begin
+      if (first_take[x]) begin
+        first_time = word_time[x];
+      end
+    end
+  end
+
+  assign base_time = base_valid ? base_last : {2'b00, first_time};
+
+  // SELECTION
+  // Every pair is compared at once. Ties go to the lower link.
+  logic [3:0]  beats [4];
+  logic [3:0]  winner;
+  logic        all_heads;
+  logic        pop_now;
+
+  for (genvar i = 0; i < 4; i++) begin : g_row
+    for (genvar j = 0; j < 4; j++) begin : g_col
+      if (i < j) begin : g_upper
+        logic signed [19:0] delta;
+        assign delta = head_time[j] - head_time[i];
+        assign beats[i][j] = delta >= 20'sd0;
+      end else if (i > j) begin : g_lower
+        assign beats[i][j] = !beats[j][i];
+      end else begin : g_diagonal
+        assign beats[i][j] = 1'b1;
+      end
+    end
+  end
+
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      winner[i] = eligible[i] && &(~eligible | beats[i]);
+    end
+  end
+
+  assign all_heads = &(head_valid | ~eligible) && |eligible;
+  assign pop_now = run && advance && all_heads;
+  assign pop = {4{pop_now}} & winner;
+
+  // POP STAGE
+  logic        pop_valid;
+  logic        pop_hit;
+  logic [7:0]  pop_channel;
+  logic [5:0]  pop_tot;
+  logic [19:0] pop_time;
+  logic [7:0]  sel_channel;
+  logic [5:0]  sel_tot;
+  logic [19:0] sel_time;
+
+  always_comb begin
+    sel_channel = '0;
+    sel_tot = '0;
+    sel_time = '0;
+    for (int x = 0; x < 4; x++) begin
+      if (winner[x]) begin
+        sel_channel = sel_channel | head_channel[x];
+        sel_tot = sel_tot | head_tot[x];
+        sel_time = sel_time | head_time[x];
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      base_valid <= 1'b0;
+      base_last <= '0;
+      hit_popped <= '0;
+    end else begin
+      if (!run) begin
+        base_valid <= 1'b0;
+      end else if (pop_now) begin
+        base_valid <= 1'b1;
+        base_last <= sel_time;
+      end else if (!base_valid && |first_take) begin
+        base_valid <= 1'b1;
+        base_last <= {2'b00, first_time};
+      end
+      for (int x = 0; x < 4; x++) begin
+        hit_popped[x] <= pop[x] && head_tot[x] != '0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pop_valid <= 1'b0;
+      pop_hit <= 1'b0;
+    end else if (advance) begin
+      pop_valid <= pop_now;
+      pop_hit <= pop_now && sel_tot != '0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (pop_now) begin
+      pop_channel <= sel_channel;
+      pop_tot <= sel_tot;
+      pop_time <= sel_time;
+    end
+  end
+
+  // SKEW TABLE
+  // The pipeline reads at its pop stage. Register accesses come only while the
+  // merge is idle and wait for a cycle without a pipeline read.
+  logic        table_pending;
+  logic        table_write;
+  logic [7:0]  table_addr;
+  logic [15:0] table_wdata;
+  logic        table_go;
+  logic        table_read_done;
+  logic        read_valid;
+  logic        read_hit;
+  logic [15:0] skew_rdata;
+  logic [15:0] skew;
+  logic        sram_enable;
+
+  assign table_go = table_pending && !pop_hit && !read_hit;
+  assign sram_enable = (advance && pop_valid && pop_hit) || table_go;
+
+  ctp_sram_1p_256x16 u_skew_table (
+    .clk    (clk),
+    .enable (sram_enable),
+    .write  (table_go && table_write),
+    .addr   (table_go ? table_addr : pop_channel),
+    .wdata  (table_wdata),
+    .mask   (16'hffff),
+    .rdata  (skew_rdata)
+  );
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      table_pending <= 1'b0;
+      table_write <= 1'b0;
+      table_addr <= '0;
+      table_wdata <= '0;
+      table_read_done <= 1'b0;
+      tbl_done <= 1'b0;
+    end else begin
+      if (tbl_req) begin
+        table_pending <= 1'b1;
+        table_write <= tbl_write;
+        table_addr <= tbl_addr[7:0];
+        table_wdata <= tbl_wdata[15:0];
+      end else if (table_go) begin
+        table_pending <= 1'b0;
+      end
+      table_read_done <= table_go;
+      tbl_done <= table_read_done;
+    end
+  end
+
+  assign tbl_rdata = {16'd0, skew};
+
+  // The table entry is addressed by the full channel, so bit 8 of the
+  // address and the upper data bits have no use here.
+  logic unused_table_bits;
+  assign unused_table_bits = ^{tbl_addr[8], tbl_wdata[31:16]};
+
+  // READ STAGE
+  logic [7:0]  read_channel;
+  logic [5:0]  read_tot;
+  logic [19:0] read_time;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_valid <= 1'b0;
+      read_hit <= 1'b0;
+    end else if (advance) begin
+      read_valid <= pop_valid;
+      read_hit <= pop_hit;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (advance && pop_valid) begin
+      read_channel <= pop_channel;
+      read_tot <= pop_tot;
+      read_time <= pop_time;
+    end
+  end
+
+  // SKEW STAGE
+  // The macro output is registered straight away. It holds until the next
+  // read, so a held pipeline finds the same value later.
+  logic        skew_valid;
+  logic        skew_hit;
+  logic [7:0]  skew_channel;
+  logic [5:0]  skew_tot;
+  logic [19:0] skew_time;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      skew_valid <= 1'b0;
+      skew_hit <= 1'b0;
+    end else if (advance) begin
+      skew_valid <= read_valid;
+      skew_hit <= read_hit;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (advance || table_read_done) begin
+      skew <= skew_rdata;
+    end
+    if (advance && read_valid) begin
+      skew_channel <= read_channel;
+      skew_tot <= read_tot;
+      skew_time <= read_time;
+    end
+  end
+
+  // CORRECTED STAGE
+  logic        word_valid;
+  logic        word_hit;
+  logic [7:0]  word_channel;
+  logic [5:0]  word_tot;
+  logic [19:0] word_corrected;
+  logic [19:0] word_threshold;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      word_valid <= 1'b0;
+      word_hit <= 1'b0;
+    end else if (advance) begin
+      word_valid <= skew_valid;
+      word_hit <= skew_hit;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (advance && skew_valid) begin
+      word_channel <= skew_channel;
+      word_tot <= skew_tot;
+      word_corrected <= skew_time + {{4{skew[15]}}, skew};
+      word_threshold <= skew_time + {{4{min_skew[15]}}, min_skew};
+    end
+  end
+
+  // REORDER
+  logic pipe_empty;
+  logic reorder_empty;
+
+  assign pipe_empty = !pop_valid && !read_valid && !skew_valid && !word_valid;
+
+  ctp_merge_reorder #(
+    .DEPTH (REORDER_DEPTH)
+  ) u_reorder (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .scan_en        (scan_en),
+    .advance        (advance),
+    .run            (run),
+    .run_rise       (run_rise),
+    .flush          (!run && pipe_empty),
+    .word_valid     (word_valid),
+    .word_hit       (word_hit),
+    .word_channel   (word_channel),
+    .word_tot       (word_tot),
+    .word_time      (word_corrected),
+    .word_threshold (word_threshold),
+    .hit_valid      (hit_valid),
+    .hit_channel    (hit_channel),
+    .hit_time       (hit_time),
+    .hit_tot        (hit_tot),
+    .cluster_time   (cluster_time),
+    .overflow       (reorder_overflow),
+    .empty          (reorder_empty)
+  );
+
+  // DRAIN STATUS
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      drained <= 1'b1;
+    end else begin
+      drained <= !run && pipe_empty && reorder_empty && !hit_valid;
+    end
+  end
+
+endmodule
