@@ -1,0 +1,61 @@
+include = "signoff/chervil_ctp.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/synth/chervil_ctp.v"
+def = "build/place/chervil_ctp.def"
+gds = "build/gds/chervil_ctp.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# OUTPUT PADS
+[[timing.macro_pin]]
+name = ["u_pad_out_data_*/pad", "u_pad_out_frame/pad", "u_pad_out_clk/pad", "u_pad_spi_miso/pad", "u_pad_irq/pad"]
+reason = "every output drives 10 pF on the board, beyond the output pads' Liberty limits of capacitance and transition but inside their delay tables, which reach 15 pF"
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["out_data[0]", "out_data[1]", "out_data[2]", "out_data[3]", "out_data[4]", "out_data[5]", "out_data[6]", "out_data[7]"]
+stage = "layout"
+reason = "scan flops, chain stitching and lockup latches are added after synthesis; chains leave on out_data[7:0] through the scan-out muxes"
+
+# CORNERS
+# The pad cells' Liberty joins each corner's cell library.
+[[corner]]
+name = "slow_1p08V_125C"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib"]
+
+[[corner]]
+name = "typ_1p20V_25C"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib"]
+
+[[corner]]
+name = "fast_1p32V_m40C"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
+
+# MACROS
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x16_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[macro]]
+name = "tpmon"
+lef = "views/tpmon/tpmon.lef"
+lib = { slow = "views/tpmon/tpmon_slow.lib", typical = "views/tpmon/tpmon_typ.lib", fast = "views/tpmon/tpmon_fast.lib" }
+model = ["tb/ctp_tb_monitor_pkg.sv", "views/tpmon/tpmon_model.sv"]
