@@ -1,0 +1,22 @@
+# SYNTHESIS
+SYNTH_VERSION := $(shell gatesyn --version 2>&1 | head -1)
+SYNTH_RUN = gatesyn tools/synth.tcl
+SYNTH_REF = gatesyn ref --threads 4
+
+# PLACE AND ROUTE
+PNR_VERSION := $(shell laypnr -version 2>&1 | head -1)
+PNR_RUN = laypnr -exit
+
+# PICTURES
+PICTURE_RUN = QT_QPA_PLATFORM=offscreen openroad -no_splash -gui -exit
+
+# EQUIVALENCE
+EQUIV_VERSION := $(shell eqcheck --version 2>&1 | head -1)
+EQUIV_RUN = eqcheck --config
+EQUIV_JOB = tools/eqcheck.yaml
+EQUIV_PADS = tools/eqcheck_pads.v
+# The checker takes the pad cells for black boxes, so both sides get them as plain modules.
+EQUIV_PAD_MAP = -e 's/\bsg13g2_IOPadIn\b/eqcheck_pad_in/' -e 's/\bsg13g2_IOPadOut\(16\|30\)mA\b/eqcheck_pad_out/'
+
+# SIGN-OFF
+SIGNOFF_RUN = signoff run
