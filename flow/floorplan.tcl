@@ -1,0 +1,215 @@
+source [file dirname [info script]]/setup.tcl
+source $project/flow/pads.tcl
+
+set netlist $::env(NETLIST)
+set out_dir $::env(OUT_DIR)
+set_thread_count $threads
+read_libraries
+read_verilog $netlist
+link_design $top
+read_sdc $project/constraints/func.sdc
+set_wire_values
+set block [ord::get_db_block]
+
+# DIE AND CORE
+# The pad ring sets the die: 22 pads of 80 um between two corners on each edge, with
+# the bond pads and the seal ring outside it. The core keeps 30 um inside the pads for
+# the supply ring, and its corners are snapped inwards to whole sites and rows.
+set seal_ring 70.0
+set bond_pad 70.0
+set pad_height 180.0
+set pad_width 80.0
+set pads_per_edge 22
+set ring_space 30.0
+set row_height 3.78
+set x_pitch 0.48
+set y_pitch 0.42
+
+set pad_offset [expr {$seal_ring + $bond_pad}]
+set die [expr {2 * ($pad_offset + $pad_height) + $pads_per_edge * $pad_width}]
+set core_margin [expr {$pad_offset + $pad_height + $ring_space}]
+set core_x0 [expr {ceil($core_margin / $x_pitch - 1e-6) * $x_pitch}]
+set core_y0 [expr {ceil($core_margin / $row_height - 1e-6) * $row_height}]
+set sites [expr {int(floor(($die - $core_margin - $core_x0) / $x_pitch + 1e-6))}]
+set rows [expr {int(floor(($die - $core_margin - $core_y0) / $row_height + 1e-6))}]
+set core_x1 [expr {$core_x0 + $sites * $x_pitch}]
+set core_y1 [expr {$core_y0 + $rows * $row_height}]
+initialize_floorplan -die_area [list 0 0 $die $die] \
+  -core_area [list $core_x0 $core_y0 $core_x1 $core_y1] -site CoreSite
+puts [format "floorplan: die %.2f um, core %.2f x %.2f um at (%.2f, %.2f)" \
+  $die [expr {$core_x1 - $core_x0}] [expr {$core_y1 - $core_y0}] $core_x0 $core_y0]
+
+# TRACKS
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+  make_tracks $layer -x_offset 0 -x_pitch $x_pitch -y_offset 0 -y_pitch $y_pitch
+}
+make_tracks TopMetal1
+make_tracks TopMetal2
+
+# PAD RING
+add_global_connection -net VDD -pin_pattern {^vdd$} -power
+add_global_connection -net VSS -pin_pattern {^vss$} -ground
+add_global_connection -net IOVDD -pin_pattern {^iovdd$} -power
+add_global_connection -net IOVSS -pin_pattern {^iovss$} -ground
+
+make_fake_io_site -name pad_site -width 1 -height $pad_height
+make_fake_io_site -name corner_site -width $pad_height -height $pad_height
+make_io_sites -horizontal_site pad_site -vertical_site pad_site -corner_site corner_site \
+  -offset $pad_offset
+
+place_pads -row IO_NORTH $pads(north)
+place_pads -row IO_EAST $pads(east)
+place_pads -row IO_SOUTH $pads(south)
+place_pads -row IO_WEST $pads(west)
+place_corners sg13g2_Corner
+foreach row {IO_NORTH IO_EAST IO_SOUTH IO_WEST} {
+  place_io_fill -row $row sg13g2_Filler10000 sg13g2_Filler4000 sg13g2_Filler2000 \
+    sg13g2_Filler1000 sg13g2_Filler400 sg13g2_Filler200
+}
+connect_by_abutment
+place_bondpad -bond bondpad_70x70 -offset [list 5.0 [expr {-$bond_pad}]] u_pad_*
+remove_io_rows
+
+# MACROS
+# Positions are the lower left corners of the placed outlines, from the core origin, with
+# W and H the core's width and height. Upright FIFOs (R90) face their pins east, flat ones
+# face them north (MX) or south (R0).
+set core_width [expr {$core_x1 - $core_x0}]
+set core_height [expr {$core_y1 - $core_y0}]
+set macros {
+  {u_fifo_a u_ram u_mem}             R90  {40}                 {H - 40 - 702.83}
+  {u_fifo_b u_ram u_mem}             R90  {40}                 {40}
+  {u_fifo_c u_ram u_mem}             MX   {217}                {40}
+  {u_fifo_d u_ram u_mem}             MX   {960}                {40}
+  {u_merge u_skew_table u_mem}       R0   {300}                {420}
+  {u_out_fifo u_out_fifo_lo u_mem}   MX   {W - 702.83}         {640}
+  {u_out_fifo u_out_fifo_hi u_mem}   R0   {W - 702.83}         {640 + 136.97 + 60}
+  {u_estimate u_walk_table u_mem}    MX   {W - 40 - 416.64}    {1044}
+  {u_estimate u_weight_table u_mem}  R0   {W - 40 - 784.48}    {H - 160 - 25 - 60 - 118.78}
+}
+
+proc find_instance {path} {
+  set pattern "^[join $path {[./]}]\$"
+  foreach inst [$::block getInsts] {
+    set name [string map {\\ {}} [$inst getName]]
+    if {[regexp $pattern $name]} {
+      return $inst
+    }
+  }
+  error "no instance matches [join $path /]"
+}
+
+foreach {path orient x y} $macros {
+  set inst [find_instance $path]
+  set x [expr [string map [list W $core_width H $core_height] $x]]
+  set y [expr [string map [list W $core_width H $core_height] $y]]
+  place_macro -macro_name [$inst getName] -orientation $orient \
+    -location [list [expr {$core_x0 + $x}] [expr {$core_y0 + $y}]] -exact
+  $inst setPlacementStatus FIRM
+}
+
+# MONITOR
+# tpmon sits in the northeast corner of the core with its pins facing south.
+set monitor [find_instance u_tpmon]
+set monitor_master [$monitor getMaster]
+set dbu [$block getDbUnitsPerMicron]
+set monitor_width [expr {[$monitor_master getWidth] / double($dbu)}]
+set monitor_height [expr {[$monitor_master getHeight] / double($dbu)}]
+set monitor_x [expr {$core_x1 - $monitor_width}]
+set monitor_y [expr {$core_y1 - $monitor_height}]
+place_macro -macro_name [$monitor getName] -orientation R0 \
+  -location [list $monitor_x $monitor_y] -exact
+
+# Rows stop 10 um short of every macro.
+cut_rows -halo_width_x 10 -halo_width_y 10
+
+# MONITOR KEEP-OUT
+# 25 um round the monitor hold no cells. Below TopMetal1 only its own signal nets may
+# cross it, each straight south from its pin, so Metal1 to Metal5 are blocked except
+# for one Metal2 opening under each signal pin.
+set keep_out 25.0
+set opening 2.0
+set keep_x0 [expr {$monitor_x - $keep_out}]
+set keep_y0 [expr {$monitor_y - $keep_out}]
+set keep_x1 [expr {$monitor_x + $monitor_width + $keep_out}]
+set keep_y1 [expr {$monitor_y + $monitor_height + $keep_out}]
+create_blockage -region [list $keep_x0 $keep_y0 [expr {min($keep_x1, $core_x1)}] \
+  [expr {min($keep_y1, $core_y1)}]]
+
+set keep_out_box [list $keep_x0 $keep_y0 $keep_x1 $keep_y1]
+foreach layer {Metal1 Metal3 Metal4 Metal5} {
+  create_obstruction -region $keep_out_box -layer $layer
+}
+
+set openings {}
+foreach mterm [$monitor_master getMTerms] {
+  if {[$mterm getSigType] ne "SIGNAL"} {
+    continue
+  }
+  set box [$mterm getBBox]
+  set center [expr {$monitor_x + ([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+  lappend openings $center
+}
+set openings [lsort -real $openings]
+
+# Metal2 is blocked over the sides and the top, and in the strip below the monitor
+# between the openings.
+create_obstruction -region [list $keep_x0 $monitor_y $monitor_x $keep_y1] -layer Metal2
+create_obstruction -region [list [expr {$monitor_x + $monitor_width}] $monitor_y $keep_x1 $keep_y1] -layer Metal2
+create_obstruction -region [list $monitor_x [expr {$monitor_y + $monitor_height}] \
+  [expr {$monitor_x + $monitor_width}] $keep_y1] -layer Metal2
+set left $keep_x0
+foreach center $openings {
+  create_obstruction -region [list $left $keep_y0 [expr {$center - $opening / 2}] $monitor_y] -layer Metal2
+  set left [expr {$center + $opening / 2}]
+}
+create_obstruction -region [list $left $keep_y0 $keep_x1 $monitor_y] -layer Metal2
+
+# MACRO CHECK
+# Every macro lies inside the core on the 5 nm grid, and no two macros come closer than
+# their halos.
+set halo [expr {round(10.0 * $dbu)}]
+set grid [expr {round(0.005 * $dbu)}]
+set core [$block getCoreArea]
+set placed {}
+set illegal 0
+foreach inst [$block getInsts] {
+  if {![$inst isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  set name [$inst getName]
+  if {![$inst isPlaced]} {
+    puts "macro: $name is not placed"
+    incr illegal
+    continue
+  }
+  if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin]
+      || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+    puts "macro: $name leaves the core"
+    incr illegal
+  }
+  lassign [$inst getLocation] x y
+  if {$x % $grid || $y % $grid} {
+    puts "macro: $name is off the manufacturing grid"
+    incr illegal
+  }
+  foreach other $placed {
+    lassign $other other_name ox0 oy0 ox1 oy1
+    if {[$box xMin] < $ox1 + $halo && [$box xMax] + $halo > $ox0
+        && [$box yMin] < $oy1 + $halo && [$box yMax] + $halo > $oy0} {
+      puts "macro: $name comes within the halo of $other_name"
+      incr illegal
+    }
+  }
+  lappend placed [list $name [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+if {$illegal > 0} {
+  error "$illegal illegal macro placements"
+}
+
+source $project/flow/scan_swap.tcl
+source $project/flow/pdn.tcl
+
+write_db $out_dir/$top.odb
+write_def $out_dir/$top.def

@@ -1,0 +1,125 @@
+source [file dirname [info script]]/setup.tcl
+
+set out_dir $::env(OUT_DIR)
+set_thread_count $threads
+read_libraries
+read_db $::env(FLOORPLAN_DB)
+set block [ord::get_db_block]
+set db [ord::get_db]
+set_wire_values
+set_routing_layers -signal $signal_layers
+set_dont_use $layout_dont_use
+
+# CONSTRAINTS
+# Every object that the constraints name must exist, and every endpoint must be timed.
+set sdc_misses 0
+foreach command {get_ports get_pins get_cells get_nets get_clocks} {
+  rename $command sdc_$command
+  proc $command {args} [string map [list COMMAND $command] {
+    set found [sdc_COMMAND {*}$args]
+    if {[llength $found] == 0 && [lsearch -exact $args -quiet] < 0} {
+      puts "constraints: COMMAND $args matches nothing"
+      incr ::sdc_misses
+    }
+    return $found
+  }]
+}
+read_sdc $project/constraints/func.sdc
+foreach command {get_ports get_pins get_cells get_nets get_clocks} {
+  rename $command {}
+  rename sdc_$command $command
+}
+if {$sdc_misses > 0} {
+  error "$sdc_misses constraint queries match nothing"
+}
+
+# A forwarded clock's output port carries its own clock and needs no delay, and scan data
+# pins count only once the chains are stitched. check_setup also lists data pins whose only
+# bound is a set_max_delay from an unclocked pin, so each listed pin is looked up again.
+proc check_endpoints {stage} {
+  with_output_to_variable report {check_setup -verbose -unconstrained_endpoints}
+  set clock_ports {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      lappend clock_ports [get_full_name $source]
+    }
+  }
+  set open {}
+  foreach line [split $report \n] {
+    set name [string trim $line]
+    if {$name eq "" || [string match Warning:* $name] || [lsearch -exact $clock_ports $name] >= 0} {
+      continue
+    }
+    if {$stage eq "unstitched" && [string match */SCD $name]} {
+      continue
+    }
+    set object [get_pins -quiet $name]
+    if {$object eq ""} {
+      set object [get_ports -quiet $name]
+    }
+    if {$object ne "" && [llength [find_timing_paths -to $object -path_delay max]] > 0} {
+      continue
+    }
+    lappend open $name
+  }
+  set file [open $::out_dir/unconstrained_$stage.rpt w]
+  puts $file [join $open \n]
+  close $file
+  if {[llength $open] > 0} {
+    error "[llength $open] unconstrained endpoints, see unconstrained_$stage.rpt"
+  }
+}
+check_endpoints unstitched
+
+# GLOBAL PLACEMENT
+global_placement -timing_driven -density $placement_density -random_seed 1
+
+# SCAN CHAINS
+source $project/flow/scan_stitch.tcl
+
+# REPAIR AND LEGALIZATION
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -skip_pin_swap
+detailed_placement
+check_placement
+check_endpoints stitched
+
+# TIMING
+estimate_parasitics -placement
+report_checks -path_delay max -corner slow -group_path_count 20 -endpoint_path_count 1 \
+  -fields {slew cap fanout} -digits 3 > $out_dir/setup_paths.rpt
+report_checks -path_delay max -corner slow -group_path_count 200 -endpoint_path_count 1 \
+  -format end > $out_dir/setup_ends.rpt
+# The forwarded clock's pad delay is left out of its ideal edge until the tree is built, so
+# the output link (group out_clk) is reported apart and judged after clock tree synthesis.
+set wns 0.0
+set tns 0.0
+set link_wns 0.0
+foreach path [find_timing_paths -path_delay max -corner slow -group_path_count 100000 \
+    -endpoint_path_count 1 -slack_max 0] {
+  set slack [get_property $path slack]
+  set clock [get_property $path endpoint_clock]
+  if {$clock ne "" && [get_property $clock full_name] eq "out_clk"} {
+    set link_wns [expr {min($link_wns, $slack)}]
+    continue
+  }
+  set wns [expr {min($wns, $slack)}]
+  set tns [expr {$tns + $slack}]
+}
+puts [format "timing: slow corner setup WNS %.3f ns, TNS %.3f ns, output link %.3f ns at ideal clocks" \
+  $wns $tns $link_wns]
+report_design_area
+
+write_db $out_dir/$top.odb
+write_def $out_dir/$top.def
+# The netlist leaves out the pad ring's corners and bond pads, which have no logic.
+set physical_cells {}
+foreach lib [$::db getLibs] {
+  foreach master [$lib getMasters] {
+    if {[string match {sg13g2_Corner} [$master getName]] || [string match {bondpad_*} [$master getName]]} {
+      lappend physical_cells [$master getName]
+    }
+  }
+}
+write_verilog -remove_cells $physical_cells $out_dir/$top.v

@@ -1,0 +1,84 @@
+# KIT
+set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set project [file normalize [file dirname [info script]]/..]
+
+# The technology, cell and pad views are the flow platform's, which sign-off reads too.
+set tech_lef $platform/lef/sg13g2_tech.lef
+set cell_lefs [list \
+  $platform/lef/sg13g2_stdcell.lef \
+  $platform/lef/sg13g2_io.lef \
+  $platform/lef/bondpad_70x70.lef]
+
+set sram_cells {
+  RM_IHPSG13_2P_256x32_c2_bm_bist
+  RM_IHPSG13_1P_256x16_c2_bm_bist
+  RM_IHPSG13_1P_256x32_c2_bm_bist
+  RM_IHPSG13_1P_256x64_c2_bm_bist
+}
+foreach cell $sram_cells {
+  lappend cell_lefs $kit/sg13g2_sram/lef/$cell.lef
+}
+
+# MONITOR VIEWS
+# The monitor's views may be replaced by stand-ins while they are written.
+if {[info exists ::env(TPMON_VIEWS)]} {
+  set tpmon_views $::env(TPMON_VIEWS)
+} else {
+  set tpmon_views $project/views/tpmon
+}
+lappend cell_lefs $tpmon_views/tpmon.lef
+
+# CORNERS
+set corner_suffix(slow) {slow_1p08V_125C io_slow_1p08V_3p0V_125C slow_1p08V_125C slow}
+set corner_suffix(fast) {fast_1p32V_m40C io_fast_1p32V_3p6V_m40C fast_1p32V_m55C fast}
+
+proc corner_libs {corner} {
+  lassign $::corner_suffix($corner) cells io sram monitor
+  set libs [list $::kit/sg13g2_stdcell/lib/sg13g2_stdcell_$cells.lib \
+                 $::kit/sg13g2_io/lib/sg13g2_$io.lib]
+  foreach cell $::sram_cells {
+    lappend libs $::kit/sg13g2_sram/lib/${cell}_$sram.lib
+  }
+  lappend libs $::tpmon_views/tpmon_$monitor.lib
+  return $libs
+}
+
+# DESIGN
+set top chervil_ctp
+set event_slots 8
+if {[info exists ::env(EVENT_SLOTS)] && $::env(EVENT_SLOTS) ne ""} {
+  set event_slots $::env(EVENT_SLOTS)
+}
+
+# Pads are never used as logic. Synthesis maps to plain flops, which become scan flops in
+# the layout, and latches and clock gates come only from the RTL and the scan stitcher.
+set layout_dont_use {sg13g2_IOPad* sg13g2_Filler* sg13g2_Corner bondpad_* sg13g2_sighold
+  sg13g2_dlh* sg13g2_dll* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_antennanp sg13g2_decap_* sg13g2_fill_*}
+set dont_use_cells [concat $layout_dont_use sg13g2_sdf*]
+
+# PLACEMENT AND ROUTING
+set signal_layers Metal2-Metal5
+set placement_density 0.6
+
+# TIMING
+set setup_uncertainty_share 0.03
+set ocv_derate 0.05
+set threads 4
+
+proc read_libraries {} {
+  read_lef $::tech_lef
+  foreach lef $::cell_lefs {
+    read_lef $lef
+  }
+  define_corners slow fast
+  foreach corner {slow fast} {
+    foreach lib [corner_libs $corner] {
+      read_liberty -corner $corner $lib
+    }
+  }
+}
+
+proc set_wire_values {} {
+  source $::platform/setRC.tcl
+}
