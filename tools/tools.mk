@@ -9,6 +9,7 @@ PNR_RUN = laypnr -exit
 
 # PICTURES
 PICTURE_RUN = QT_QPA_PLATFORM=offscreen openroad -no_splash -gui -exit
+PICTURE_SHRINK = convert -colors 64
 
 # EQUIVALENCE
 EQUIV_VERSION := $(shell eqcheck --version 2>&1 | head -1)
@@ -19,4 +20,9 @@ EQUIV_PADS = tools/eqcheck_pads.v
 EQUIV_PAD_MAP = -e 's/\bsg13g2_IOPadIn\b/eqcheck_pad_in/' -e 's/\bsg13g2_IOPadOut\(16\|30\)mA\b/eqcheck_pad_out/'
 
 # SIGN-OFF
-SIGNOFF_RUN = signoff run
+SIGNOFF_RUN = signoff run -j 4
+
+# VERSIONS
+# Each tool of the flow with the option that prints its version.
+TOOL_VERSIONS := gatesyn:--version laypnr:-version eqcheck:--version openroad:-version \
+  signoff:--version python3:--version convert:--version
