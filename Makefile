@@ -1,7 +1,7 @@
 include tools/tools.mk
 
 TOP := chervil_ctp
-BUILD := build
+BUILD ?= build
 RTL := $(filter-out rtl/tpmon.sv,$(sort $(wildcard rtl/*.sv)))
 SDC := constraints/func.sdc
 MONITOR := $(wildcard views/tpmon/tpmon.lef views/tpmon/tpmon_*.lib)
@@ -12,10 +12,13 @@ export EVENT_SLOTS
 SYNTH_DIR := $(BUILD)/synth
 FLOORPLAN_DIR := $(BUILD)/floorplan
 PLACE_DIR := $(BUILD)/place
+CTS_DIR := $(BUILD)/cts
+ROUTE_DIR := $(BUILD)/route
 CHECK_DIR := $(BUILD)/check
-EQUIV_DIR := $(realpath $(BUILD))/equivalence
+EQUIV_DIR := $(realpath $(shell mkdir -p $(BUILD) && echo $(BUILD)))/equivalence
 
-.PHONY: all synth floorplan place picture check-floorplan check-floorplan-bad eqcheck early clean FORCE
+.PHONY: all check-tools ci bench synth floorplan place cts route picture route-pictures check-floorplan check-floorplan-bad \
+  eqcheck early clean FORCE
 .DELETE_ON_ERROR:
 
 all: place picture check-floorplan
@@ -58,7 +61,8 @@ $(FLOORPLAN_DIR)/$(TOP).odb: $(FLOORPLAN_DIR)/inputs.sha
 floorplan: $(FLOORPLAN_DIR)/$(TOP).odb
 
 # PLACEMENT
-PLACE_INPUTS := $(FLOORPLAN_DIR)/$(TOP).odb $(SDC) $(SETUP) flow/place.tcl flow/scan_stitch.tcl
+PLACE_INPUTS := $(FLOORPLAN_DIR)/$(TOP).odb $(SDC) $(SETUP) flow/place.tcl flow/scan_stitch.tcl \
+  flow/channel_check.tcl flow/report.tcl
 
 $(PLACE_DIR)/inputs.sha: $(FLOORPLAN_DIR)/$(TOP).odb FORCE
 	$(call stamp,$(PLACE_INPUTS),$(PNR_VERSION))
@@ -66,9 +70,35 @@ $(PLACE_DIR)/inputs.sha: $(FLOORPLAN_DIR)/$(TOP).odb FORCE
 $(PLACE_DIR)/$(TOP).def: $(PLACE_DIR)/inputs.sha
 	FLOORPLAN_DB=$(FLOORPLAN_DIR)/$(TOP).odb OUT_DIR=$(PLACE_DIR) $(PNR_RUN) flow/place.tcl \
 	  > $(PLACE_DIR)/place.log 2>&1 || { tail -20 $(PLACE_DIR)/place.log; exit 1; }
-	@grep -E '^(scan|timing):' $(PLACE_DIR)/place.log
+	@grep -E '^(scan|channel|timing):' $(PLACE_DIR)/place.log
 
 place: $(PLACE_DIR)/$(TOP).def
+
+# CLOCK TREES
+CTS_INPUTS := $(PLACE_DIR)/$(TOP).odb $(SDC) $(SETUP) flow/cts.tcl flow/clock_report.tcl flow/report.tcl
+
+$(CTS_DIR)/inputs.sha: $(PLACE_DIR)/$(TOP).def FORCE
+	$(call stamp,$(CTS_INPUTS),$(PNR_VERSION))
+
+$(CTS_DIR)/$(TOP).def: $(CTS_DIR)/inputs.sha
+	PLACE_DB=$(PLACE_DIR)/$(TOP).odb OUT_DIR=$(CTS_DIR) $(PNR_RUN) flow/cts.tcl \
+	  > $(CTS_DIR)/cts.log 2>&1 || { tail -20 $(CTS_DIR)/cts.log; exit 1; }
+	@grep -E '^(cts|clock|timing):' $(CTS_DIR)/cts.log
+
+cts: $(CTS_DIR)/$(TOP).def
+
+# ROUTING
+ROUTE_INPUTS := $(CTS_DIR)/$(TOP).odb $(SDC) $(SETUP) flow/route.tcl flow/clock_report.tcl flow/report.tcl
+
+$(ROUTE_DIR)/inputs.sha: $(CTS_DIR)/$(TOP).def FORCE
+	$(call stamp,$(ROUTE_INPUTS),$(PNR_VERSION))
+
+$(ROUTE_DIR)/$(TOP).def: $(ROUTE_DIR)/inputs.sha
+	CTS_DB=$(CTS_DIR)/$(TOP).odb OUT_DIR=$(ROUTE_DIR) $(PNR_RUN) flow/route.tcl \
+	  > $(ROUTE_DIR)/route.log 2>&1 || { tail -20 $(ROUTE_DIR)/route.log; exit 1; }
+	@grep -E '^(route|clock|timing):' $(ROUTE_DIR)/route.log
+
+route: $(ROUTE_DIR)/$(TOP).def
 
 # PICTURE
 doc/layout_placed.png: $(PLACE_DIR)/$(TOP).def flow/picture.tcl
@@ -77,6 +107,22 @@ doc/layout_placed.png: $(PLACE_DIR)/$(TOP).def flow/picture.tcl
 	@test $$(stat -c %s $@) -lt 300000 || { echo "$@ is over 300 kB"; exit 1; }
 
 picture: doc/layout_placed.png
+
+# The routing pictures are reduced to 64 colours to stay small.
+doc/congestion_global_route.png: $(ROUTE_DIR)/$(TOP).def flow/congestion_picture.tcl
+	DEF=$(ROUTE_DIR)/global_route.def IMAGE=$(realpath $(ROUTE_DIR))/congestion.png \
+	  $(PICTURE_RUN) flow/congestion_picture.tcl > $(ROUTE_DIR)/congestion_picture.log 2>&1 \
+	  || { tail -20 $(ROUTE_DIR)/congestion_picture.log; exit 1; }
+	$(PICTURE_SHRINK) $(ROUTE_DIR)/congestion.png $@
+	@test $$(stat -c %s $@) -lt 300000 || { echo "$@ is over 300 kB"; exit 1; }
+
+doc/layout_routed.png: $(ROUTE_DIR)/$(TOP).def flow/picture.tcl
+	DEF=$(ROUTE_DIR)/$(TOP).def IMAGE=$(realpath $(ROUTE_DIR))/layout.png LAYERS="Metal2 Metal3 Metal4 Metal5" \
+	  $(PICTURE_RUN) flow/picture.tcl > $(ROUTE_DIR)/picture.log 2>&1 || { tail -20 $(ROUTE_DIR)/picture.log; exit 1; }
+	$(PICTURE_SHRINK) $(ROUTE_DIR)/layout.png $@
+	@test $$(stat -c %s $@) -lt 300000 || { echo "$@ is over 300 kB"; exit 1; }
+
+route-pictures: doc/congestion_global_route.png doc/layout_routed.png
 
 # FLOORPLAN CHECKS
 check-floorplan: $(PLACE_DIR)/$(TOP).def
@@ -118,11 +164,33 @@ eqcheck: $(PLACE_DIR)/$(TOP).def $(EQUIV_DIR)/inputs/reference.v
 	sed -e 's|@LIBS@|$(EQUIV_LIB_LIST)|' $(EQUIV_JOB) > $(EQUIV_DIR)/job.yaml
 	cd $(EQUIV_DIR) && $(EQUIV_RUN) job.yaml > equivalence.log 2>&1; status=$$?; tail -2 equivalence.log; exit $$status
 
-# EARLY SIGN-OFF
+# SIGN-OFF
+SIGNOFF_DIR := $(BUILD)/signoff
+CI_CHECKS ?= lock,design,bench
+
 early: $(PLACE_DIR)/$(TOP).def
-	$(SIGNOFF_RUN) signoff/$(TOP).toml --early $(PLACE_DIR)/$(TOP).def
+	$(SIGNOFF_RUN) signoff/$(TOP).toml --early $(PLACE_DIR)/$(TOP).def --out $(SIGNOFF_DIR)/early
+
+bench:
+	$(SIGNOFF_RUN) signoff/$(TOP).toml --only bench --out $(SIGNOFF_DIR)/bench
+
+# CONTINUOUS INTEGRATION
+# The steps run in this order, and the first failure stops the run.
+ci:
+	$(SIGNOFF_RUN) signoff/$(TOP).toml --only $(CI_CHECKS) --out $(SIGNOFF_DIR)/ci_bench
+	$(MAKE) -j 1 synth floorplan place check-floorplan check-floorplan-bad eqcheck early
+
+# TOOLS
+check-tools:
+	@missing=0; \
+	for entry in $(TOOL_VERSIONS); do \
+	  tool=$${entry%%:*}; option=$${entry#*:}; \
+	  if command -v $$tool > /dev/null; then \
+	    printf '%-10s %s\n' $$tool "$$($$tool $$option 2>&1 | grep -v '^ *$$' | head -1)"; \
+	  else echo "$$tool: not found on PATH"; missing=1; fi; \
+	done; exit $$missing
 
 clean:
-	rm -rf $(SYNTH_DIR) $(FLOORPLAN_DIR) $(PLACE_DIR) $(CHECK_DIR) $(EQUIV_DIR)
+	rm -rf $(SYNTH_DIR) $(FLOORPLAN_DIR) $(PLACE_DIR) $(CTS_DIR) $(ROUTE_DIR) $(CHECK_DIR) $(EQUIV_DIR)
 
 FORCE:

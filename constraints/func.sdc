@@ -39,6 +39,10 @@ set_timing_derate -late -cell_delay 1.05
 set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
 
+# The analog pads are timed from a typical view only, so they take twice the derate.
+set_timing_derate -early -cell_delay 0.90 [get_cells {u_pad_avdd u_pad_avss}]
+set_timing_derate -late -cell_delay 1.10 [get_cells {u_pad_avdd u_pad_avss}]
+
 source /opt/signoff/sdc.tcl
 
 # LINK INPUTS
@@ -87,6 +91,13 @@ set crossings {
     spi_sclk  clk_core    clk_core spi_sclk
 }
 foreach {launch capture} $crossings {
+    set_max_delay 7.0 -ignore_clock_latency -from [get_clocks $launch] -to [get_clocks $capture]
+    set_false_path -hold -from [get_clocks $launch] -to [get_clocks $capture]
+}
+
+# The scan chains join two more pairs of trees, each through a lockup latch into a scan data
+# pin, which counts only while shifting. Those paths get the same bound.
+foreach {launch capture} {lnk_a_clk spi_sclk spi_sclk clk_sys} {
     set_max_delay 7.0 -ignore_clock_latency -from [get_clocks $launch] -to [get_clocks $capture]
     set_false_path -hold -from [get_clocks $launch] -to [get_clocks $capture]
 }

@@ -20,6 +20,10 @@ set_timing_derate -late -cell_delay 1.05
 set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
 
+# The analog pads are timed from a typical view only, so they take twice the derate.
+set_timing_derate -early -cell_delay 0.90 [get_cells {u_pad_avdd u_pad_avss}]
+set_timing_derate -late -cell_delay 1.10 [get_cells {u_pad_avdd u_pad_avss}]
+
 source /opt/signoff/sdc.tcl
 
 # TESTER INPUTS AND OUTPUTS

@@ -11,8 +11,15 @@ read_def $::env(DEF)
 # and thrown away before the view is fitted.
 save_image [file rootname $::env(IMAGE)].tmp.png
 gui::fit
+# Metal is hidden unless LAYERS names it.
+set shown {}
+if {[info exists ::env(LAYERS)]} {
+  set shown $::env(LAYERS)
+}
 foreach layer {Metal1 Via1 Metal2 Via2 Metal3 Via3 Metal4 Via4 Metal5 TopVia1 TopMetal1 TopVia2 TopMetal2} {
-  gui::set_display_controls "Layers/$layer" visible false
+  if {$layer ni $shown} {
+    gui::set_display_controls "Layers/$layer" visible false
+  }
 }
 gui::set_display_controls "Misc/Scale bar" visible false
 

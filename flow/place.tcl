@@ -1,4 +1,5 @@
 source [file dirname [info script]]/setup.tcl
+source $project/flow/report.tcl
 
 set out_dir $::env(OUT_DIR)
 set_thread_count $threads
@@ -78,37 +79,31 @@ global_placement -timing_driven -density $placement_density -random_seed 1
 source $project/flow/scan_stitch.tcl
 
 # REPAIR AND LEGALIZATION
+# scan_en and scan_mode are held by case analysis, and -case_ports has their nets buffered too.
 estimate_parasitics -placement
-repair_design
+repair_design -case_ports
+
+# FORWARDED CLOCK
+# out_clk leaves through its own input pad, the scan mux, an inverter and an output pad, none
+# of which an ideal clock counts. The system tree is built here so that clk_sys and out_clk can
+# be propagated, and the output link is timed as it will be. The tree builder propagates every
+# clock, so the others are set ideal again. Clock tree synthesis rebuilds this tree.
+set sys_tree [[[$block findInst u_out_clk_inv] findITerm A] getNet]
+clock_tree_synthesis -clk_nets [$sys_tree getName] {*}$cts_settings
+unset_propagated_clock [all_clocks]
+set_propagated_clock [get_clocks {clk_sys out_clk}]
+estimate_parasitics -placement
+
 repair_timing -setup -skip_pin_swap
 detailed_placement
 check_placement
+source $project/flow/channel_check.tcl
 check_endpoints stitched
 
 # TIMING
+# Clocks other than clk_sys and out_clk are still ideal, so hold is judged only at the output link.
 estimate_parasitics -placement
-report_checks -path_delay max -corner slow -group_path_count 20 -endpoint_path_count 1 \
-  -fields {slew cap fanout} -digits 3 > $out_dir/setup_paths.rpt
-report_checks -path_delay max -corner slow -group_path_count 200 -endpoint_path_count 1 \
-  -format end > $out_dir/setup_ends.rpt
-# The forwarded clock's pad delay is left out of its ideal edge until the tree is built, so
-# the output link (group out_clk) is reported apart and judged after clock tree synthesis.
-set wns 0.0
-set tns 0.0
-set link_wns 0.0
-foreach path [find_timing_paths -path_delay max -corner slow -group_path_count 100000 \
-    -endpoint_path_count 1 -slack_max 0] {
-  set slack [get_property $path slack]
-  set clock [get_property $path endpoint_clock]
-  if {$clock ne "" && [get_property $clock full_name] eq "out_clk"} {
-    set link_wns [expr {min($link_wns, $slack)}]
-    continue
-  }
-  set wns [expr {min($wns, $slack)}]
-  set tns [expr {$tns + $slack}]
-}
-puts [format "timing: slow corner setup WNS %.3f ns, TNS %.3f ns, output link %.3f ns at ideal clocks" \
-  $wns $tns $link_wns]
+report_stage $out_dir
 report_design_area
 
 write_db $out_dir/$top.odb

@@ -60,10 +60,21 @@ set dont_use_cells [concat $layout_dont_use sg13g2_sdf*]
 # PLACEMENT AND ROUTING
 set signal_layers Metal2-Metal5
 set placement_density 0.6
+set route_adjustments {Metal2 0.4 Metal3 0.3 Metal4 0.05 Metal5 0.1}
+
+# Detailed routing starts only from a global route whose worst setup slack is above this.
+set route_setup_floor -0.36
+
+# CLOCK TREES
+# The kit's fanout limit of 8 holds on clock nets too, and repeaters on long clock wires stand
+# at most 160 um apart (the tree builder takes no less than 40 rows).
+set cts_settings {-sink_clustering_size 8 -distance_between_buffers 160}
+set cts_max_skew 0.15
 
 # TIMING
 set setup_uncertainty_share 0.03
 set ocv_derate 0.05
+set sram_hold_margin 0.1
 set threads 4
 
 proc read_libraries {} {

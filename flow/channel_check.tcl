@@ -1,0 +1,105 @@
+# ESTIMATOR CHANNEL
+# The channel between the walk and weight tables carries the estimator's wiring to the north
+# strip and the cluster builder, and holds only estimator cells. Synthesis is flat, so a gate
+# counts as the estimator's when every register or macro input in its fan-out cone lies in
+# u_estimate. The estimator needs about twice the channel's area, so it cannot be fenced there.
+# The placer keeps the channel to it unasked, and this check holds it to that.
+set channel_limit 0.02
+set dbu [$block getDbUnitsPerMicron]
+
+proc unit_of {name} {
+  if {[regexp {^(u_[a-z0-9_]+)[./]} [string map {\\ {}} $name] -> unit]} {
+    return $unit
+  }
+  return ""
+}
+
+# Units whose register or macro inputs each gate drives, through any depth of logic.
+proc cone_units {} {
+  set units [dict create]
+  set queue {}
+  foreach inst [$::block getInsts] {
+    set master [$inst getMaster]
+    set unit [unit_of [$inst getName]]
+    if {$unit eq "" || !([$master isSequential] || [$master isBlock])} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend queue [list [$iterm getNet] $unit]
+      }
+    }
+  }
+  set seen [dict create]
+  while {[llength $queue]} {
+    set queue [lassign $queue item]
+    lassign $item net unit
+    if {[dict exists $seen [$net getId],$unit]} {
+      continue
+    }
+    dict set seen [$net getId],$unit 1
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {![$iterm isOutputSignal] || [$master isSequential] || [$master getType] ne "CORE"} {
+        continue
+      }
+      set name [$inst getName]
+      if {[dict exists $units $name] && $unit in [dict get $units $name]} {
+        continue
+      }
+      dict lappend units $name $unit
+      foreach input [$inst getITerms] {
+        if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+          lappend queue [list [$input getNet] $unit]
+        }
+      }
+    }
+  }
+  return $units
+}
+
+proc macro_box {pattern} {
+  foreach inst [$::block getInsts] {
+    if {[regexp $pattern [string map {\\ {}} [$inst getName]]]} {
+      return [$inst getBBox]
+    }
+  }
+  error "channel: no instance matches $pattern"
+}
+
+set walk [macro_box {^u_estimate[./]u_walk_table[./]u_mem$}]
+set weight [macro_box {^u_estimate[./]u_weight_table[./]u_mem$}]
+set channel [list [$weight xMin] [$walk yMax] [[$block getCoreArea] xMax] [$weight yMin]]
+lassign $channel cx0 cy0 cx1 cy1
+
+set units [cone_units]
+set own 0.0
+set other 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getType] ne "CORE"} {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  if {$x < $cx0 || $x >= $cx1 || $y < $cy0 || $y >= $cy1} {
+    continue
+  }
+  set name [$inst getName]
+  set unit [unit_of $name]
+  if {$unit eq "" && [dict exists $units $name]} {
+    set unit [dict get $units $name]
+  }
+  set area [expr {[$master getWidth] * [$master getHeight] / double($dbu) / $dbu}]
+  if {$unit eq "u_estimate" || $unit eq ""} {
+    set own [expr {$own + $area}]
+  } else {
+    set other [expr {$other + $area}]
+  }
+}
+set share [expr {$other / max(1.0, $own + $other)}]
+puts [format "channel: %.0f um2 of estimator cells and %.0f um2 of other logic (%.1f%%) between the tables" \
+  $own $other [expr {100 * $share}]]
+if {$share > $channel_limit} {
+  error "channel: other logic takes over [expr {100 * $channel_limit}]% of the estimator channel"
+}

@@ -1,0 +1,39 @@
+Runs
+====
+
+Each row is one run of the flow that decided something. Setup is the worst slack over all
+path groups at the slow corner and hold the worst at the fast corner, both in func with 5%
+OCV and 3% setup uncertainty. A positive figure means the stage meets. Overflow counts the
+gcell edges over the adjusted capacity after global route. DRC counts the router's markers
+after detailed route. Area is the cell area from the placer's report, with its share of the
+core. All runs are with ``EVENT_SLOTS`` = 8 at 4 threads.
+
+====================  ==========  ===========  ========  ========  ========  ========  ========  ===========  ======================
+Run                   Date        Commit       Stage     Setup     TNS       Hold      Overflow  DRC          Area (um2, core)
+                                                         (ns)      (ns)      (ns)
+====================  ==========  ===========  ========  ========  ========  ========  ========  ===========  ======================
+placement_first       2026-12-22  17e1ece      place     -3.013    -50.9     --        --        --           1,722,628 (60%)
+                                                         [1]_
+forwarded_clock       2026-12-22  uncommitted  place     +0.190    0.000     -0.270    --        --           1,721,923 (60%)
+                                                                             [2]_
+clock_trees_first     2026-12-22  uncommitted  cts       +0.172    0.000     +0.048    --        --           1,768,406 (61%)
+clock_trees           2026-12-22  uncommitted  cts       +0.611    0.000     +0.035    --        --           1,770,044 (61%)
+route_stock_adjust    2026-12-22  uncommitted  groute    +0.204    0.000     +0.045    11        --           --
+route_soft_blockage   2026-12-22  uncommitted  groute    +0.184    0.000     +0.072    11        --           --
+route_first           2026-12-22  uncommitted  droute    -1.295    -3.075    +0.016    0         2,852 [3]_   1,780,312 (62%)
+capture_tap           2026-12-22  uncommitted  groute    +0.540    0.000     +0.067    1         --           --
+capture_delay         2026-12-22  uncommitted  groute    +0.684    0.000     +0.070    1         --           --
+route_region_adjust   2026-12-22  uncommitted  groute    +0.755    0.000     +0.073    15        --           --
+route_second          2026-12-22  uncommitted  droute    -0.289    -5.327    +0.030    0         2,852 [3]_   1,780,811 (62%)
+route_repaired        2026-12-22  uncommitted  droute    +0.236    0.000     +0.080    0         2,852 [3]_   1,785,094 (62%)
+====================  ==========  ===========  ========  ========  ========  ========  ========  ===========  ======================
+
+.. [1] The output link with ideal clocks. The figure without it was 0.000 ns.
+.. [2] Only ``clk_sys`` and ``out_clk`` are propagated at placement, so hold elsewhere is
+   that of ideal clocks.
+.. [3] All on the supply structures of the pad ring and the monitor supply, none on signal
+   nets. See the routing record.
+
+The placement and tree stages are timed on placement parasitics, the global-route stage on
+global routes, and the routed stages on extracted parasitics. The records behind the rows
+are the output link, the clock trees and the first routing.
