@@ -1,4 +1,5 @@
 include tools/tools.mk
+include checks/checks.mk
 
 TOP := chervil_ctp
 BUILD ?= build
