@@ -1,5 +1,4 @@
 include tools/tools.mk
-include checks/checks.mk
 
 TOP := chervil_ctp
 BUILD ?= build
@@ -195,3 +194,4 @@ clean:
 	rm -rf $(SYNTH_DIR) $(FLOORPLAN_DIR) $(PLACE_DIR) $(CTS_DIR) $(ROUTE_DIR) $(CHECK_DIR) $(EQUIV_DIR)
 
 FORCE:
+include checks/checks.mk
