@@ -32,7 +32,7 @@ foreach lef $cell_lefs {
   read_lef $lef
 }
 
-read_rtl -top $top -parameter EVENT_SLOTS=$event_slots {*}$rtl_files
+read_rtl -top $top {*}$rtl_parameters {*}$rtl_files
 
 # REGISTERS
 # Registers keep their names and polarity so that the equivalence and RTL checks pair them.
