@@ -6,7 +6,8 @@ RTL := $(filter-out rtl/tpmon.sv,$(sort $(wildcard rtl/*.sv)))
 SDC := constraints/func.sdc
 MONITOR := $(wildcard views/tpmon/tpmon.lef views/tpmon/tpmon_*.lib)
 SETUP := flow/setup.tcl $(MONITOR)
-EVENT_SLOTS ?= 8
+# Empty keeps the RTL's own EVENT_SLOTS.
+EVENT_SLOTS ?=
 export EVENT_SLOTS
 
 SYNTH_DIR := $(BUILD)/synth
@@ -15,10 +16,11 @@ PLACE_DIR := $(BUILD)/place
 CTS_DIR := $(BUILD)/cts
 ROUTE_DIR := $(BUILD)/route
 CHECK_DIR := $(BUILD)/check
-EQUIV_DIR := $(realpath $(shell mkdir -p $(BUILD) && echo $(BUILD)))/equivalence
+BUILD_REAL := $(realpath $(shell mkdir -p $(BUILD) && echo $(BUILD)))
+EQUIV_DIR := $(BUILD_REAL)/equivalence
 
-.PHONY: all check-tools ci bench synth floorplan place cts route picture route-pictures check-floorplan check-floorplan-bad \
-  eqcheck early clean FORCE
+.PHONY: all check-tools ci bench synth floorplan place cts route gds picture route-pictures check-floorplan \
+  check-floorplan-bad eqcheck early signoff clean FORCE
 .DELETE_ON_ERROR:
 
 all: place picture check-floorplan
@@ -100,6 +102,26 @@ $(ROUTE_DIR)/$(TOP).def: $(ROUTE_DIR)/inputs.sha
 
 route: $(ROUTE_DIR)/$(TOP).def
 
+# GDS
+# The routed DEF is streamed with the cells' own layouts, filled, and closed by the kit's
+# seal ring, all in the design's top cell.
+GDS_DIR := $(BUILD)/gds
+KLAYOUT_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
+
+$(GDS_DIR)/$(TOP).gds: $(ROUTE_DIR)/$(TOP).def flow/gds.py flow/fill.py
+	@mkdir -p $(@D)
+	klayout -zz -r flow/gds.py -rd def_file=$< -rd out_file=$(GDS_DIR)/streamed.gds \
+	  > $(GDS_DIR)/gds.log 2>&1 || { tail -20 $(GDS_DIR)/gds.log; exit 1; }
+	klayout -zz -r flow/fill.py -rd gds_file=$(GDS_DIR)/streamed.gds -rd out_file=$(GDS_DIR)/filled.gds \
+	  > $(GDS_DIR)/fill.log 2>&1 || { tail -20 $(GDS_DIR)/fill.log; exit 1; }
+	die=$$(awk '/^DIEAREA/ {print $$7 / 1000; exit}' $<); \
+	PDK=ihp-sg13g2 KLAYOUT_PATH=$(KLAYOUT_KIT) klayout -n sg13g2 -zz -r $(KLAYOUT_KIT)/tech/scripts/sealring.py \
+	  -rd width=$$die -rd height=$$die -rd input=$(GDS_DIR)/filled.gds -rd output=$@ \
+	  > $(GDS_DIR)/sealring.log 2>&1 || { tail -20 $(GDS_DIR)/sealring.log; exit 1; }
+	@grep -h '^\(gds\|fill\):' $(GDS_DIR)/gds.log $(GDS_DIR)/fill.log
+
+gds: $(GDS_DIR)/$(TOP).gds
+
 # PICTURE
 doc/layout_placed.png: $(PLACE_DIR)/$(TOP).def flow/picture.tcl
 	DEF=$(PLACE_DIR)/$(TOP).def IMAGE=$(realpath .)/$@ $(PICTURE_RUN) flow/picture.tcl \
@@ -110,14 +132,14 @@ picture: doc/layout_placed.png
 
 # The routing pictures are reduced to 64 colours to stay small.
 doc/congestion_global_route.png: $(ROUTE_DIR)/$(TOP).def flow/congestion_picture.tcl
-	DEF=$(ROUTE_DIR)/global_route.def IMAGE=$(realpath $(ROUTE_DIR))/congestion.png \
+	DEF=$(ROUTE_DIR)/global_route.def IMAGE=$(abspath $(ROUTE_DIR))/congestion.png \
 	  $(PICTURE_RUN) flow/congestion_picture.tcl > $(ROUTE_DIR)/congestion_picture.log 2>&1 \
 	  || { tail -20 $(ROUTE_DIR)/congestion_picture.log; exit 1; }
 	$(PICTURE_SHRINK) $(ROUTE_DIR)/congestion.png $@
 	@test $$(stat -c %s $@) -lt 300000 || { echo "$@ is over 300 kB"; exit 1; }
 
 doc/layout_routed.png: $(ROUTE_DIR)/$(TOP).def flow/picture.tcl
-	DEF=$(ROUTE_DIR)/$(TOP).def IMAGE=$(realpath $(ROUTE_DIR))/layout.png LAYERS="Metal2 Metal3 Metal4 Metal5" \
+	DEF=$(ROUTE_DIR)/$(TOP).def IMAGE=$(abspath $(ROUTE_DIR))/layout.png LAYERS="Metal2 Metal3 Metal4 Metal5" \
 	  $(PICTURE_RUN) flow/picture.tcl > $(ROUTE_DIR)/picture.log 2>&1 || { tail -20 $(ROUTE_DIR)/picture.log; exit 1; }
 	$(PICTURE_SHRINK) $(ROUTE_DIR)/layout.png $@
 	@test $$(stat -c %s $@) -lt 300000 || { echo "$@ is over 300 kB"; exit 1; }
@@ -143,7 +165,7 @@ check-floorplan-bad: $(CHECK_DIR)/flipped.def
 # the I/O library as synthesis read it.
 KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 EQUIV_LIB_FILES := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-  $(realpath $(SYNTH_DIR))/sg13g2_io_slow_1p08V_3p0V_125C.lib \
+  $(BUILD_REAL)/synth/sg13g2_io_slow_1p08V_3p0V_125C.lib \
   $(foreach cell,2P_256x32 1P_256x16 1P_256x32 1P_256x64,$(KIT)/sg13g2_sram/lib/RM_IHPSG13_$(cell)_c2_bm_bist_slow_1p08V_125C.lib) \
   $(realpath views/tpmon/tpmon_slow.lib)
 EQUIV_LIBS = $(foreach lib,$(EQUIV_LIB_FILES),--lib $(lib))
@@ -152,7 +174,7 @@ EQUIV_LIB_LIST = $(subst $(eval) ,$(comma) ,$(foreach lib,$(EQUIV_LIB_FILES),'$(
 
 $(EQUIV_DIR)/inputs/reference.v: $(RTL) $(SETUP) $(SYNTH_DIR)/$(TOP).v $(EQUIV_JOB) $(EQUIV_PADS) tools/tools.mk
 	@mkdir -p $(@D)
-	$(SYNTH_REF) --top $(TOP) -G EVENT_SLOTS=$(or $(EVENT_SLOTS),8) $(EQUIV_LIBS) -o $@ $(RTL) \
+	$(SYNTH_REF) --top $(TOP) $(if $(EVENT_SLOTS),-G EVENT_SLOTS=$(EVENT_SLOTS)) $(EQUIV_LIBS) -o $@ $(RTL) \
 	  > $(EQUIV_DIR)/reference.log 2>&1 || { tail -20 $(EQUIV_DIR)/reference.log; exit 1; }
 
 eqcheck: $(PLACE_DIR)/$(TOP).def $(EQUIV_DIR)/inputs/reference.v
@@ -174,6 +196,10 @@ early: $(PLACE_DIR)/$(TOP).def
 bench:
 	$(SIGNOFF_RUN) signoff/$(TOP).toml --only bench --out $(SIGNOFF_DIR)/bench
 
+# The whole sign-off, on the netlist, routed DEF and GDS of this build.
+signoff: $(SYNTH_DIR)/$(TOP).v $(ROUTE_DIR)/$(TOP).def $(GDS_DIR)/$(TOP).gds
+	$(SIGNOFF_RUN) signoff/$(TOP).toml -D build=$(BUILD) --out $(SIGNOFF_DIR)/full
+
 # CONTINUOUS INTEGRATION
 # The steps run in this order, and the first failure stops the run.
 ci:
@@ -191,7 +217,7 @@ check-tools:
 	done; exit $$missing
 
 clean:
-	rm -rf $(SYNTH_DIR) $(FLOORPLAN_DIR) $(PLACE_DIR) $(CTS_DIR) $(ROUTE_DIR) $(CHECK_DIR) $(EQUIV_DIR)
+	rm -rf $(SYNTH_DIR) $(FLOORPLAN_DIR) $(PLACE_DIR) $(CTS_DIR) $(ROUTE_DIR) $(GDS_DIR) $(CHECK_DIR) $(EQUIV_DIR)
 
 FORCE:
 include checks/checks.mk

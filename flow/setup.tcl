@@ -46,9 +46,9 @@ proc corner_libs {corner} {
 
 # DESIGN
 set top chervil_ctp
-set event_slots 8
+set rtl_parameters {}
 if {[info exists ::env(EVENT_SLOTS)] && $::env(EVENT_SLOTS) ne ""} {
-  set event_slots $::env(EVENT_SLOTS)
+  lappend rtl_parameters -parameter EVENT_SLOTS=$::env(EVENT_SLOTS)
 }
 
 # Pads are never used as logic. Synthesis maps to plain flops, which become scan flops in
