@@ -1,7 +1,7 @@
 // Chip top of the chervil timing processor with its pad ring, clocking and units.
 module chervil_ctp #(
   parameter int EVENT_SLOTS = 8,
-  parameter int REORDER_DEPTH = 16  // covers the densest pulse within the skew spread
+  parameter int REORDER_DEPTH = 8
 ) (
   input  wire        lnk_a_clk,
   input  wire  [7:0] lnk_a_data,

@@ -1,4 +1,3 @@
-// Behavioural model of the temperature and process monitor macro.
 module tpmon (
   input  logic        start,
   input  logic        ack,
@@ -82,8 +81,8 @@ module tpmon (
   endtask
 
   // RELEASE
-  // Ready is dropped after ack has been seen; the data is disturbed only
-  // once ready is low.
+  // Ready drops a while after ack is seen, and only then is the data
+  // disturbed.
   always @(posedge ack) begin
     if (ready === 1'b1) begin
       acks_seen++;
