@@ -1,6 +1,6 @@
 // Chip top of the chervil timing processor with its pad ring, clocking and units.
 module chervil_ctp #(
-  parameter int EVENT_SLOTS = 8,
+  parameter int EVENT_SLOTS = 4,
   parameter int REORDER_DEPTH = 8
 ) (
   input  wire        lnk_a_clk,
