@@ -81,7 +81,7 @@ SPI loads the tables and registers and reads status, counters and the monitor re
 
 Two top-level parameters shape the chip:
 
-- ``EVENT_SLOTS`` sets the number of open windows (8, legal 4 to 16). It sets the size of the cluster builder, which is the largest logic block.
+- ``EVENT_SLOTS`` sets the number of open windows (legal 4 to 16, planned 8). It sets the size of the cluster builder. The chip is built with 4, the setting nearest the planned 31,000 cells (see Utilization).
 - ``REORDER_DEPTH`` sets the entries of the reorder stage (8).
 
 Times are counted in u = 1/64 ns. Link times are 18 bits and wrap at 2^18 u (4.096 us).
@@ -646,7 +646,18 @@ Utilization
 - Cell density in the core left after macros and the monitor keep-out ring (20,500 um2): 0.62 / 2.09 = 30%.
 - The pad ring keeps setting the die until macros and cells reach 53% of 2.89 mm2, which is 0.75 mm2 of cells or about 37,600 cells at 20 um2.
 
-The cell area is measured at the first synthesis, and the outline is fixed at RTL freeze from the measured figure.
+Measured at synthesis (run record on ``EVENT_SLOTS``), the design is larger than planned:
+
+===============  =============  ==========
+``EVENT_SLOTS``  logic cells    registers
+===============  =============  ==========
+4                40,408         7,325
+8                45,548         8,283
+12               51,784         9,257
+16               57,286         10,247
+===============  =============  ==========
+
+Each slot adds about 1,400 logic cells to a fixed part of about 34,600, of which the eight estimator lanes take about 11,300. Even at 4 slots the design is 30% over the 31,000-cell estimate, so we build with 4 and keep the function whole. At 4 slots the placed cells take 0.83 mm2 with scan flip-flops, and cells and macros fill 56.7% of the core (placement, ``make place``). The outline is fixed at RTL freeze from the measured figure.
 
 SRAM read and hold
 ~~~~~~~~~~~~~~~~~~
@@ -739,7 +750,7 @@ Figures and their basis
    * - figure
      - basis
    * - 31,000 cells, 0.62 mm2, 48% utilization
-     - estimate, measured at the first synthesis
+     - plan estimate; measured 40,408 logic cells at 4 slots, 56.7% placed utilization
    * - die 2,400 um, core about 1,700 um
      - pad and seal-ring dimensions, fixed at RTL freeze
    * - SRAM read margin 1.97 ns, hold margin 0.08 ns
