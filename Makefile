@@ -104,7 +104,8 @@ route: $(ROUTE_DIR)/$(TOP).def
 
 # GDS
 # The routed DEF is streamed with the cells' own layouts, filled, and closed by the kit's
-# seal ring, all in the design's top cell.
+# seal ring, all in the design's top cell. Sign-off also gets a database written by OpenROAD,
+# which can read the pads' views with the DEF.
 GDS_DIR := $(BUILD)/gds
 KLAYOUT_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
 
@@ -120,7 +121,11 @@ $(GDS_DIR)/$(TOP).gds: $(ROUTE_DIR)/$(TOP).def flow/gds.py flow/fill.py
 	  > $(GDS_DIR)/sealring.log 2>&1 || { tail -20 $(GDS_DIR)/sealring.log; exit 1; }
 	@grep -h '^\(gds\|fill\):' $(GDS_DIR)/gds.log $(GDS_DIR)/fill.log
 
-gds: $(GDS_DIR)/$(TOP).gds
+$(GDS_DIR)/$(TOP).odb: $(ROUTE_DIR)/$(TOP).def flow/gds.tcl $(SETUP)
+	@mkdir -p $(@D)
+	DEF=$< ODB=$@ openroad -no_splash -exit flow/gds.tcl > $(GDS_DIR)/odb.log 2>&1 || { tail -20 $(GDS_DIR)/odb.log; exit 1; }
+
+gds: $(GDS_DIR)/$(TOP).gds $(GDS_DIR)/$(TOP).odb
 
 # PICTURE
 doc/layout_placed.png: $(PLACE_DIR)/$(TOP).def flow/picture.tcl
@@ -197,7 +202,7 @@ bench:
 	$(SIGNOFF_RUN) signoff/$(TOP).toml --only bench --out $(SIGNOFF_DIR)/bench
 
 # The whole sign-off, on the netlist, routed DEF and GDS of this build.
-signoff: $(SYNTH_DIR)/$(TOP).v $(ROUTE_DIR)/$(TOP).def $(GDS_DIR)/$(TOP).gds
+signoff: $(SYNTH_DIR)/$(TOP).v $(ROUTE_DIR)/$(TOP).def $(GDS_DIR)/$(TOP).gds $(GDS_DIR)/$(TOP).odb
 	$(SIGNOFF_RUN) signoff/$(TOP).toml -D build=$(BUILD) --out $(SIGNOFF_DIR)/full
 
 # CONTINUOUS INTEGRATION

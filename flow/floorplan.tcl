@@ -70,6 +70,25 @@ connect_by_abutment
 place_bondpad -bond bondpad_70x70 -offset [list 5.0 [expr {-$bond_pad}]] u_pad_*
 remove_io_rows
 
+# Signal ports stand on the bond pads' Metal5, not TopMetal2, since no signal may use a
+# layer above Metal5. The supply ports stay on TopMetal2.
+set port_layer [[[ord::get_db] getTech] findLayer Metal5]
+foreach bterm [[ord::get_db_block] getBTerms] {
+  if {[$bterm getSigType] ne "SIGNAL"} {
+    continue
+  }
+  foreach bpin [$bterm getBPins] {
+    set boxes [lmap box [$bpin getBoxes] {list [$box xMin] [$box yMin] [$box xMax] [$box yMax]}]
+    set status [$bpin getPlacementStatus]
+    odb::dbBPin_destroy $bpin
+    set bpin [odb::dbBPin_create $bterm]
+    $bpin setPlacementStatus $status
+    foreach box $boxes {
+      odb::dbBox_create $bpin $port_layer {*}$box
+    }
+  }
+}
+
 # MACROS
 # Positions are the lower left corners of the placed outlines, from the core origin, with
 # W and H the core's width and height. Upright FIFOs (R90) face their pins east, flat ones

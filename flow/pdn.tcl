@@ -254,7 +254,7 @@ proc place_via {swire rule_name rect} {
 }
 
 # PAD CONNECTIONS
-# Each VDD and VSS pad gets a 50 um stub from the core ring into the pad: VDD onto the pad's
+# Each VDD and VSS pad gets a 60 um stub from the core ring into the pad: VDD onto the pad's
 # TopMetal2 pin (23.5 to 38.5 um from its inner edge), VSS onto the TopMetal1 rail (2 to 20 um
 # in). The stub is drawn on both top layers, is cut back from every shape of another net by
 # that layer's spacing, and is joined by TopVia2 arrays wherever both layers of its own net

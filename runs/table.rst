@@ -6,7 +6,7 @@ path groups at the slow corner and hold the worst at the fast corner, both in fu
 OCV and 3% setup uncertainty. A positive figure means the stage meets. Overflow counts the
 gcell edges over the adjusted capacity after global route. DRC counts the router's markers
 after detailed route. Area is the cell area from the placer's report, with its share of the
-core. All runs are with ``EVENT_SLOTS`` = 8 at 4 threads.
+core. All runs are at 4 threads, and up to ``supply_clean`` with ``EVENT_SLOTS`` = 8.
 
 ====================  ==========  ===========  ========  ========  ========  ========  ========  ===========  ======================
 Run                   Date        Commit       Stage     Setup     TNS       Hold      Overflow  DRC          Area (um2, core)
@@ -26,6 +26,9 @@ capture_delay         2026-12-22  uncommitted  groute    +0.684    0.000     +0.
 route_region_adjust   2026-12-22  uncommitted  groute    +0.755    0.000     +0.073    15        --           --
 route_second          2026-12-22  uncommitted  droute    -0.289    -5.327    +0.030    0         2,852 [3]_   1,780,811 (62%)
 route_repaired        2026-12-22  uncommitted  droute    +0.236    0.000     +0.080    0         2,852 [3]_   1,785,094 (62%)
+supply_clean          2026-12-22  uncommitted  droute    +0.237    0.000     +0.081    0         0            1,784,106 (62%)
+signoff_first         2026-12-23  uncommitted  droute    0.000     0.000     +0.072    1 [4]_    0            1,818,866 (63%)
+signoff_ports         2026-12-23  uncommitted  droute    +0.005    0.000     +0.085    1 [5]_    0            1,691,352 (59%)
 ====================  ==========  ===========  ========  ========  ========  ========  ========  ===========  ======================
 
 .. [1] The output link with ideal clocks. The figure without it was 0.000 ns.
@@ -33,7 +36,10 @@ route_repaired        2026-12-22  uncommitted  droute    +0.236    0.000     +0.
    that of ideal clocks.
 .. [3] All on the supply structures of the pad ring and the monitor supply, none on signal
    nets. See the routing record.
+.. [4] With free tracks left. The route script stops on it, so this database was routed past
+   it. ``EVENT_SLOTS`` = 4 and a reorder stage of 16 entries. See the sign-off record.
+.. [5] As [4]_, with a reorder stage of 8 entries and the signal ports on Metal5.
 
 The placement and tree stages are timed on placement parasitics, the global-route stage on
 global routes, and the routed stages on extracted parasitics. The records behind the rows
-are the output link, the clock trees and the first routing.
+are the output link, the clock trees, the first routing and the first sign-off.

@@ -1,10 +1,29 @@
 include = "signoff/chervil_ctp.limits.toml"
 design = "design.json"
 
+patience = 3                       # a 2.4 mm die: the decks run in tiles
+
+[vars]
+build = "build"                    # make signoff passes its BUILD
+
 [files]
-synth = "build/synth/chervil_ctp.v"
-def = "build/place/chervil_ctp.def"
-gds = "build/gds/chervil_ctp.gds"
+synth = "$build/synth/chervil_ctp.v"
+def = "$build/route/chervil_ctp.def"
+odb = "$build/gds/chervil_ctp.odb"
+gds = "$build/gds/chervil_ctp.gds"
+
+[decks]
+extra_rules = false                # over 10,000 cells, as at a release
+
+# SUPPLY PADS
+# Each supply is fed where its pad stub lands on the pad's own pin.
+[power]
+sources.VDD = [["TopMetal2", 440.0, 2106.75], ["TopMetal2", 840.0, 2106.75], ["TopMetal2", 1160.0, 2106.75],
+               ["TopMetal2", 1640.0, 2106.75], ["TopMetal2", 1160.0, 293.25], ["TopMetal2", 293.25, 1256.0]]
+sources.VSS = [["TopMetal1", 363.52, 2086.5], ["TopMetal1", 743.63, 2086.5], ["TopMetal1", 1086.77, 2086.5],
+               ["TopMetal1", 1566.77, 2086.5], ["TopMetal1", 1223.63, 313.5], ["TopMetal1", 313.5, 1160.0]]
+sources.AVDD = [["Metal3", 1958.49, 2080.14]]
+sources.AVSS = [["Metal3", 2038.49, 2080.14]]
 
 # MODES
 [[mode]]
