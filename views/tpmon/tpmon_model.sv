@@ -34,9 +34,15 @@ module tpmon (
 
   // HANDSHAKE CHECKS
   // The interface may raise start only with ready and ack both low, and
-  // may raise ack only while ready is high.
+  // may raise ack only while ready is high. A ready that rose unasked less
+  // than two core periods before start has not yet passed the synchronizer.
+  realtime ready_rise = 0;
+
+  always @(posedge ready)
+    ready_rise = $realtime;
+
   always @(posedge start) begin
-    if (ready === 1'b1 || ack === 1'b1)
+    if ((ready === 1'b1 && $realtime - ready_rise >= ready_seen_ns) || ack === 1'b1)
       flag($sformatf("start rose with ready=%b ack=%b at %0t", ready, ack, $time));
   end
 
@@ -46,6 +52,9 @@ module tpmon (
   end
 
   // CONVERSION
+  always @(posedge start)
+    start_edges++;
+
   always @(posedge start) begin
     if (!converting && ready !== 1'b1) begin
       converting = 1'b1;
@@ -73,6 +82,11 @@ module tpmon (
     temp = value;
     ro_count = count;
     #(setup_ns);
+    if (answer_on_start) begin
+      int unsigned edges = start_edges;
+      wait (start_edges != edges || !answer_on_start);
+      #(answer_delay_ns);
+    end
     ready = 1'b1;
     state = (ack === 1'b1) ? MON_ACKED : MON_READY;
     answers_given++;
