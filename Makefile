@@ -193,7 +193,7 @@ eqcheck: $(PLACE_DIR)/$(TOP).def $(EQUIV_DIR)/inputs/reference.v
 
 # SIGN-OFF
 SIGNOFF_DIR := $(BUILD)/signoff
-CI_CHECKS ?= lock,design,bench
+CI_CHECKS ?= lock,design,bench,coverage,mutants
 
 early: $(PLACE_DIR)/$(TOP).def
 	$(SIGNOFF_RUN) signoff/$(TOP).toml --early $(PLACE_DIR)/$(TOP).def --out $(SIGNOFF_DIR)/early
