@@ -1,4 +1,4 @@
-include = "signoff/chervil_ctp.limits.toml"
+include = ["signoff/chervil_ctp.limits.toml", "signoff/chervil_ctp.crossings.toml"]
 design = "design.json"
 
 patience = 3                       # a 2.4 mm die: the decks run in tiles
