@@ -201,15 +201,20 @@ early: $(PLACE_DIR)/$(TOP).def
 bench:
 	$(SIGNOFF_RUN) signoff/$(TOP).toml --only bench --out $(SIGNOFF_DIR)/bench
 
-# The whole sign-off, on the netlist, routed DEF and GDS of this build.
+# The whole sign-off, on the netlist, routed DEF and GDS of this build. SIGNOFF_OPTIONS=--record
+# renews runs/signoff.csv.
+SIGNOFF_OPTIONS ?=
+
 signoff: $(SYNTH_DIR)/$(TOP).v $(ROUTE_DIR)/$(TOP).def $(GDS_DIR)/$(TOP).gds $(GDS_DIR)/$(TOP).odb
-	$(SIGNOFF_RUN) signoff/$(TOP).toml -D build=$(BUILD) --out $(SIGNOFF_DIR)/full
+	$(SIGNOFF_RUN) signoff/$(TOP).toml -D build=$(BUILD) $(SIGNOFF_OPTIONS) --out $(SIGNOFF_DIR)/full
 
 # CONTINUOUS INTEGRATION
 # The steps run in this order, and the first failure stops the run.
 ci:
 	$(SIGNOFF_RUN) signoff/$(TOP).toml --only $(CI_CHECKS) --out $(SIGNOFF_DIR)/ci_bench
 	$(MAKE) -j 1 synth floorplan place check-floorplan check-floorplan-bad eqcheck early
+	$(MAKE) -j 1 scan-shift scan-shift-bad CHECK_DEF=$(PLACE_DIR)/$(TOP).def
+	$(MAKE) -j 1 four-state four-state-bad
 
 # TOOLS
 check-tools:
