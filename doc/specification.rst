@@ -729,6 +729,30 @@ The minimum reset lengths in the interface specification follow from these times
 - A FIFO side sees the other side's out-of-reset flag change through two synchronizer stages, and its pointer one register later, so three cycles of its own clock (at most 30 ns) after the change.
 - A domain whose clock is stopped enters reset at once but leaves it only after two edges of its clock, and until then the other side of its FIFO stays empty.
 
+RTL freeze and die outline
+--------------------------
+
+The RTL is frozen at the commit that adds this section. From here on an RTL change needs a
+reason from a sign-off report, a review finding or a failing test, named in its commit.
+
+The die is fixed now from the larger of two figures: the core that 53% utilization of the
+measured cell and macro area asks for, and the core that the pad ring gives.
+
+- Measured at placement with ``EVENT_SLOTS`` = 4, scan flip-flops and repair buffers:
+  cells 831,765 um2, macros and monitor 780,395 um2 (six 2P 256x32 at 96,267 um2, the three
+  1P tables at 28,127, 49,489 and 93,181 um2, and the monitor at 32,000 um2), together
+  1,612,160 um2.
+- Core at 53%: 1,612,160 / 0.53 = 3,041,811 um2, a square core of 1,744.1 um.
+- Core from the pad ring: 1,699.2 um (22 pads of 80 um per edge, 180 um corners, 70 um bond
+  pads and the 70 um seal-ring offset on a 2,400 um die leave 350.4 um on each side).
+- The utilization figure is the larger, so the die is the 1,744.1 um core plus 2 x 350.4 um:
+  2,444.9 um, rounded up to 2,445 um.
+
+The die outline is 2,445 um x 2,445 um, 5,978,025 um2. The pads then stand 2 um further
+apart than at 2,400 um, with I/O fillers between them. The layout signed off so far is still
+on the 2,400 um die (56.7% utilization); moving it to the fixed outline is the next layout
+change.
+
 Scan and clock gating
 ---------------------
 
@@ -751,8 +775,8 @@ Figures and their basis
      - basis
    * - 31,000 cells, 0.62 mm2, 48% utilization
      - plan estimate; measured 40,408 logic cells at 4 slots, 56.7% placed utilization
-   * - die 2,400 um, core about 1,700 um
-     - pad and seal-ring dimensions, fixed at RTL freeze
+   * - die 2,400 um, core 1,699.2 um (current layout)
+     - pad and seal-ring dimensions; the outline fixed at RTL freeze is 2,445 um
    * - SRAM read margin 1.97 ns, hold margin 0.08 ns
      - kit SRAM Liberty at slow, checked after routing
    * - 13 cycles from closing to the FIFO write
