@@ -21,7 +21,7 @@ Rows whose run comes after scan stitching or routing say so.
      - Eight crystals open slots within 3 ns and a ninth window needs one. The merge was held for a free slot, the stream time stopped, no slot became due, and every link FIFO overflowed after 10.24 us.
      - high
      - The merge is never held for want of a slot. The oldest slot is closed early, flagged in its event and counted in ``FORCED_CLOSES``. One slot per crystal and ``SLOT_AGE_LIMIT`` cover a stream whose time stops.
-     - ``dr01_slots`` (nine crystals opening within 5 ns), ``workload`` (no forced close)
+     - ``dr01_slots`` (``EVENT_SLOTS`` + 1 crystals opening within 5 ns), ``workload`` (no forced close)
    * - DR-02
      - Two channels of one crystal with skews of +64 u and -64 u. The photon that is first in corrected time arrived second, so the window opened 0.5 ns late, split in two, or grew to nearly 10 ns.
      - high
@@ -51,7 +51,7 @@ Rows whose run comes after scan stitching or routing say so.
      - Every scan flip-flop of the kit has an asynchronous reset, and the reset synchronizers and soft-reset bits sit in the chains, so shifting 0101 cleared whole domains.
      - high
      - With ``scan_mode`` high each domain's reset comes straight from ``rst_n``, and the soft resets and the ``spi_cs_n`` clear are gated off.
-     - scan shift simulation through every chain with alternating and random patterns. Comes later, after scan stitching.
+     - ``make scan-shift`` (trace and simulation of all eight chains with alternating and random patterns, on the placed netlist in CI and on the routed netlist), and ``make scan-shift-bad``
    * - DR-08
      - An output-link reset with 10 events queued left the core side reading 300 of 256 entries, and 300 stale events were sent.
      - medium
@@ -91,7 +91,7 @@ Rows whose run comes after scan stitching or routing say so.
      - The keep-out banned routing below TopMetal1, yet all 25 monitor signal pins are on its south edge and signals may use only Metal1 to Metal5. The whole 2% AVDD budget went to the chip's route and left none for the monitor.
      - medium
      - The keep-out admits only the monitor's own signal nets, straight south from each pin, as a Metal1 to Metal5 blockage with one opening per pin. The chip's AVDD and AVSS route gets 12 mV of the 24 mV.
-     - ``make check-floorplan`` (keep-out). The monitor skew script and the AVDD and AVSS drop script come later, with extracted parasitics.
+     - ``make check-floorplan`` (keep-out), ``make monitor-skew`` (extracted parasitics at slow and fast), ``make analog-supply`` (AVDD and AVSS reach only the monitor and their pads, drop at 1.5 mA)
    * - R1
      - After a burst, one link's words lag the stream by more than half the 18-bit range (2.05 us), so the 18-bit signed compare takes them as later and the merge pops out of order.
      - high
@@ -121,4 +121,4 @@ Rows whose run comes after scan stitching or routing say so.
      - The shift constraints held ``scan_en`` high, so scan capture (``scan_en`` low, every tree on ``clk_core``, none of the functional crossing exceptions) was never timed, and hold between domains would fail on the tester.
      - medium
      - The shift constraints leave ``scan_en`` free, so capture is timed in the shift mode, and hold misses between domains are repaired by the flow.
-     - sign-off setup and hold in the ``shift`` mode. Scan capture timing on the routed design comes later.
+     - sign-off setup and hold in the ``shift`` mode on the routed chip (the first whole sign-off found hold misses there, which the flow now repairs; see the run records)
