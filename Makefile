@@ -109,7 +109,7 @@ route: $(ROUTE_DIR)/$(TOP).def
 GDS_DIR := $(BUILD)/gds
 KLAYOUT_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
 
-$(GDS_DIR)/$(TOP).gds: $(ROUTE_DIR)/$(TOP).def flow/gds.py flow/fill.py
+$(GDS_DIR)/$(TOP).gds: $(ROUTE_DIR)/$(TOP).def flow/gds.py flow/fill.py $(MONITOR)
 	@mkdir -p $(@D)
 	klayout -zz -r flow/gds.py -rd def_file=$< -rd out_file=$(GDS_DIR)/streamed.gds \
 	  > $(GDS_DIR)/gds.log 2>&1 || { tail -20 $(GDS_DIR)/gds.log; exit 1; }

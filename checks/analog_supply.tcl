@@ -101,7 +101,8 @@ foreach {rail pad} {AVDD u_pad_avdd AVSS u_pad_avss} {
   set terminals [lsort [lmap iterm [$net getITerms] {
     string cat [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
   }]]
-  set expected [lsort [list $pad/pad u_tpmon/$rail]]
+  # The pad's own bond pad abuts its pad pin and belongs to the pad.
+  set expected [lsort [list $pad/pad IO_BOND_$pad/pad u_tpmon/$rail]]
   if {$terminals ne $expected || [llength [$net getBTerms]]} {
     puts $report "$rail: joins [join $terminals {, }] and [llength [$net getBTerms]] ports, not only [join $expected { and }]"
     incr faults

@@ -210,13 +210,6 @@ proc pick_tap {nets target x y reach {per_micron 0.001}} {
   return $best
 }
 
-# ROOT NETS
-# The root of each domain's tree is the output of its scan clock mux, or the clk_core pad.
-proc mux_output {name} {
-  set inst [lindex [lmap iterm [find_pins "^${name}\[./\]u_mux\$" X] {$iterm getInst}] 0]
-  [$inst findITerm X] getNet
-}
-
 # SRAM CLOCKS
 # Each macro clock pin hangs on a new buffer beside it, fed from the tap of its own tree that
 # brings it about 0.8 ns ahead of the mean of the registers that share its clock.
@@ -245,20 +238,8 @@ foreach item $macro_clock_pins {
 }
 
 # LINK CAPTURE REGISTERS
-# The capture registers at the pads get a local branch from their clock mux, so their clock
-# arrives about as late as the data from the neighbouring pads. A delay cell heads the branch,
-# because the bond pad's load slows the data input by about that much once extracted.
-foreach link {a b c d} {
-  set root [mux_output u_clk_mux_lnk_$link]
-  set capture [concat [find_pins "^u_link_rx_$link\[./\]data_capture_reg" CLK] \
-    [find_pins "^u_link_rx_$link\[./\]frame_capture_reg" CLK]]
-  set half [expr {([llength $capture] + 1) / 2}]
-  set branches {}
-  lappend branches [[hang $root [lrange $capture 0 $half-1] link_capture_${link}_0] findITerm A]
-  lappend branches [[hang $root [lrange $capture $half end] link_capture_${link}_1] findITerm A]
-  hang $root $branches link_capture_${link}_delay sg13g2_dlygate4sd1_1
-  puts "cts: [llength $capture] capture registers of link $link on a delayed branch of their tree root"
-}
+# The capture registers at the pads stay on their domain's balanced tree. Port budgets count
+# from the mean arrival of the domain, and registers on port paths must lie within 0.5 ns of it.
 
 # FORWARDED CLOCK
 # The inverter of out_clk moves to the tap that feeds the leaf buffer of the transmitter's
@@ -325,6 +306,8 @@ foreach item $hung_macros {
 estimate_parasitics -placement
 
 # REPAIR
+# The link inputs wait for extracted wires.
+set_dont_touch [link_input_nets]
 repair_timing -setup -skip_pin_swap
 
 # The SRAM inputs keep 0.1 ns more hold than other ends.
@@ -335,6 +318,7 @@ repair_timing -hold -hold_margin 0.0
 foreach item $macro_clock_pins {
   unset_clock_uncertainty -hold [get_pins [iterm_name [lindex $item 0]]]
 }
+unset_dont_touch [link_input_nets]
 set_propagated_clock [all_clocks]
 detailed_placement
 check_placement

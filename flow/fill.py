@@ -1,4 +1,5 @@
 import os
+import re
 import time
 
 import klayout.db as db
@@ -49,6 +50,11 @@ EDGE_MARGIN = 50.0
 PAD_MARGIN = 5.0
 MONITOR_KEEP_OUT = 25.0
 
+# The monitor is an empty cell, so its outline comes from its LEF.
+project = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+with open(os.path.join(project, "views", "tpmon", "tpmon.lef")) as lef:
+    monitor_size = [float(value) for value in re.search(r"SIZE\s+(\S+)\s+BY\s+(\S+)", lef.read()).groups()]
+
 gds_file = os.path.abspath(gds_file)
 out_file = os.path.abspath(out_file)
 top_name = "chervil_ctp"
@@ -78,6 +84,7 @@ for instance in top.each_inst():
         continue
     box = instance.bbox()
     if name == "tpmon":
+        box = db.Box(0, 0, um(monitor_size[0]), um(monitor_size[1])).transformed(instance.trans)
         monitor = box.enlarged(um(MONITOR_KEEP_OUT), um(MONITOR_KEEP_OUT))
     if name.startswith("RM_IHPSG13"):
         memories.insert(box)

@@ -118,10 +118,19 @@ proc find_instance {path} {
   error "no instance matches [join $path /]"
 }
 
+# The weight table's west edge is moved down to a line of the global router's grid (gcells
+# of 7.2 um from the die origin). Left inside a gcell, it leaves that column a sliver of
+# tracks, which the estimator's nets north of its corner take and overflow.
+set gcell 7.2
+set gcell_snapped {u_estimate u_weight_table u_mem}
+
 foreach {path orient x y} $macros {
   set inst [find_instance $path]
   set x [expr [string map [list W $core_width H $core_height] $x]]
   set y [expr [string map [list W $core_width H $core_height] $y]]
+  if {$path eq $gcell_snapped} {
+    set x [expr {floor(($core_x0 + $x) / $gcell + 1e-6) * $gcell - $core_x0}]
+  }
   place_macro -macro_name [$inst getName] -orientation $orient \
     -location [list [expr {$core_x0 + $x}] [expr {$core_y0 + $y}]] -exact
   $inst setPlacementStatus FIRM

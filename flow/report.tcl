@@ -37,3 +37,16 @@ proc report_stage {out_dir} {
     $setup_worst $setup_tns $hold_worst $hold_tns]
   puts [format "timing: output link setup %.3f ns (slow), hold %.3f ns (fast)" $link_setup $link_hold]
 }
+
+# Shift mode, where the flow loads it beside func.
+proc report_shift {out_dir} {
+  report_checks -path_delay max -corner shift_slow -group_path_count 20 -endpoint_path_count 1 \
+    -fields {slew cap fanout} -digits 3 > $out_dir/shift_setup_paths.rpt
+  report_checks -path_delay min -corner shift_slow -group_path_count 200 -endpoint_path_count 1 \
+    -format end > $out_dir/shift_hold_ends.rpt
+  lassign [slack_summary max shift_slow] setup_worst setup_tns
+  lassign [slack_summary min shift_slow] slow_hold slow_hold_tns
+  lassign [slack_summary min shift_fast] fast_hold fast_hold_tns
+  puts [format "timing: shift setup worst %.3f ns, TNS %.3f ns (slow); hold worst %.3f ns (slow), %.3f ns (fast)" \
+    $setup_worst $setup_tns $slow_hold $fast_hold]
+}

@@ -7,7 +7,17 @@ read_libraries
 read_db $::env(CTS_DB)
 set block [ord::get_db_block]
 set ::clock_tree_built 1
-read_sdc $project/constraints/func.sdc
+
+# MODES
+# Shift mode is loaded beside func, so that every repair below also sees capture between
+# domains on clk_core and the paths along the chains, where scan_en is free.
+read_sdc -mode func $project/constraints/func.sdc
+read_sdc -mode shift $project/constraints/shift.sdc
+define_scene shift_slow -mode shift -liberty [corner_libs slow]
+define_scene shift_fast -mode shift -liberty [corner_libs fast]
+set_mode shift
+set_propagated_clock [all_clocks]
+set_mode func
 set_propagated_clock [all_clocks]
 set_wire_values
 set_routing_layers -signal $signal_layers
@@ -36,6 +46,10 @@ if {[file exists $out_dir/congestion.rpt]} {
 }
 puts "route: global route overflow markers $overflow"
 
+# LINK CAPTURE INPUTS
+# Kept out of the repairs on global routes, and repaired on extracted wires only.
+set_dont_touch [link_input_nets]
+
 # REPAIR ON GLOBAL ROUTES
 repair_timing -setup -skip_pin_swap
 foreach item [get_pins -quiet {u_*/A_CLK u_*/B_CLK}] {
@@ -52,6 +66,7 @@ global_route -end_incremental -allow_congestion
 estimate_parasitics -global_routing
 puts "route: global route"
 report_stage $out_dir
+report_shift $out_dir
 file rename -force $out_dir/setup_paths.rpt $out_dir/global_setup_paths.rpt
 file rename -force $out_dir/hold_paths.rpt $out_dir/global_hold_paths.rpt
 
@@ -84,6 +99,7 @@ detailed_route -output_drc $out_dir/drc_first.rpt
 # Extraction counts the bond pads' load on the input ports, which estimates leave out. The
 # repair reroutes what it changes, so the rule check runs again after it.
 set_extraction_rules_file $platform/rcx_patterns.rules
+unset_dont_touch [link_input_nets]
 repair_routed_timing -extract_args "-ext_model_file $platform/rcx_patterns.rules"
 check_placement
 file delete -force $out_dir/drc.rpt
@@ -106,5 +122,6 @@ write_def $out_dir/$top.def
 # TIMING ON EXTRACTED WIRES
 extract_parasitics -for_timing
 report_stage $out_dir
+report_shift $out_dir
 source $project/flow/clock_report.tcl
 report_design_area

@@ -93,3 +93,14 @@ proc read_libraries {} {
 proc set_wire_values {} {
   source $::platform/setRC.tcl
 }
+
+# Nets from the link data and frame pads to their capture registers. The bond pad's load on
+# each input port shows only once the wires are extracted, so before that the estimates see
+# these paths about 1.8 ns short and would pad them for hold beyond the link's setup window.
+proc link_input_nets {} {
+  set nets {}
+  foreach pad [get_cells {u_pad_lnk_*_data_* u_pad_lnk_*_frame}] {
+    lappend nets [get_nets -of_objects [get_pins [get_full_name $pad]/p2c]]
+  }
+  return $nets
+}

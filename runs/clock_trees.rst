@@ -10,9 +10,10 @@ mux, or the ``clk_core`` pad. The script then moves four groups of sinks by hand
   then gets a buffer of its own beside the macro, fed from the tap of its own tree that
   clocks it about 0.8 ns ahead of the mean of the registers of that clock (DR-14). A second
   pass measures the lead and moves the buffer to a better tap once.
-- The nine capture registers of each link hang on two buffers behind a delay cell, straight
-  from the link's clock mux, so that their clock arrives close to the data from the
-  neighbouring pads.
+- The nine capture registers of each link stayed on their domain's balanced tree in the
+  second round. They had hung on a delay cell and two buffers straight from the link's
+  clock mux, which put them 0.60 to 0.94 ns ahead of the domain's mean, where sign-off
+  allows 0.5 ns for registers on port paths. The sign-off record gives the figures.
 - The inverter that forwards ``out_clk`` moves to the net that feeds the leaf buffer of
   ``u_out_tx.tx_data_reg[0]``, so that the forwarded clock and the output data leave the
   tree together.
@@ -45,8 +46,8 @@ spi_sclk    112        2.222     2.359     2.499     0.277
 ==========  =========  ========  ========  ========  ========
 
 All figures are at the slow corner. At the fast corner the ``clk_core`` tree has a mean of
-1.690 ns and a skew of 0.171 ns. The spread of the link clocks is the capture branch, which
-leads the rest of its tree by design, and the link domain's own paths have a 10 ns period.
+1.690 ns and a skew of 0.171 ns. The spread of the link clocks in this table is that of the
+capture branch, which the second round removed.
 The ``out_clk`` tap lies 0.176 ns ahead of the mean of ``clk_sys``.
 
 Before and after the SRAM correction
@@ -79,7 +80,7 @@ fall of the register skew comes from the repairs that follow, not from the macro
 Not checked
 -----------
 
-- The shift mode. Its trees pass the scan muxes from ``clk_core``, and hold between domains
-  in capture is not yet repaired or reported by the flow.
+- The shift mode at this stage. Its trees pass the scan muxes from ``clk_core``. The route
+  script repairs and reports hold between domains in capture, with both modes loaded.
 - Clock slew on the ``clk_core`` wires into the muxes' scan inputs, which only shift mode
   uses.

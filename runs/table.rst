@@ -29,6 +29,7 @@ route_repaired        2026-12-22  uncommitted  droute    +0.236    0.000     +0.
 supply_clean          2026-12-22  uncommitted  droute    +0.237    0.000     +0.081    0         0            1,784,106 (62%)
 signoff_first         2026-12-23  uncommitted  droute    0.000     0.000     +0.072    1 [4]_    0            1,818,866 (63%)
 signoff_ports         2026-12-23  uncommitted  droute    +0.005    0.000     +0.085    1 [5]_    0            1,691,352 (59%)
+signoff_second        2026-12-23  uncommitted  droute    +0.013    0.000     +0.076    0         0            1,669,163 (58%)
 ====================  ==========  ===========  ========  ========  ========  ========  ========  ===========  ======================
 
 .. [1] The output link with ideal clocks. The figure without it was 0.000 ns.
@@ -42,4 +43,4 @@ signoff_ports         2026-12-23  uncommitted  droute    +0.005    0.000     +0.
 
 The placement and tree stages are timed on placement parasitics, the global-route stage on
 global routes, and the routed stages on extracted parasitics. The records behind the rows
-are the output link, the clock trees, the first routing and the first sign-off.
+are the output link, the clock trees, the first routing and the first and second sign-offs.
