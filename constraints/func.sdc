@@ -25,7 +25,7 @@ set_case_analysis 0 [get_ports scan_en]
 
 # The timer's clock network ignores the mux select, so clk_core would still
 # appear on every domain's registers. Disable the scan arc of each clock mux.
-foreach domain {lnk_a lnk_b lnk_c lnk_d sys spi} {
+foreach domain {lnk_a lnk_b lnk_c lnk_d sys spi miso} {
     set_disable_timing -from A1 -to X [get_cells u_clk_mux_${domain}.u_mux]
 }
 

@@ -58,7 +58,7 @@ foreach clock [lsort [lmap clock [all_clocks] {get_name $clock}]] {
       }
     }
     if {$clock eq "clk_sys"} {
-      set forwarded [clock_latency [get_pins u_out_clk_inv/A] clk_sys $corner]
+      set forwarded [clock_latency [get_pins u_out_clk_gate/A] clk_sys $corner]
       set line [format "out_clk    %-5s %9s %8s %8.3f %8s %8.3f" $corner tap {} $forwarded {} \
         [expr {$forwarded - $mean}]]
       puts $clock_file $line

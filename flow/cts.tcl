@@ -242,7 +242,7 @@ foreach item $macro_clock_pins {
 # from the mean arrival of the domain, and registers on port paths must lie within 0.5 ns of it.
 
 # FORWARDED CLOCK
-# The inverter of out_clk moves to the tap that feeds the leaf buffer of the transmitter's
+# The gate of out_clk moves to the tap that feeds the leaf buffer of the transmitter's
 # first data register, so the forwarded clock and the output data leave together.
 set tx_pin [lindex [find_pins {^u_out_tx[./]tx_data_reg\[0\]} CLK] 0]
 set leaf [[$tx_pin getNet] getITerms]
@@ -256,14 +256,14 @@ foreach iterm [$leaf_driver getITerms] {
     set tx_tap [$iterm getNet]
   }
 }
-set inverter [[$block findInst u_out_clk_inv] findITerm A]
+set forward_pin [[$block findInst u_out_clk_gate] findITerm A]
 if {[fanout $tx_tap] < 8} {
-  $inverter disconnect
-  $inverter connect $tx_tap
+  $forward_pin disconnect
+  $forward_pin connect $tx_tap
 } else {
-  hang $tx_tap [list $inverter] out_clk_tap
+  hang $tx_tap [list $forward_pin] out_clk_tap
 }
-puts "cts: u_out_clk_inv on [$tx_tap getName], beside the leaf of u_out_tx"
+puts "cts: u_out_clk_gate on [$tx_tap getName], beside the leaf of u_out_tx"
 
 detailed_placement
 estimate_parasitics -placement

@@ -84,11 +84,11 @@ estimate_parasitics -placement
 repair_design -case_ports
 
 # FORWARDED CLOCK
-# out_clk leaves through its own input pad, the scan mux, an inverter and an output pad, none
+# out_clk leaves through its own input pad, the scan mux, an NOR gate and an output pad, none
 # of which an ideal clock counts. The system tree is built here so that clk_sys and out_clk can
 # be propagated, and the output link is timed as it will be. The tree builder propagates every
 # clock, so the others are set ideal again. Clock tree synthesis rebuilds this tree.
-set sys_tree [[[$block findInst u_out_clk_inv] findITerm A] getNet]
+set sys_tree [[[$block findInst u_out_clk_gate] findITerm A] getNet]
 clock_tree_synthesis -clk_nets [$sys_tree getName] {*}$cts_settings
 unset_propagated_clock [all_clocks]
 set_propagated_clock [get_clocks {clk_sys out_clk}]

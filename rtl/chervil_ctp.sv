@@ -172,8 +172,18 @@ module chervil_ctp #(
   ctp_clock_mux u_clk_mux_sys (.clk_func(clk_sys_pad), .clk_scan(clk_core_pad), .scan_mode(scan_mode_pad), .clk_out(clk_sys_tree));
   ctp_clock_mux u_clk_mux_spi (.clk_func(spi_sclk_pad), .clk_scan(clk_core_pad), .scan_mode(scan_mode_pad), .clk_out(clk_spi));
 
+  // SPI OUTPUT REGISTER CLOCK
+  // The MISO register takes the inverted SCLK as a rising-edge clock of its own,
+  // because no flop may sample or launch on a falling edge in scan mode.
+  logic spi_sclk_inverted;
+  logic clk_miso;
+
+  (* keep *) sg13g2_inv_1 u_spi_sclk_inv (.A(spi_sclk_pad), .Y(spi_sclk_inverted));
+  ctp_clock_mux u_clk_mux_miso (.clk_func(spi_sclk_inverted), .clk_scan(clk_core_pad), .scan_mode(scan_mode_pad), .clk_out(clk_miso));
+
   // FORWARDED OUTPUT CLOCK
-  (* keep *) sg13g2_inv_1 u_out_clk_inv (.A(clk_sys_tree), .Y(out_clk_drive));
+  // The NOR holds out_clk low in scan mode.
+  (* keep *) sg13g2_nor2_1 u_out_clk_gate (.A(clk_sys_tree), .B(scan_mode_pad), .Y(out_clk_drive));
 
   // RESETS
   // Soft resets are gated off in scan mode, so that shifting the control
@@ -182,6 +192,9 @@ module chervil_ctp #(
   logic [3:0] link_reset;
   logic       out_reset;
   logic       core_reset;
+  logic       soft_reset_core_reg;       // core pipeline
+  logic [3:0] soft_reset_link_reg;       // links A to D
+  logic       soft_reset_sys_reg;        // system domain
   logic       soft_core_reset;
   logic [3:0] soft_link_reset;
   logic       soft_out_reset;
@@ -193,10 +206,26 @@ module chervil_ctp #(
   logic       rst_n_lnk_d;
   logic       rst_n_sys;
 
-  assign soft_core_reset = core_reset && !scan_mode_pad;
-  assign soft_link_reset = (link_reset | {4{core_reset}}) & {4{!scan_mode_pad}};
-  assign soft_out_reset = (out_reset || core_reset) && !scan_mode_pad;
+  // SOFT RESET REQUESTS
+  // Each domain's request is a flop of its own, so that a CTRL write which sets one
+  // reset bit and clears another cannot glitch the clear of a synchronizer.
+  always_ff @(posedge clk_core_pad or negedge rst_n_core_regs) begin
+    if (!rst_n_core_regs) begin
+      soft_reset_core_reg <= 1'b0;
+      soft_reset_link_reg <= '0;
+      soft_reset_sys_reg <= 1'b0;
+    end else begin
+      soft_reset_core_reg <= core_reset;
+      soft_reset_link_reg <= link_reset | {4{core_reset}};
+      soft_reset_sys_reg <= out_reset || core_reset;
+    end
+  end
 
+  assign soft_core_reset = soft_reset_core_reg && !scan_mode_pad;
+  assign soft_link_reset = soft_reset_link_reg & {4{!scan_mode_pad}};
+  assign soft_out_reset = soft_reset_sys_reg && !scan_mode_pad;
+
+  // SYNCHRONIZERS
   ctp_reset_sync u_rst_core_regs (.clk(clk_core_pad), .rst_n_in(rst_n_pad), .rst_n_pad(rst_n_pad), .scan_mode(scan_mode_pad), .rst_n_out(rst_n_core_regs));
   ctp_reset_sync u_rst_core_pipe (.clk(clk_core_pad), .rst_n_in(rst_n_pad && !soft_core_reset), .rst_n_pad(rst_n_pad), .scan_mode(scan_mode_pad), .rst_n_out(rst_n_core_pipe));
   ctp_reset_sync u_rst_lnk_a (.clk(clk_lnk_a), .rst_n_in(rst_n_pad && !soft_link_reset[0]), .rst_n_pad(rst_n_pad), .scan_mode(scan_mode_pad), .rst_n_out(rst_n_lnk_a));
@@ -609,6 +638,7 @@ module chervil_ctp #(
 
   ctp_spi u_spi (
     .clk        (clk_spi),
+    .clk_miso   (clk_miso),
     .rst_n      (rst_n_pad),
     .scan_mode  (scan_mode_pad),
     .spi_cs_n   (spi_cs_n_pad),

@@ -1,6 +1,7 @@
 // SPI mode 0 slave that hands register requests to the core by toggle.
 module ctp_spi (
   input  logic        clk,         // spi_sclk after its clock mux
+  input  logic        clk_miso,    // inverted spi_sclk after its clock mux
   input  logic        rst_n,       // rst_n pad, used without synchronizer
   input  logic        scan_mode,
   input  logic        spi_cs_n,
@@ -148,7 +149,9 @@ module ctp_spi (
   end
 
   // MISO
-  always_ff @(negedge clk or negedge frame_rst_n) begin
+  // clk_miso rises on the falling SCLK edge in functional mode, and is clk_core in
+  // scan mode.
+  always_ff @(posedge clk_miso or negedge frame_rst_n) begin
     if (!frame_rst_n) begin
       miso_reg <= 1'b0;
     end else begin
