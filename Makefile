@@ -20,7 +20,7 @@ BUILD_REAL := $(realpath $(shell mkdir -p $(BUILD) && echo $(BUILD)))
 EQUIV_DIR := $(BUILD_REAL)/equivalence
 
 .PHONY: all check-tools ci bench synth floorplan place cts route gds picture route-pictures check-floorplan \
-  check-floorplan-bad eqcheck early signoff clean FORCE
+  check-floorplan-bad equivalence early signoff clean FORCE
 .DELETE_ON_ERROR:
 
 all: place picture check-floorplan
@@ -182,7 +182,7 @@ $(EQUIV_DIR)/inputs/reference.v: $(RTL) $(SETUP) $(SYNTH_DIR)/$(TOP).v $(EQUIV_J
 	$(SYNTH_REF) --top $(TOP) $(if $(EVENT_SLOTS),-G EVENT_SLOTS=$(EVENT_SLOTS)) $(EQUIV_LIBS) -o $@ $(RTL) \
 	  > $(EQUIV_DIR)/reference.log 2>&1 || { tail -20 $(EQUIV_DIR)/reference.log; exit 1; }
 
-eqcheck: $(PLACE_DIR)/$(TOP).def $(EQUIV_DIR)/inputs/reference.v
+equivalence: $(PLACE_DIR)/$(TOP).def $(EQUIV_DIR)/inputs/reference.v
 	rm -rf $(EQUIV_DIR)/inputs/stages
 	cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/inputs/stages
 	sed $(EQUIV_PAD_MAP) $(PLACE_DIR)/$(TOP).v > $(EQUIV_DIR)/inputs/netlist.v
@@ -212,7 +212,7 @@ signoff: $(SYNTH_DIR)/$(TOP).v $(ROUTE_DIR)/$(TOP).def $(GDS_DIR)/$(TOP).gds $(G
 # The steps run in this order, and the first failure stops the run.
 ci:
 	$(SIGNOFF_RUN) signoff/$(TOP).toml --only $(CI_CHECKS) --out $(SIGNOFF_DIR)/ci_bench
-	$(MAKE) -j 1 synth floorplan place check-floorplan check-floorplan-bad eqcheck early
+	$(MAKE) -j 1 synth floorplan place check-floorplan check-floorplan-bad equivalence early
 	$(MAKE) -j 1 scan-shift scan-shift-bad CHECK_DEF=$(PLACE_DIR)/$(TOP).def
 	$(MAKE) -j 1 four-state four-state-bad
 

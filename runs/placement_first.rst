@@ -16,7 +16,7 @@ Core                        1,699.20 x 1,697.22 um at (350.40, 351.54)
 Logic cells (synthesis)     45,548 (47,888 cells less 2,330 buffers and 10 ties)
 Registers                   8,283, all scan flops in 8 chains of 1,034 to 1,037
 Lockup latches              11
-Utilization                 60% of the core (laypnr), 55.6% inside the pads
+Utilization                 60% of the core (placer), 55.6% inside the pads
 Setup WNS, TNS (func)       0.000 ns, 0.000 ns (output link apart, see below)
 Worst clk_core slack        +0.61 ns
 Run time                    synthesis 5 s, floorplan 1 s, placement 12 s,
