@@ -1,5 +1,5 @@
 # CLOCKS
-create_clock -name clk_core -period 40.0 [get_ports clk_core]
+create_clock -name clk_core -period 40.0 -waveform {0.0 20.0} [get_ports clk_core]
 set_clock_uncertainty -setup 1.2 [get_clocks clk_core]
 set_clock_uncertainty -hold 0.05 [get_clocks clk_core]
 
@@ -26,24 +26,19 @@ set_timing_derate -late -cell_delay 1.10 [get_cells {u_pad_avdd u_pad_avss}]
 
 source /opt/signoff/sdc.tcl
 
-# TESTER INPUTS AND OUTPUTS
-# Scan chains enter on lnk_*_data[1:0] and leave on out_data[7:0]. The other
-# ports are driven and strobed by the tester against the same clock.
-set tester_inputs [get_ports {lnk_*_data[*] lnk_*_frame lnk_*_clk clk_sys spi_sclk spi_cs_n spi_mosi scan_en}]
-set_input_delay -clock clk_core -max 10.0 $tester_inputs
-set_input_delay -clock clk_core -min 0.0 $tester_inputs
+# TESTER TIMEPLATE
+# One 40 ns timeplate for every pin against the rising edge of clk_core at its pad. The
+# tester forces inputs at 20 ns and they may move from 15 to 30 ns, so no input changes
+# near a rising edge. Outputs are strobed at 30 ns. rst_n and scan_en are tester inputs
+# like the rest, so the recovery and removal of rst_n at every register are timed here.
+set tester_inputs [get_ports {lnk_*_data[*] lnk_*_frame lnk_*_clk clk_sys spi_sclk spi_cs_n
+  spi_mosi scan_en scan_mode rst_n}]
+set_input_delay -clock clk_core -max 30.0 $tester_inputs
+set_input_delay -clock clk_core -min 15.0 $tester_inputs
 
 set tester_outputs [all_outputs]
 set_output_delay -clock clk_core -max 10.0 $tester_outputs
 set_output_delay -clock clk_core -min 0.0 $tester_outputs
-
-# RESET
-# rst_n resets every domain directly in scan mode and is held by the tester
-# while the chains shift. The zero delay only gives its paths a start, the wire
-# to the registers is bounded instead, and removal is not timed.
-set_input_delay -clock clk_core 0.0 [get_ports rst_n]
-set_max_delay 7.0 -ignore_clock_latency -from [get_ports rst_n]
-set_false_path -hold -from [get_ports rst_n]
 
 # MONITOR
 # tpmon has no clock and is not in a scan chain. Its outputs are held stable
