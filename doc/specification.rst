@@ -123,7 +123,7 @@ All source clocks are asynchronous to each other.
 The chip has two modes:
 
 - ``func``: ``scan_mode`` and ``scan_en`` low, every domain on its own clock.
-- ``shift``: ``scan_mode`` and ``scan_en`` high, every domain on ``clk_core`` at 25 MHz (40 ns). Scan capture is ``scan_mode`` high with ``scan_en`` low, and it is timed in the same constraint set because ``scan_en`` is left free there.
+- ``shift``: ``scan_mode`` high, every domain on ``clk_core`` at 25 MHz (40 ns). ``scan_en`` is a tester input like the others and is left free, so shift (``scan_en`` high) and capture (``scan_en`` low) are timed in the same constraint set. Every pin follows the tester timeplate (see Scan timeplate).
 
 Setup uncertainty is 3% of each period (0.218 ns on ``clk_core``, 0.3 ns on the 100 MHz clocks, 3.0 ns on ``spi_sclk``, 1.2 ns in ``shift``) and hold uncertainty is 50 ps.
 Timing is signed at slow (1.08 V, 125 C) with 5% OCV, and hold also at fast.
@@ -131,15 +131,23 @@ Timing is signed at slow (1.08 V, 125 C) with 5% OCV, and hold also at fast.
 Clock structure:
 
 - Every domain clock except ``clk_core`` passes a ``ctp_clock_mux`` (instances ``u_clk_mux_lnk_a`` .. ``_d``, ``u_clk_mux_sys``, ``u_clk_mux_spi``) that selects ``clk_core`` when ``scan_mode`` is high.
-- ``out_clk`` is the system tree's clock inverted by ``u_out_clk_inv`` and driven through its own output pad, so the receiver samples each word in its middle.
+- The SPI output register ``u_spi.miso_reg`` is a rising-edge flip-flop on ``clk_miso``, the output of ``u_clk_mux_miso``. In ``func`` the mux passes ``spi_sclk`` inverted by ``u_spi_sclk_inv``, so the register launches on the falling SCLK edge as mode 0 requires. In scan mode it passes ``clk_core``, and the register launches on the rising edge like every other flip-flop.
+- ``out_clk`` comes from ``u_out_clk_gate``, an ``sg13g2_nor2_1`` of the system tree's clock and ``scan_mode``, and is driven through its own output pad. In ``func`` the gate inverts the system clock, so the receiver samples each word in its middle. In scan mode it holds ``out_clk`` low.
 - The capture registers of each link sit next to their pads on a short local branch of that link's tree.
 - Every SRAM clock pin is reached about 0.8 ns ahead of the registers around it. The clock tree script sets this by design (see SRAM read and hold below).
 - Clock gates are ``ctp_clock_gate`` wrappers around ``sg13g2_slgcp_1`` with the test enable on ``scan_en``. They gate the slot registers, the pipeline stages on their valid bits, the link word assemblers, the FIFO output registers and the register file.
 
 Each domain has a ``ctp_reset_sync`` (asynchronous assertion, two-stage release).
-The core has two, ``u_rst_core_regs`` (``rst_n`` only) for the registers, the SPI crossing and the monitor interface, and ``u_rst_core_pipe`` (``rst_n`` and ``CTRL.core_reset``) for the data path.
-A link domain is also reset by its ``CTRL.link_reset`` bit and the system domain by ``CTRL.out_reset``, and both by ``CTRL.core_reset``.
-The SPI domain has no synchronizer. With ``scan_mode`` high every domain reset comes straight from ``rst_n``.
+The core has two, ``u_rst_core_regs`` (``rst_n`` only) for the registers, the SPI crossing and the monitor interface, and ``u_rst_core_pipe`` (``rst_n`` and the core soft reset) for the data path.
+Each domain's soft reset request is a register of its own in the core domain, clocked by ``clk_core`` and cleared by ``u_rst_core_regs``:
+
+- ``soft_reset_core_reg`` takes ``CTRL.core_reset``.
+- ``soft_reset_link_reg[3:0]`` takes each link's ``CTRL.link_reset`` bit or ``CTRL.core_reset``.
+- ``soft_reset_sys_reg`` takes ``CTRL.out_reset`` or ``CTRL.core_reset``.
+
+A soft reset therefore asserts and releases one ``clk_core`` cycle after the ``CTRL`` write that changes it.
+Each synchronizer's asynchronous input then depends on ``rst_n``, one register and the static ``scan_mode``, so a write that sets one reset bit and clears another cannot glitch it.
+The SPI domain has no synchronizer. With ``scan_mode`` high every domain reset comes straight from ``rst_n``, and the soft reset requests are gated off.
 
 .. list-table:: Clock domain crossings
    :header-rows: 1
@@ -471,7 +479,8 @@ Floorplan
 Die and pad ring
 ~~~~~~~~~~~~~~~~
 
-The die is square, 2,400 um on a side, with 22 pads on each edge, four corner cells, bond pads outside the pad cells, a seal ring and fill.
+The die is square, 2,445 um on a side (the outline fixed at RTL freeze), with 22 pads on each edge, four corner cells, bond pads outside the pad cells, a seal ring and fill.
+The pads of an edge stand at whole microns, 82 um apart, and I/O fillers close the 2 um gaps between them.
 Signals use Metal1 to Metal5, and TopMetal1 and TopMetal2 carry power.
 
 .. list-table:: Pad edges
@@ -579,6 +588,7 @@ Power grid
 ~~~~~~~~~~
 
 - VDD and VSS use a core ring on TopMetal1 and TopMetal2, Metal1 rails along the rows, and straps on TopMetal1 (vertical) and TopMetal2 (horizontal). The straps end at the monitor keep-out.
+- The ring is 6 um wide on each layer. The straps of each net are 3 um wide at a 60 um pitch from a 30 um offset, on both layers (see IR drop for the pitch). On the 2,445 um core the offset keeps every strap clear of the monitor keep-out's west and south edges, so cutting the straps back there leaves no sliver (at 20 um a TopMetal1 strap straddled the west edge, and its 0.8 um remainder broke the minimum width).
 - The SRAM supply pins (``VDD!``, ``VDDARRAY!``, ``VSS!``) are Metal4 stripes across the pin edge. Over a flat macro they run north-south and Metal5 straps cross them.
 - Over an upright macro the stripes run east-west, parallel to Metal5, so TopMetal1 straps with via stacks down to Metal4 cross them, at least two per net over each macro.
 - The grid is fed only from the pads.
@@ -589,10 +599,12 @@ Sizes and margins
 Pads and die
 ~~~~~~~~~~~~
 
-- Pad ring edge: 22 pads x 80 um = 1,760 um, plus two 180 um corners = 2,120 um.
-- Die: 2,120 um + 2 x (70 um bond pad + 70 um seal-ring offset) = 2,400 um.
-- Inside of the pad ring: 2,400 um - 2 x (70 + 70 + 180) um = 1,760 um.
-- Core: we leave 30 um on each side for the core ring and its spacing to the pads, which gives a core of about 1,700 um (2.89 mm2).
+The pads alone would set a die of 22 x 80 um + 2 x (180 um corner + 70 um bond pad + 70 um seal-ring offset) = 2,400 um.
+The die is larger, 2,445 um, because 53% utilization asks for more core than that (see RTL freeze and die outline).
+
+- Pad row between the corner cells: 2,445 - 2 x (70 + 70 + 180) = 1,805 um.
+- The 22 pads take 1,760 um, and the 45 um left over gives 21 gaps of 2 um, 1 um after the corner cell at the start of the row and 2 um before the end (1,760 + 42 + 1 + 2 = 1,805). The pads stand at whole microns, 82 um apart, and I/O fillers close the gaps.
+- Core: we leave 30 um inside the pads for the core ring, so the core edges lie 350 um from the die edges. Snapped inwards to whole sites (0.48 um) and rows (3.78 um), the core is 3,634 sites by 461 rows, 1,744.32 x 1,742.58 um at (350.40, 351.54), or 3,039,617 um2.
 
 Macro area
 ~~~~~~~~~~
@@ -639,6 +651,8 @@ Fit along the tight edges:
 Utilization
 ~~~~~~~~~~~
 
+The plan's estimate:
+
 - Cell area (estimate): 31,000 cells x 20 um2 = 0.62 mm2. 20 um2 is the mean of a netlist in which a fifth of the cells are scan flip-flops (``sg13g2_sdfrbpq_1``, 63.5 um2) and the rest average an ``sg13g2_a21oi_1`` (9.1 um2).
 - Macros and cells: 0.78 + 0.62 = 1.40 mm2.
 - Core at 53% utilization: 1.40 / 0.53 = 2.64 mm2, a 1,625 um core. The pad ring asks for 1,700 um, so the pads set the die.
@@ -657,7 +671,14 @@ Measured at synthesis (run record on ``EVENT_SLOTS``), the design is larger than
 16               57,286         10,247
 ===============  =============  ==========
 
-Each slot adds about 1,400 logic cells to a fixed part of about 34,600, of which the eight estimator lanes take about 11,300. Even at 4 slots the design is 30% over the 31,000-cell estimate, so we build with 4 and keep the function whole. At 4 slots the placed cells take 0.83 mm2 with scan flip-flops, and cells and macros fill 56.7% of the core (placement, ``make place``). The outline is fixed at RTL freeze from the measured figure.
+Each slot adds about 1,400 logic cells to a fixed part of about 34,600, of which the eight estimator lanes take about 11,300. Even at 4 slots the design is 30% over the 31,000-cell estimate, so we build with 4 and keep the function whole.
+
+The outline rests on the placement of the commit at which the RTL was frozen (``EVENT_SLOTS`` = 4, 2,400 um die, ``make place``).
+There the cells took 831,765 um2 with scan flip-flops and repair buffers, and the macros and the monitor 780,395 um2, together 1,612,160 um2.
+The 56.7% at 2,400 um in the run record on event slots comes from a different placement run, with the cells after later placement repairs, and corresponds to 1,635,180 um2 on that die's 2,883,916 um2 core.
+On the snapped core of the 2,445 um die (1,744.32 x 1,742.58 um = 3,039,617 um2), the 1,612,160 um2 of the freeze placement fill 53.04%, which is 53% at the precision the requirement gives.
+
+Measured on the new outline: the utilization at placement and after routing is given in the closure run record.
 
 SRAM read and hold
 ~~~~~~~~~~~~~~~~~~
@@ -705,6 +726,54 @@ Every output drives 10 pF.
 At that load the output pads lie beyond their Liberty limits for capacitance and transition but inside their tables, so their pad pins are listed as macro pins with that reason, and the pad strength (16 mA or 30 mA) is chosen by the output timing.
 Data and ``out_clk`` leave through the same pad type at the same load, so their large pad delays cancel to first order.
 
+Scan timeplate
+~~~~~~~~~~~~~~
+
+In ``shift`` the tester drives and strobes every pin, ``rst_n`` and ``scan_en`` included, with one 40 ns timeplate against the rising edge of ``clk_core`` at its pad.
+
+.. list-table:: Tester timeplate
+   :header-rows: 1
+   :widths: 30 16 54
+
+   * - event
+     - time (ns)
+     - constraint
+   * - ``clk_core`` rises at its pad
+     - 0
+     - every register samples and launches here
+   * - ``clk_core`` falls
+     - 20
+     - nothing is timed on this edge
+   * - inputs forced
+     - 20
+     - 5 ns of tester and board skew before and 10 ns after, so input delay 15 ns min, 30 ns max
+   * - outputs strobed
+     - 30
+     - output delay 0 ns min, 10 ns max
+
+Recovery and removal of ``rst_n`` are timed in ``shift`` like the setup and hold of any other input.
+Nothing samples an input or launches an output on the falling edge in scan mode, because the MISO register runs on ``clk_core`` through ``u_clk_mux_miso`` and ``out_clk`` is held low by ``u_out_clk_gate``.
+
+The margins below take their delays from the routed timing of the first full pass at slow, so they are estimates. The record of the closure run gives the measured figures.
+
+- t_ins is the clock insertion from the ``clk_core`` pad to a register, about 5.2 to 5.5 ns on the ``clk_core`` tree and from about 4.7 ns on the other domains' trees through their muxes (2.2 to 2.3 ns at fast).
+- t_pad runs from the input delay to the pad's core-side pin. The driving cell of the limits (``sg13g2_buf_4``) into the bond pad's 1.9 pF and the pad cell take about 2.3 ns for a rising and 4.1 ns for a falling input.
+- The scan flip-flop needs about 0.4 ns of setup (t_su) and at most 0.15 ns of hold (t_hold) at slow, and the uncertainty is 1.2 ns for setup and 0.05 ns for hold.
+
+Scan-in, and every other input:
+
+- Setup: the data changes at 30 ns at the latest and is captured at 40 ns + t_ins. The margin is 40 + t_ins - 30 - t_pad - t_su - 1.2 = 40 + 4.7 - 30 - 4.1 - 0.4 - 1.2 = 9.0 ns, less the path from the pad to the register.
+- Hold: the data changes at 15 ns at the earliest, after the capture at t_ins. The margin is 15 + t_pad - t_ins - t_hold - 0.05 = 15 + 2.3 - 5.5 - 0.15 - 0.05 = 11.6 ns, plus the path from the pad. The worst link capture register of the first pass needs its data held until 5.50 ns after the edge and gets it 2.29 ns after the input delay, so it keeps 15 + 2.29 - 5.50 = 11.8 ns.
+- ``rst_n``: its tree adds about 4.1 ns beyond the pad, so recovery keeps about 40 + 4.7 - 1.2 - 0.2 - (30 + 2.3 + 4.1) = 6.9 ns, and the same delay widens the removal margin.
+- ``scan_en``: its tree to every scan flip-flop is the path after the pad and comes off the 9.0 ns setup margin. It needs no hold padding under this timeplate. The closure run record reports the tree.
+
+Scan-out, and every other output:
+
+- Setup: the output is launched at t_ins and passes the clock-to-output and the wire to the pad (about 0.5 ns) and the 16 mA pad into 10 pF (4.6 to 4.9 ns). It must be stable by the 30 ns strobe, 40 - 10 - 1.2 = 28.8 ns after the edge, so the margin is 28.8 - (5.5 + 0.5 + 4.9) = 17.9 ns.
+- Hold: with 0 ns minimum the output may change at the rising edge itself, and it cannot change before t_ins has passed (about 2.2 ns at fast), so hold keeps at least that margin.
+
+In the first pass ``spi_miso`` and ``out_clk`` launched on the falling edge at 20 ns, which left 8.8 ns for about 9.5 ns of tree and pad. ``spi_miso`` now launches on the rising edge like the scan outputs, and ``out_clk`` does not toggle.
+
 Crossings and monitor skew
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -716,6 +785,9 @@ IR drop
 ~~~~~~~
 
 - VDD and VSS: 3% of 1.2 V = 36 mV static drop, fed from the 12 core supply pads only.
+- Core current: the power figure of the second whole sign-off is 60 mW, of which about 30 mW is in the pads. We take all 60 mW at 1.2 V, 50 mA, as an upper bound, which allows 36 mV / 50 mA = 0.72 ohm from the pads to the farthest cell.
+- Straps: a 60 um pitch from a 30 um offset gives (1,744 - 30 - 3) / 60 = 28.5, so 29 straps of each net in each direction. A TopMetal1 strap across the core is 1,744 / 3 = 581 squares, 12.2 ohm at 0.021 ohm per square. Fed from the ring at both ends and loaded evenly, it drops I x R / 8 at its middle, 50 mA / 29 x 12.2 ohm / 8 = 2.6 mV even with the whole current on one direction. That is 7% of the budget and leaves the rest to the ring, the pad connections, the vias and the Metal1 rails.
+- Measured: the second whole sign-off gave a worst static drop of 0.20% (2.40 mV) on VDD with this grid on the 2,400 um die.
 - AVDD and AVSS: 2% of 1.2 V = 24 mV, shared between the monitor's own distribution and the chip's route from pad to pin, which gets 12 mV on each rail.
 - At 1.5 mA, 12 mV allows 12 mV / 1.5 mA = 8 ohm on each rail. At 0.021 ohm per square on TopMetal1, 8 ohm is 380 squares, 3.8 mm of a 10 um strap, while the route from the pads at the east end of the north edge to the monitor's TopMetal1 pins is a few hundred um.
 
@@ -738,28 +810,36 @@ reason from a sign-off report, a review finding or a failing test, named in its 
 The die is fixed now from the larger of two figures: the core that 53% utilization of the
 measured cell and macro area asks for, and the core that the pad ring gives.
 
-- Measured at placement with ``EVENT_SLOTS`` = 4, scan flip-flops and repair buffers:
-  cells 831,765 um2, macros and monitor 780,395 um2 (six 2P 256x32 at 96,267 um2, the three
-  1P tables at 28,127, 49,489 and 93,181 um2, and the monitor at 32,000 um2), together
-  1,612,160 um2.
+- Measured at the placement of this commit (``make place`` on the 2,400 um die) with
+  ``EVENT_SLOTS`` = 4, scan flip-flops and repair buffers: cells 831,765 um2, macros and
+  monitor 780,395 um2 (six 2P 256x32 at 96,267 um2, the three 1P tables at 28,127, 49,489
+  and 93,181 um2, and the monitor at 32,000 um2), together 1,612,160 um2.
 - Core at 53%: 1,612,160 / 0.53 = 3,041,811 um2, a square core of 1,744.1 um.
 - Core from the pad ring: 1,699.2 um (22 pads of 80 um per edge, 180 um corners, 70 um bond
   pads and the 70 um seal-ring offset on a 2,400 um die leave 350.4 um on each side).
 - The utilization figure is the larger, so the die is the 1,744.1 um core plus 2 x 350.4 um:
   2,444.9 um, rounded up to 2,445 um.
 
-The die outline is 2,445 um x 2,445 um, 5,978,025 um2. The pads then stand 2 um further
-apart than at 2,400 um, with I/O fillers between them. The layout signed off so far is still
-on the 2,400 um die (56.7% utilization); moving it to the fixed outline is the next layout
-change.
+The die outline is 2,445 um x 2,445 um, 5,978,025 um2. Its core is snapped inwards to whole
+sites and rows, 1,744.32 x 1,742.58 um (3,039,617 um2), a little less than the 1,744.1 um
+square, so the freeze area fills 53.04% of it. That is 53% at the precision the requirement
+gives, and the outline stands. The pads stand 82 um apart at whole microns, 2 um further
+apart than at 2,400 um, with I/O fillers between them.
+
+The two whole sign-offs so far ran on the 2,400 um die. The closure run is the first on the
+fixed outline.
 
 Scan and clock gating
 ---------------------
 
 Every flip-flop is a scan flip-flop in one of eight chains of about equal length.
 The chains enter on ``lnk_X_data[1:0]`` and leave on ``out_data[7:0]`` through the ``u_scan_out_mux_<i>`` multiplexers when ``scan_mode`` is high. The interface specification gives the chain order.
-They are stitched by location after the first placement, with a lockup latch where a chain passes from one clock tree to another.
+They are stitched by location after the first placement, with a lockup latch only where a chain passes from one clock tree to another.
+The clock mux of the MISO register starts a tree of its own.
 No chain ends on the first stage of a synchronizer.
+
+In scan mode every flip-flop, the MISO register included, is clocked on the rising edge of ``clk_core``, so no chain passes a falling-edge flip-flop.
+Chain 0 passed the MISO register on the falling edge before. The chains stay eight.
 
 With ``scan_mode`` high, every reset comes straight from ``rst_n``, and the soft resets and the ``spi_cs_n`` frame clear are gated off, so shifting through reset synchronizers and control bits never clears a domain.
 Hold between domains in scan capture is repaired by the flow.
@@ -774,9 +854,15 @@ Figures and their basis
    * - figure
      - basis
    * - 31,000 cells, 0.62 mm2, 48% utilization
-     - plan estimate; measured 40,408 logic cells at 4 slots, 56.7% placed utilization
-   * - die 2,400 um, core 1,699.2 um (current layout)
-     - pad and seal-ring dimensions; the outline fixed at RTL freeze is 2,445 um
+     - plan estimate; measured 40,408 logic cells at 4 slots
+   * - 53.04% utilization of the 2,445 um die's core
+     - 1,612,160 um2 of cells and macros at the placement of the freeze commit on the 2,400 um die, over the snapped core of 3,039,617 um2. The closure run record gives the utilization measured on the new outline
+   * - die 2,445 um, core 1,744.32 x 1,742.58 um
+     - outline fixed at RTL freeze from 53% utilization, core snapped to sites and rows. The two whole sign-offs so far ran on the 2,400 um die (core 1,699.2 um)
+   * - shift margins: inputs 9.0 ns setup and 11.6 ns hold, outputs 17.9 ns setup
+     - tester timeplate with delays from the routed timing of the first full pass, estimate until the closure run
+   * - VDD strap drop 2.6 mV at 50 mA, 29 straps per direction
+     - arithmetic from the power figure and the TopMetal1 sheet resistance. The second whole sign-off measured 0.20% on the 2,400 um die, and the closure run record gives the figure for the new core
    * - SRAM read margin 1.97 ns, hold margin 0.08 ns
      - kit SRAM Liberty at slow, checked after routing
    * - 13 cycles from closing to the FIFO write
