@@ -2,9 +2,9 @@ CHECKS_MAKEFILE := $(firstword $(MAKEFILE_LIST))
 include tools/checks_tools.mk
 
 # PROJECT CHECKS
-# Each check reads the routed database of $(BUILD) and writes under build/checks. A missing
+# Each check reads the routed database of $(BUILD) and writes under $(BUILD)/checks. A missing
 # input fails the check, and no check rebuilds the layout.
-CHECKS_DIR := build/checks
+CHECKS_DIR := $(BUILD)/checks
 CHECK_DEF ?= $(ROUTE_DIR)/$(TOP).def
 CHECK_OPENROAD = openroad -no_splash -threads 4 -exit
 CHECK_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref

@@ -65,10 +65,12 @@ set_output_delay -clock spi_sclk -min 0.0 [get_ports spi_miso]
 
 # RESET AND INTERRUPT
 # rst_n is asynchronous and enters every domain through its reset synchronizer.
-# The zero delay only gives its paths a start, the wire to the first stages is
-# bounded instead, and removal is not timed.
+# The zero delay only gives its paths a start, the wire to the registers' clears
+# is bounded instead, and removal is not timed. The bound ends at the clears, since
+# rst_n also reaches the scan bypass input of each synchronizer's mux, which case
+# analysis cuts off in this mode.
 set_input_delay -clock clk_core 0.0 [get_ports rst_n]
-set_max_delay 7.0 -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay 7.0 -ignore_clock_latency -from [get_ports rst_n] -to [all_registers -async_pins]
 set_false_path -hold -from [get_ports rst_n]
 
 # irq is a level that the host samples at any time. Its setup check is replaced

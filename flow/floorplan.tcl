@@ -12,21 +12,20 @@ set_wire_values
 set block [ord::get_db_block]
 
 # DIE AND CORE
-# The pad ring sets the die: 22 pads of 80 um between two corners on each edge, with
-# the bond pads and the seal ring outside it. The core keeps 30 um inside the pads for
-# the supply ring, and its corners are snapped inwards to whole sites and rows.
+# The die is the outline fixed at RTL freeze. The pad ring, bond pads and seal ring take
+# 320 um of each edge, and the core keeps 30 um inside the pads for the supply ring, with
+# its corners snapped inwards to whole sites and rows.
+set die 2445.0
 set seal_ring 70.0
 set bond_pad 70.0
 set pad_height 180.0
 set pad_width 80.0
-set pads_per_edge 22
 set ring_space 30.0
 set row_height 3.78
 set x_pitch 0.48
 set y_pitch 0.42
 
 set pad_offset [expr {$seal_ring + $bond_pad}]
-set die [expr {2 * ($pad_offset + $pad_height) + $pads_per_edge * $pad_width}]
 set core_margin [expr {$pad_offset + $pad_height + $ring_space}]
 set core_x0 [expr {ceil($core_margin / $x_pitch - 1e-6) * $x_pitch}]
 set core_y0 [expr {ceil($core_margin / $row_height - 1e-6) * $row_height}]
@@ -57,10 +56,21 @@ make_fake_io_site -name corner_site -width $pad_height -height $pad_height
 make_io_sites -horizontal_site pad_site -vertical_site pad_site -corner_site corner_site \
   -offset $pad_offset
 
-place_pads -row IO_NORTH $pads(north)
-place_pads -row IO_EAST $pads(east)
-place_pads -row IO_SOUTH $pads(south)
-place_pads -row IO_WEST $pads(west)
+# Each edge's 22 pads stand at whole microns with equal gaps, which the I/O fillers close.
+# The 45 um that the row has beyond 22 pads gives 2 um between neighbours, 1 um before the
+# first pad and 2 um after the last.
+set pad_row [expr {$die - 2 * ($pad_offset + $pad_height)}]
+foreach {row edge} {IO_NORTH north IO_EAST east IO_SOUTH south IO_WEST west} {
+  set count [llength $pads($edge)]
+  set gap [expr {floor(($pad_row - $count * $pad_width - 2.0) / ($count - 1))}]
+  set start [expr {floor(($pad_row - $count * $pad_width - ($count - 1) * $gap) / 2.0)}]
+  set index 0
+  foreach pad $pads($edge) {
+    set offset [expr {$pad_offset + $pad_height + $start + $index * ($pad_width + $gap)}]
+    place_pad -row $row -location $offset $pad
+    incr index
+  }
+}
 place_corners sg13g2_Corner
 foreach row {IO_NORTH IO_EAST IO_SOUTH IO_WEST} {
   place_io_fill -row $row sg13g2_Filler10000 sg13g2_Filler4000 sg13g2_Filler2000 \
@@ -92,7 +102,11 @@ foreach bterm [[ord::get_db_block] getBTerms] {
 # MACROS
 # Positions are the lower left corners of the placed outlines, from the core origin, with
 # W and H the core's width and height. Upright FIFOs (R90) face their pins east, flat ones
-# face them north (MX) or south (R0).
+# face them north (MX) or south (R0). On the 2,445 um outline the walk table stands 30 um
+# higher, which widens the channel from the output FIFOs' west end to it, and the weight
+# table stands 30 um from the east edge, which gives the wires that turn round its west
+# corner one more gcell column. At 20 um the monitor interface spills into the estimator
+# channel. The run record on the fixed outline gives the congestion behind both.
 set core_width [expr {$core_x1 - $core_x0}]
 set core_height [expr {$core_y1 - $core_y0}]
 set macros {
@@ -103,8 +117,8 @@ set macros {
   {u_merge u_skew_table u_mem}       R0   {300}                {420}
   {u_out_fifo u_out_fifo_lo u_mem}   MX   {W - 702.83}         {640}
   {u_out_fifo u_out_fifo_hi u_mem}   R0   {W - 702.83}         {640 + 136.97 + 60}
-  {u_estimate u_walk_table u_mem}    MX   {W - 40 - 416.64}    {1044}
-  {u_estimate u_weight_table u_mem}  R0   {W - 40 - 784.48}    {H - 160 - 25 - 60 - 118.78}
+  {u_estimate u_walk_table u_mem}    MX   {W - 40 - 416.64}    {1074}
+  {u_estimate u_weight_table u_mem}  R0   {W - 30 - 784.48}    {H - 160 - 25 - 60 - 118.78}
 }
 
 proc find_instance {path} {

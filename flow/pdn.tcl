@@ -19,9 +19,11 @@ define_pdn_grid -name core -voltage_domains CORE
 add_pdn_ring -grid core -layers {TopMetal1 TopMetal2} -widths 6.0 -spacings 5.0 \
   -core_offsets 4.0 -connect_to_pads
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins -extend_to_core_ring
-add_pdn_stripe -grid core -layer TopMetal1 -width 3.0 -pitch 60.0 -offset 20.0 \
+# The offset keeps every strap clear of the monitor keep-out's west and south edges, so
+# that cutting the straps back there leaves no sliver.
+add_pdn_stripe -grid core -layer TopMetal1 -width 3.0 -pitch 60.0 -offset 30.0 \
   -extend_to_core_ring
-add_pdn_stripe -grid core -layer TopMetal2 -width 3.0 -pitch 60.0 -offset 20.0 \
+add_pdn_stripe -grid core -layer TopMetal2 -width 3.0 -pitch 60.0 -offset 30.0 \
   -extend_to_core_ring
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
@@ -76,9 +78,13 @@ foreach name {VDD VSS} {
         [list [expr {max($x0, $kx1)}] $y0 $x1 $y1] \
         [list [expr {max($x0, $kx0)}] $y0 [expr {min($x1, $kx1)}] [expr {min($y1, $ky0)}]] \
         [list [expr {max($x0, $kx0)}] [expr {max($y0, $ky1)}] [expr {min($x1, $kx1)}] $y1]]
+      set narrowest_piece [expr {min($x1 - $x0, $y1 - $y0)}]
       foreach piece $pieces {
         lassign $piece px0 py0 px1 py1
         if {$px1 > $px0 && $py1 > $py0} {
+          if {min($px1 - $px0, $py1 - $py0) < $narrowest_piece} {
+            error "pdn: [$layer getName] shape of $name cut to a sliver at the monitor keep-out"
+          }
           odb::dbSBox_create $swire $layer $px0 $py0 $px1 $py1 $shape
         }
       }
@@ -374,7 +380,10 @@ foreach side {north south east west} {
         }
         if {$owner ne $net} {
           lappend obstacles [bloat $rect $spacing($layer)]
-        } elseif {[wide_enough $rect] && [overlap $rect $band] ne ""} {
+        } elseif {[overlap $rect $band] eq ""} {
+          # A strap of the same net just beside the band would stand too close to the stub.
+          lappend obstacles [bloat $rect $spacing($layer)]
+        } elseif {[wide_enough $rect]} {
           lappend own($layer) [overlap $rect $band]
         }
       }

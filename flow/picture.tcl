@@ -28,5 +28,5 @@ gui::set_display_controls "Misc/Scale bar" visible false
 lassign [ord::get_die_area] x0 y0 x1 y1
 set pads 320.0
 save_image -area [list [expr {$x0 + $pads}] [expr {$y0 + $pads}] [expr {$x1 - $pads}] [expr {$y1 - $pads}]] \
-  -width 468 $::env(IMAGE)
+  -width 480 $::env(IMAGE)
 file delete [file rootname $::env(IMAGE)].tmp.png

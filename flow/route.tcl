@@ -79,6 +79,11 @@ puts "route: $antennas antenna violations left on global routes"
 write_db $out_dir/global_route.odb
 write_def $out_dir/global_route.def
 
+# Layout experiments are judged here and may stop before the detailed route.
+if {[info exists ::env(STOP_AFTER_GLOBAL_ROUTE)]} {
+  exit
+}
+
 if {$overflow > 0} {
   error "route: global route overflows, no detailed route"
 }

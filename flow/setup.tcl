@@ -59,7 +59,9 @@ set dont_use_cells [concat $layout_dont_use sg13g2_sdf*]
 
 # PLACEMENT AND ROUTING
 set signal_layers Metal2-Metal5
-set placement_density 0.6
+# The placer's target density spends the larger core of the fixed outline on the dense
+# regions. Cells fill about 40% of the room that the macros leave.
+set placement_density 0.5
 set route_adjustments {Metal2 0.4 Metal3 0.3 Metal4 0.05 Metal5 0.1}
 
 # Detailed routing starts only from a global route whose worst setup slack is above this.

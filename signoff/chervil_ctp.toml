@@ -1,7 +1,7 @@
 include = ["signoff/chervil_ctp.limits.toml", "signoff/chervil_ctp.crossings.toml"]
 design = "design.json"
 
-patience = 3                       # a 2.4 mm die: the decks run in tiles
+patience = 3                       # a 2.445 mm die: the decks run in tiles
 
 [vars]
 build = "build"                    # make signoff passes its BUILD
@@ -16,14 +16,15 @@ gds = "$build/gds/chervil_ctp.gds"
 extra_rules = false                # over 10,000 cells, as at a release
 
 # SUPPLY PADS
-# Each supply is fed where its pad stub lands on the pad's own pin.
+# Each supply is fed where its pad stub lands on the pad's own pin. flow/power_sources.py
+# prints these points from the routed DEF.
 [power]
-sources.VDD = [["TopMetal2", 440.0, 2106.75], ["TopMetal2", 840.0, 2106.75], ["TopMetal2", 1160.0, 2106.75],
-               ["TopMetal2", 1640.0, 2106.75], ["TopMetal2", 1160.0, 293.25], ["TopMetal2", 293.25, 1256.0]]
-sources.VSS = [["TopMetal1", 363.52, 2086.5], ["TopMetal1", 743.63, 2086.5], ["TopMetal1", 1086.77, 2086.5],
-               ["TopMetal1", 1566.77, 2086.5], ["TopMetal1", 1223.63, 313.5], ["TopMetal1", 313.5, 1160.0]]
-sources.AVDD = [["Metal3", 1958.49, 2080.14]]
-sources.AVSS = [["Metal3", 2038.49, 2080.14]]
+sources.VDD = [["TopMetal2", 443.45, 2151.75], ["TopMetal2", 853.00, 2151.75], ["TopMetal2", 1181.00, 2151.75],
+               ["TopMetal2", 1673.00, 2151.75], ["TopMetal2", 293.25, 1263.00], ["TopMetal2", 1181.00, 293.25]]
+sources.VSS = [["TopMetal1", 364.02, 2131.50], ["TopMetal1", 787.27, 2131.50], ["TopMetal1", 1100.40, 2131.50],
+               ["TopMetal1", 1584.13, 2131.50], ["TopMetal1", 313.50, 1181.00], ["TopMetal1", 1273.27, 313.50]]
+sources.AVDD = [["Metal3", 1999.49, 2125.14]]
+sources.AVSS = [["Metal3", 2081.49, 2125.14]]
 
 # MODES
 [[mode]]
