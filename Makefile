@@ -20,7 +20,7 @@ BUILD_REAL := $(realpath $(shell mkdir -p $(BUILD) && echo $(BUILD)))
 EQUIV_DIR := $(BUILD_REAL)/equivalence
 
 .PHONY: all check-tools ci bench synth floorplan place cts route gds picture route-pictures check-floorplan \
-  check-floorplan-bad equivalence early signoff clean FORCE
+  check-floorplan-bad equivalence early signoff scan-trees clean FORCE
 .DELETE_ON_ERROR:
 
 all: place picture check-floorplan
@@ -102,6 +102,14 @@ $(ROUTE_DIR)/$(TOP).def: $(ROUTE_DIR)/inputs.sha
 
 route: $(ROUTE_DIR)/$(TOP).def
 
+# Buffer trees of scan_en and scan_mode on the routed database, with scan_en's shift timing.
+$(ROUTE_DIR)/scan_trees.rpt: $(ROUTE_DIR)/$(TOP).def flow/scan_trees.tcl
+	ROUTE_DB=$(ROUTE_DIR)/$(TOP).odb OUT_DIR=$(ROUTE_DIR) $(PNR_RUN) flow/scan_trees.tcl \
+	  > $(ROUTE_DIR)/scan_trees.log 2>&1 || { tail -20 $(ROUTE_DIR)/scan_trees.log; exit 1; }
+	@grep '^scan_trees:' $(ROUTE_DIR)/scan_trees.log
+
+scan-trees: $(ROUTE_DIR)/scan_trees.rpt
+
 # GDS
 # The routed DEF is streamed with the cells' own layouts, filled, and closed by the kit's
 # seal ring, all in the design's top cell. Sign-off also gets a database written by OpenROAD,
@@ -129,13 +137,14 @@ gds: $(GDS_DIR)/$(TOP).gds $(GDS_DIR)/$(TOP).odb
 
 # PICTURE
 doc/layout_placed.png: $(PLACE_DIR)/$(TOP).def flow/picture.tcl
-	DEF=$(PLACE_DIR)/$(TOP).def IMAGE=$(realpath .)/$@ $(PICTURE_RUN) flow/picture.tcl \
+	DEF=$(PLACE_DIR)/$(TOP).def IMAGE=$(abspath $(PLACE_DIR))/layout.png $(PICTURE_RUN) flow/picture.tcl \
 	  > $(PLACE_DIR)/picture.log 2>&1 || { tail -20 $(PLACE_DIR)/picture.log; exit 1; }
+	$(PICTURE_SHRINK) $(PLACE_DIR)/layout.png $@
 	@test $$(stat -c %s $@) -lt 300000 || { echo "$@ is over 300 kB"; exit 1; }
 
 picture: doc/layout_placed.png
 
-# The routing pictures are reduced to 64 colours to stay small.
+# The pictures are reduced to 64 colours to stay small.
 doc/congestion_global_route.png: $(ROUTE_DIR)/$(TOP).def flow/congestion_picture.tcl
 	DEF=$(ROUTE_DIR)/global_route.def IMAGE=$(abspath $(ROUTE_DIR))/congestion.png \
 	  $(PICTURE_RUN) flow/congestion_picture.tcl > $(ROUTE_DIR)/congestion_picture.log 2>&1 \
@@ -205,8 +214,13 @@ bench:
 # renews runs/signoff.csv.
 SIGNOFF_OPTIONS ?=
 
-signoff: $(SYNTH_DIR)/$(TOP).v $(ROUTE_DIR)/$(TOP).def $(GDS_DIR)/$(TOP).gds $(GDS_DIR)/$(TOP).odb
-	$(SIGNOFF_RUN) signoff/$(TOP).toml -D build=$(BUILD) $(SIGNOFF_OPTIONS) --out $(SIGNOFF_DIR)/full
+# The project's own checks follow on the same layout, whatever the verdict, and the target
+# fails if either part does.
+signoff: $(SYNTH_DIR)/$(TOP).v $(ROUTE_DIR)/$(TOP).def $(GDS_DIR)/$(TOP).gds $(GDS_DIR)/$(TOP).odb \
+  $(ROUTE_DIR)/scan_trees.rpt
+	$(SIGNOFF_RUN) signoff/$(TOP).toml -D build=$(BUILD) $(SIGNOFF_OPTIONS) --out $(SIGNOFF_DIR)/full; \
+	  verdict=$$?; $(MAKE) -k --no-print-directory checks checks-bad; checks=$$?; \
+	  test $$verdict -eq 0 -a $$checks -eq 0
 
 # CONTINUOUS INTEGRATION
 # The steps run in this order, and the first failure stops the run.
@@ -231,3 +245,5 @@ clean:
 
 FORCE:
 include checks/checks.mk
+include flow/handoff.mk
+include flow/docs.mk

@@ -1,0 +1,20 @@
+source [file dirname [info script]]/corners.tcl
+
+set out_dir $::env(OUT_DIR)
+foreach lib [handoff_libs slow_1p08V_125C] {
+  read_liberty $lib
+}
+read_db $::env(ROUTED_DB)
+
+# MODES
+# Each mode is written as the timer holds it once the trees are built, with every clock
+# propagated.
+set ::clock_tree_built 1
+foreach mode {func shift} {
+  read_sdc -mode $mode $project/constraints/$mode.sdc
+}
+foreach mode {func shift} {
+  set_mode $mode
+  set_propagated_clock [all_clocks]
+  write_sdc -mode $mode -digits 6 $out_dir/${top}_$mode.sdc
+}
