@@ -57,7 +57,7 @@ reason = "tpmon holds its results from 20 ns before ready rises until it sees th
 [[crossing]]
 scheme = "reset"
 modes = ["func"]
-from = ["rst_n", "soft_reset_core_reg", "soft_reset_link_reg", "soft_reset_sys_reg"]
+from = ["rst_n", "soft_reset_link_reg", "soft_reset_sys_reg"]
 to = ["u_rst_*.stage1_reg", "u_rst_*.stage2_reg"]
 reason = "rst_n and the soft reset registers, which follow the CTRL bits link_reset, out_reset and core_reset, reach each domain only through that domain's reset synchronizer, which asserts asynchronously and releases after two edges of the domain clock."
 

@@ -1,4 +1,4 @@
-include = ["signoff/chervil_ctp.limits.toml", "signoff/chervil_ctp.crossings.toml"]
+include = ["signoff/chervil_ctp.limits.toml", "signoff/chervil_ctp.crossings.toml", "signoff/chervil_ctp.macros.toml"]
 design = "design.json"
 
 patience = 3                       # a 2.445 mm die: the decks run in tiles
@@ -60,22 +60,3 @@ extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3
 [[corner]]
 name = "fast_1p32V_m40C"
 extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
-
-# MACROS
-[[macro]]
-name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
-
-[[macro]]
-name = "RM_IHPSG13_1P_256x16_c2_bm_bist"
-
-[[macro]]
-name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
-
-[[macro]]
-name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
-
-[[macro]]
-name = "tpmon"
-lef = "views/tpmon/tpmon.lef"
-lib = { slow = "views/tpmon/tpmon_slow.lib", typical = "views/tpmon/tpmon_typ.lib", fast = "views/tpmon/tpmon_fast.lib" }
-model = ["tb/ctp_tb_monitor_pkg.sv", "views/tpmon/tpmon_model.sv"]
