@@ -66,7 +66,11 @@ def read_paths(report):
         for line in lines:
             edge = EDGE.match(line)
             if edge:
-                path["edges"].append((float(edge.group(2)), edge.group(3), edge.group(4)))
+                # A primed clock is the inverted one, so its rise is the source's fall.
+                name, sense = edge.group(3), edge.group(4)
+                if name.endswith("'"):
+                    name, sense = name[:-1], {"rise": "fall", "fall": "rise"}[sense]
+                path["edges"].append((float(edge.group(2)), name, sense))
                 continue
             row = LINE.match(line) or END_LINE.match(line)
             if row:
