@@ -98,7 +98,8 @@
       "+test=dr09_restart",
       "+test=dr10_monitor",
       "+test=resets",
-      "+test=r4_out_full"
+      "+test=r4_out_full",
+      "+test=reorder_overflow"
     ]
   },
   "spec": "doc/specification.rst",

@@ -610,6 +610,12 @@ After a reset ends, the first access is allowed in the next cycle of that port's
 - SPI: a frame may begin as soon as ``rst_n`` has risen with ``spi_cs_n`` high. Its first request reaches the core at least 24 SCLK cycles later.
 - Output link: the first event after the reset starts with ``out_frame``.
 
+A link word is written only when both sides of its FIFO are out of reset.
+A word whose last byte is captured before the read side, which belongs to the core pipeline, has left reset is discarded, however long the read side stays in reset after the link domain (for example while ``clk_core`` is stopped).
+Such a word is counted neither in ``HITS_X`` nor in ``DROPPED_X`` and never leaves the chip.
+Words whose frame byte is captured after both sides have left reset are written, and the hits among them are counted in ``HITS_X`` as usual.
+The word in progress when the read side leaves reset may be written or discarded.
+
 No port accepts a transfer while the logic behind it is in reset.
 
 Outcome of meeting requests
