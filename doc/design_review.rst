@@ -129,7 +129,7 @@ Review of the first full pass
 
 The first full pass was read before closure, as a block owner reads it: the run records, the constraints, the layout pictures and the pending list, and then the changed scan-mode budget and the die outline against the requirements.
 Nothing was run for this review.
-The status column says what has been changed so far. What the closure sign-off shows is given in the run records.
+The status column gives the fix and the run that confirms it. The closing sign-off (run ``signoff_closure``) is one whole run from an empty build folder.
 
 .. list-table::
    :header-rows: 1
@@ -146,58 +146,58 @@ The status column says what has been changed so far. What the closure sign-off s
      - medium
      - Each domain's soft reset request is a register of its own in the core domain (``soft_reset_core_reg``, ``soft_reset_link_reg[3:0]``, ``soft_reset_sys_reg``), loaded one ``clk_core`` cycle after the write.
      - the soft reset swap run (a ``CTRL`` write that swaps two reset bits in mid-traffic, in the chip testbench)
-     - RTL and specification changed
+     - fixed in RTL, specification and the ``resets`` run, which passes in the closing sign-off
    * - R-2
      - Two mutant groups survive. The low halves of the 32-bit saturating counters are never carried out of, and mid-list insertion in the cluster builder is never reached, because the reference model does not follow the reorder stage's early release.
      - medium
      - A directed run that counts past 65,535, and the early release in the model with a directed run that lands a hit inside a crystal's list.
      - directed runs (a counter past 65,535, an early release into a crystal's list), the mutant draw in CI
-     - open
+     - fixed: the ``reorder_overflow`` run reads the counters at 65,535 and 65,536 and lands early releases inside crystal lists. Survivors fell from 3 of 30 to 1 of 30 and from 5 of 20 to 1 of 20 (the clock mux in scan mode, and the reorder threshold while the merge is held on a full stage)
    * - R-3
      - A link word written before the core side of its FIFO leaves reset is dropped and not counted, and no outcome was specified.
      - low
      - The interface specification states the outcome.
      - the reset tests (no such word leaves, the first word after release is kept)
-     - open
+     - fixed: the interface specification states the outcome, and the ``resets`` run checks it with the clock stopped across the release
    * - R-4
      - A make target and one run record named the tools outside the tools folder.
      - low
      - The target is ``make equivalence`` and the record speaks of the placer.
      - reading only
-     - target renamed, record reworded
+     - fixed: target renamed, record reworded
    * - R-5
      - The ``scan_en`` and ``scan_mode`` trees were never audited, although ``scan_en`` reaches every scan flip-flop and clock gate, and ``scan_mode`` every clock mux and reset path.
      - low
      - Report their transition and fanout at slow and their timing in the ``shift`` mode.
      - the scan enable and scan mode tree report in the closure run record
-     - open
+     - fixed: ``make scan-trees`` and the first closure record give both trees (fanout up to 8, slew up to 0.80 and 0.39 ns at slow, ``scan_en`` setup +3.63 ns and hold +10.82 ns at slow)
    * - R-6
      - The shift budget held every input to 0 ns minimum. In scan mode the link capture registers are clocked through the ``clk_core`` tree and their link's mux, and the func link window leaves no room to delay their data, so shift hold failed by 3.12 ns on 44 endpoints. No tester changes its inputs at the capture edge.
      - high
      - One tester timeplate for every pin against the rising edge at the pad. Inputs are forced at 20 ns (15 ns min, 30 ns max), and outputs are strobed at 30 ns (0 ns min, 10 ns max). The die is held to the 2,445 um outline fixed at RTL freeze.
      - the timeplate in the shift constraints, and sign-off's port budgets and slack in the ``shift`` mode
-     - shift constraints and specification changed, and the floorplan builds the 2,445 um outline
+     - fixed: no shift-mode miss remains at any corner in the first closure sign-off and the closing one, on the 2,445 um outline
    * - R-7
      - The SPI output register was a falling-edge scan flip-flop clocked about 24.8 ns into the scan cycle at slow. With inputs moving from 15 to 30 ns, a change of ``scan_en`` between shift and capture would race it, at about -6 ns of setup slack. A first timeplate that strobed at 35 ns to pass its output also gave away the two bounds that had failed.
      - high
      - ``u_spi.miso_reg`` is a rising-edge flip-flop on ``clk_miso`` from ``u_clk_mux_miso`` (``spi_sclk`` inverted by ``u_spi_sclk_inv`` in ``func``, ``clk_core`` in scan mode), so nothing samples or launches on the falling edge in scan mode and the strobe stays at 30 ns.
      - setup and hold in the ``shift`` mode, and the scan shift simulation with chain 0 at its new length
-     - RTL, func constraints and specification changed
+     - fixed: shift setup and hold pass at every corner, and the scan shift simulation shifts chain 0 in as many cycles as it has flip-flops
    * - R-8
      - In scan mode ``out_clk`` was the inverted scan clock, launched on the falling edge, and missed its strobe by 0.72 ns.
      - medium
      - ``out_clk`` comes from ``u_out_clk_gate`` (``sg13g2_nor2_1`` of the system tree and ``scan_mode``), which holds it low in scan mode.
      - output timing in the ``shift`` mode, and the func output link timing after the change
-     - RTL and specification changed
+     - fixed: shift output timing and func output link timing pass in the closing sign-off
    * - R-9
      - The shift constraints gave ``rst_n`` a zero input delay, a bound and no removal check, and ``scan_en`` the 0 to 10 ns input budget. On the tester both move with the other inputs.
      - medium
      - Both take the timeplate's delays, and recovery and removal of ``rst_n`` are checked at every register.
      - recovery and removal in the ``shift`` mode
-     - shift constraints changed
+     - fixed: recovery and removal of ``rst_n`` are timed in the shift mode and pass
    * - R-10
      - The core is snapped inwards to sites and rows, so at 2,445 um the RTL-freeze area of 1,612,160 um2 fills 53.04% of it. The specification also quoted 56.7% at 2,400 um, an area of 1,635,180 um2 from another placement.
      - low
      - The specification states which placement measured the outline's area and the utilization on the snapped core. 53.04% is 53% at the precision the requirement gives, so the outline stands.
      - ``make utilization`` at placement on the new outline
-     - specification changed
+     - fixed: the specification states both, and ``make utilization`` gives 53.1% at placement and 55.1% after routing on the new outline

@@ -678,7 +678,7 @@ There the cells took 831,765 um2 with scan flip-flops and repair buffers, and th
 The 56.7% at 2,400 um in the run record on event slots comes from a different placement run, with the cells after later placement repairs, and corresponds to 1,635,180 um2 on that die's 2,883,916 um2 core.
 On the snapped core of the 2,445 um die (1,744.32 x 1,742.58 um = 3,039,617 um2), the 1,612,160 um2 of the freeze placement fill 53.04%, which is 53% at the precision the requirement gives.
 
-Measured on the new outline: the utilization at placement and after routing is given in the closure run record.
+Measured on the new outline by ``make utilization`` (runs ``closure_first`` and ``signoff_closure``, which give the same layout): cells and macros fill 53.1% of the core at placement (834,339 um2 of cells) and 55.1% after routing (894,557 um2 of cells, with the clock trees, repair buffers and antenna diodes).
 
 SRAM read and hold
 ~~~~~~~~~~~~~~~~~~
@@ -856,13 +856,13 @@ Figures and their basis
    * - 31,000 cells, 0.62 mm2, 48% utilization
      - plan estimate; measured 40,408 logic cells at 4 slots
    * - 53.04% utilization of the 2,445 um die's core
-     - 1,612,160 um2 of cells and macros at the placement of the freeze commit on the 2,400 um die, over the snapped core of 3,039,617 um2. The closure run record gives the utilization measured on the new outline
+     - 1,612,160 um2 of cells and macros at the placement of the freeze commit on the 2,400 um die, over the snapped core of 3,039,617 um2. Measured on the new outline: 53.1% at placement and 55.1% after routing (run ``signoff_closure``)
    * - die 2,445 um, core 1,744.32 x 1,742.58 um
-     - outline fixed at RTL freeze from 53% utilization, core snapped to sites and rows. The two whole sign-offs so far ran on the 2,400 um die (core 1,699.2 um)
+     - outline fixed at RTL freeze from 53% utilization, core snapped to sites and rows. The layout is built on it since the closure runs; the first two whole sign-offs ran on the 2,400 um die (core 1,699.2 um)
    * - shift margins: inputs 9.0 ns setup and 11.6 ns hold, outputs 17.9 ns setup
      - tester timeplate with delays from the routed timing of the first full pass, estimate until the closure run
    * - VDD strap drop 2.6 mV at 50 mA, 29 straps per direction
-     - arithmetic from the power figure and the TopMetal1 sheet resistance. The second whole sign-off measured 0.20% on the 2,400 um die, and the closure run record gives the figure for the new core
+     - arithmetic from the power figure and the TopMetal1 sheet resistance. The second whole sign-off measured 0.20% on the 2,400 um die, and the closing sign-off measures the new core (run ``signoff_closure``)
    * - SRAM read margin 1.97 ns, hold margin 0.08 ns
      - kit SRAM Liberty at slow, checked after routing
    * - 13 cycles from closing to the FIFO write

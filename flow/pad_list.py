@@ -388,8 +388,9 @@ def write_document(pads, layout, voltages, command, def_path, out):
         lines += [
             "Note that " + " and ".join(f"``{name}``" for name in sorted(missing_ports))
             + (" has" if len(missing_ports) == 1 else " have")
-            + " no port in this layout, so a view written from it has no pin for "
-            + ("it." if len(missing_ports) == 1 else "them."),
+            + " no port in this layout, so the hand-off netlists have no pin for "
+            + ("it" if len(missing_ports) == 1 else "them")
+            + ". The hand-off LEF abstract places such pins on their bond pads.",
             "",
         ]
 

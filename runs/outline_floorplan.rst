@@ -18,18 +18,18 @@ number of gcells at 90% of their adjusted capacity or more, with the region's me
 Experiments
 -----------
 
-==========  ===========================================  ========  ========  =================  ==============  ==============
-Run         Change against the first pass's floorplan    Overflow  Setup     Weight table       Output FIFOs    Merge to
-                                                         (edges)   (ns)      west corner        to walk table   cluster
-==========  ===========================================  ========  ========  =================  ==============  ==============
-base2       outline only, macros kept to their edges     0         +0.458    168 of 1,232,      1 of 1,056,     0 of 3,168,
-                                                                             mean 69.7%         mean 54.7%      mean 55.1%
-x1          weight table 20 um nearer the east edge      0         +0.454    156 of 1,216       2 of 1,056      9 of 3,168
-x2          walk table 30 um higher                      0         +0.677    152 of 1,232       3 of 1,244      2 of 3,168
-x3          placement density 0.5 (was 0.6)              0         +0.479    36 of 1,232,       0 of 1,056,     0 of 3,168,
-                                                                             mean 63.6%         mean 54.7%      mean 52.0%
-x4          x1, x2 and x3 together                       0         +0.631    40 of 1,216        0 of 1,244      2 of 3,168
-==========  ===========================================  ========  ========  =================  ==============  ==============
+=====================  ===========================================  ========  ========  =================  ==============  ==============
+Run                    Change against the first pass's floorplan    Overflow  Setup     Weight table       Output FIFOs    Merge to
+                                                                    (edges)   (ns)      west corner        to walk table   cluster
+=====================  ===========================================  ========  ========  =================  ==============  ==============
+outline_base           outline only, macros kept to their edges     0         +0.458    168 of 1,232,      1 of 1,056,     0 of 3,168,
+                                                                                        mean 69.7%         mean 54.7%      mean 55.1%
+outline_weight_east    weight table 20 um nearer the east edge      0         +0.454    156 of 1,216       2 of 1,056      9 of 3,168
+outline_walk_up        walk table 30 um higher                      0         +0.677    152 of 1,232       3 of 1,244      2 of 3,168
+outline_density        placement density 0.5 (was 0.6)              0         +0.479    36 of 1,232,       0 of 1,056,     0 of 3,168,
+                                                                                        mean 63.6%         mean 54.7%      mean 52.0%
+outline_combined       the three together                           0         +0.631    40 of 1,216        0 of 1,244      2 of 3,168
+=====================  ===========================================  ========  ========  =================  ==============  ==============
 
 Setup is the worst slack at the slow corner on global routes, in func. Hold stayed above
 +0.069 ns at the fast corner in every run.
@@ -45,7 +45,7 @@ count, which was already low.
 Closure layout
 --------------
 
-The first full layout on x4 stopped at two faults, which led to three more changes:
+The first full layout on ``outline_combined`` stopped at two faults, which led to three more changes:
 
 - A TopMetal1 VSS strap straddled the west edge of the monitor keep-out. Cutting the straps
   back at the keep-out left a 0.8 um sliver along the whole core (Min Width). The strap
@@ -71,7 +71,8 @@ input while the registers' clears met it, so the bound now ends at the registers
 Result
 ------
 
-The kept floorplan is x4 with the weight table 30 um from the east edge, the strap offset of
+The kept floorplan is ``outline_combined`` with the weight table 30 um from the east edge
+(``outline_weight_30`` at global route: no overflow, setup +0.711 ns, hold +0.094 ns), the strap offset of
 30 um and the stub spacing fix (``make BUILD=build/close route``):
 
 =========================  ==========================================

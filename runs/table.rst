@@ -6,7 +6,8 @@ path groups at the slow corner and hold the worst at the fast corner, both in fu
 OCV and 3% setup uncertainty. A positive figure means the stage meets. Overflow counts the
 gcell edges over the adjusted capacity after global route. DRC counts the router's markers
 after detailed route. Area is the cell area from the placer's report, with its share of the
-core. All runs are at 4 threads, and up to ``supply_clean`` with ``EVENT_SLOTS`` = 8.
+core. All runs are at 4 threads, and up to ``supply_clean`` with ``EVENT_SLOTS`` = 8. From
+``outline_base`` on, the die is the 2,445 um outline fixed at RTL freeze.
 
 ====================  ==========  ===========  ========  ========  ========  ========  ========  ===========  ======================
 Run                   Date        Commit       Stage     Setup     TNS       Hold      Overflow  DRC          Area (um2, core)
@@ -30,6 +31,14 @@ supply_clean          2026-12-22  uncommitted  droute    +0.237    0.000     +0.
 signoff_first         2026-12-23  uncommitted  droute    0.000     0.000     +0.072    1 [4]_    0            1,818,866 (63%)
 signoff_ports         2026-12-23  uncommitted  droute    +0.005    0.000     +0.085    1 [5]_    0            1,691,352 (59%)
 signoff_second        2026-12-23  uncommitted  droute    +0.013    0.000     +0.076    0         0            1,669,163 (58%)
+outline_base          2026-12-23  661e6d7      groute    +0.458    0.000     +0.069    0         --           --
+outline_weight_east   2026-12-23  661e6d7      groute    +0.454    0.000     +0.073    0         --           --
+outline_walk_up       2026-12-23  661e6d7      groute    +0.677    0.000     +0.091    0         --           --
+outline_density       2026-12-23  661e6d7      groute    +0.479    0.000     +0.084    0         --           --
+outline_combined      2026-12-23  661e6d7      groute    +0.631    0.000     +0.073    0         --           --
+outline_weight_30     2026-12-23  uncommitted  groute    +0.711    0.000     +0.094    0         --           --
+closure_first         2026-12-23  6eb8513      droute    +0.016    0.000     +0.082    0         0            1,674,953 (55%)
+signoff_closure       2026-12-23  094c9cc      droute    +0.016    0.000     +0.082    0         0            1,674,953 (55%)
 ====================  ==========  ===========  ========  ========  ========  ========  ========  ===========  ======================
 
 .. [1] The output link with ideal clocks. The figure without it was 0.000 ns.
@@ -40,6 +49,10 @@ signoff_second        2026-12-23  uncommitted  droute    +0.013    0.000     +0.
 .. [4] With free tracks left. The route script stops on it, so this database was routed past
    it. ``EVENT_SLOTS`` = 4 and a reorder stage of 16 entries. See the sign-off record.
 .. [5] As [4]_, with a reorder stage of 8 entries and the signal ports on Metal5.
+
+The ``outline_*`` rows are the floorplan experiments on the fixed outline, judged by region
+of the congestion map in the record of that name (``runs/outline_floorplan.rst``). The
+closure rows are in ``runs/closure_first.rst`` and ``runs/signoff_closure.rst``.
 
 The placement and tree stages are timed on placement parasitics, the global-route stage on
 global routes, and the routed stages on extracted parasitics. The records behind the rows
