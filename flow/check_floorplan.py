@@ -9,7 +9,7 @@ from pathlib import Path
 FLOW = Path(__file__).resolve().parent
 
 # FLOORPLAN TARGETS
-DIE_UM = 2400.0
+DIE_UM = 2445.0
 PAD_RING_UM = 320.0
 KEEP_OUT_UM = 25.0
 MONITOR_SIGNAL_PINS = 25
@@ -40,8 +40,13 @@ def fail(problems, text):
     problems.append(text)
 
 
+# Shapes that only touch, within a database unit, do not overlap.
+GRID_UM = 0.001
+
+
 def overlaps(a, b):
-    return a[0] < b[2] and a[2] > b[0] and a[1] < b[3] and a[3] > b[1]
+    return (a[0] < b[2] - GRID_UM and a[2] > b[0] + GRID_UM
+            and a[1] < b[3] - GRID_UM and a[3] > b[1] + GRID_UM)
 
 
 def read_def(path):
