@@ -73,6 +73,29 @@ The two surviving mutants are the scan input of the system clock mux, which the 
 drives (it runs in functional mode only), and the reorder stage's threshold update while the
 merge is held with a full stage, which no run reaches.
 
+Density after fill
+------------------
+
+Whole-chip density from the kit's density deck in sign-off's drc check (the first closure
+run's drc, with the same fill, also passed before this run):
+
+===========  =========  ==============
+Layer        Density    Rule
+===========  =========  ==============
+Activ        37.02%     35 to 55%
+GatPoly      16.29%     at least 15%
+Metal1       35.51%     35 to 60%
+Metal2       35.99%     35 to 60%
+Metal3       52.31%     35 to 60%
+Metal4       54.30%     35 to 60%
+Metal5       50.71%     35 to 60%
+TopMetal1    44.40%     25 to 70%
+TopMetal2    39.23%     25 to 70%
+===========  =========  ==============
+
+Metal1 and Metal2 keep only about half a point and one point above their floors on the
+sparser core, so a change of fill or of placement density must be checked against them.
+
 Exit criteria
 -------------
 
