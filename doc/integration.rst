@@ -135,9 +135,10 @@ Known limits and open items
        ``sg13g2_IOPadOut16mA``, whose LEF gives no gate area.
      - ``signoff_closure`` (antenna)
    * - The kit's extra DRC rules are off in the sign-off configuration, as it allows above
-       10,000 cells. They ran once on the release GDS in a configuration of their own, with
-       the result in the closing record.
-     - ``signoff_closure``, ``runs/signoff_closure.rst``
+       10,000 cells. Run once on the release GDS, they find 3,446 fill width and spacing
+       markers on Metal2 to Metal4 (the fill's free-area pass) and 9 slit markers on the
+       60 um supply pad stubs. Neither is fixed in release 1.0.
+     - extra rules run, ``runs/signoff_closure.rst``
    * - Paths through ``sg13g2_IOPadAnalog`` are timed from its typical view only, and the
        monitor's timing and power come from hand-written views.
      - ``signoff_closure`` (slack, power)

@@ -160,8 +160,41 @@ The pad list and the board timing sheet were generated from this build and run
 Extra DRC rules
 ---------------
 
-The kit's extra rules run in a configuration of their own on the release GDS; the result is
-added here when the run ends.
+The kit's extra rules are off in the sign-off configuration, as the command allows over
+10,000 cells. They ran once on the release GDS in a configuration of their own
+(``signoff run signoff/chervil_ctp.extra_rules.toml -j 2 -D build=build/final --only drc
+--out build/final/extra_rules``, 73 minutes, most of it in the single-threaded extra deck):
+
+.. code-block:: text
+
+   FAIL  drc          3 of 11 items passed, 4364 s
+           fail rule/M2Fil.a1: 1476 of 'Min. Metal2:filler width = 1.00'
+           fail rule/M2Fil.b: 742 of 'Min. Metal2:filler space = 0.42'
+           fail rule/M3Fil.a1: 578 of 'Min. Metal3:filler width = 1.00'
+           fail rule/M3Fil.b: 288 of 'Min. Metal3:filler space = 0.42'
+           fail rule/M4Fil.a1: 267 of 'Min. Metal4:filler width = 1.00'
+           fail rule/M4Fil.b: 95 of 'Min. Metal4:filler space = 0.42'
+           fail rule/Slt.c.TM1: 4 of 'Max. TopMetal1 width without requiring a slit = 30.00'
+           fail rule/Slt.c.TM2: 5 of 'Max. TopMetal2 width without requiring a slit = 30.00'
+
+The markers have two causes, and neither is fixed in release 1.0:
+
+- Fill (3,446 markers). Every fill marker is on Metal2, Metal3 or Metal4, the three layers
+  that the fill script's last pass fills over the whole free area, cut by slots into pieces;
+  Metal1 and Metal5, which only get the gridded passes, have none. The markers read are
+  jogs of 0.82 um where a piece follows a step of the free area's outline, and gaps of 0.15
+  to 0.28 um between neighbouring pieces. The pass opens each piece by the 1.0 um minimum
+  width but then clips it back to the free area, which brings the jogs back, and it keeps
+  no space between its own pieces beyond the slots. The fix is to size the pieces after the
+  clip and to keep 0.42 um between them; Metal2 then needs its density checked again, since
+  it stands one point above its floor.
+- Slits (9 markers). The supply pad stubs are drawn 60 um wide on TopMetal1 (VSS) and
+  TopMetal2 (VDD), and the rule asks for a slit in metal wider than 30 um. The markers sit
+  on the stubs (for example at 1273.27, 323.77 um and 364.02, 2121.56 um on TopMetal1, and
+  443.45, 2134.81 um on TopMetal2); the other stubs are cut below 30 um by other nets'
+  shapes. The fix is to draw each stub as two fingers of under 30 um.
+
+The default rules of sign-off's drc check, density included, pass on the same GDS.
 
 Release run
 -----------
