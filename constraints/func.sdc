@@ -43,8 +43,6 @@ set_timing_derate -late -net_delay 1.05
 set_timing_derate -early -cell_delay 0.90 [get_cells {u_pad_avdd u_pad_avss}]
 set_timing_derate -late -cell_delay 1.10 [get_cells {u_pad_avdd u_pad_avss}]
 
-source /opt/signoff/sdc.tcl
-
 # LINK INPUTS
 foreach link {a b c d} {
     set inputs [get_ports [list lnk_${link}_data[*] lnk_${link}_frame]]

@@ -24,8 +24,6 @@ set_timing_derate -late -net_delay 1.05
 set_timing_derate -early -cell_delay 0.90 [get_cells {u_pad_avdd u_pad_avss}]
 set_timing_derate -late -cell_delay 1.10 [get_cells {u_pad_avdd u_pad_avss}]
 
-source /opt/signoff/sdc.tcl
-
 # TESTER TIMEPLATE
 # One 40 ns timeplate for every pin against the rising edge of clk_core at its pad. The
 # tester forces inputs at 20 ns and they may move from 15 to 30 ns, so no input changes
