@@ -40,7 +40,7 @@ set_design_rules -same_polarity
 set_register_policy keep
 set_keep_registers
 
-read_sdc -read_dir /opt/signoff $sdc_file
+read_sdc $sdc_file
 synthesize -stages $out_dir/stages
 
 report_results
