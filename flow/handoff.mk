@@ -21,7 +21,8 @@ HANDOFF_NETLISTS = $(HANDOFF_DIR)/$(TOP).v $(HANDOFF_DIR)/$(TOP).pg.v
 HANDOFF_SDCS = $(HANDOFF_DIR)/$(TOP)_func.sdc $(HANDOFF_DIR)/$(TOP)_shift.sdc
 HANDOFF_VIEWS = $(HANDOFF_GDS) $(HANDOFF_LEF) $(HANDOFF_LIBS) $(HANDOFF_SPEFS) $(HANDOFF_NETLISTS) $(HANDOFF_SDCS)
 
-.PHONY: handoff handoff-check handoff-check-bad handoff-ports handoff-timing monitor-views monitor-views-bad
+.PHONY: handoff handoff-check handoff-check-bad handoff-ports handoff-timing handoff-constraints monitor-views \
+  monitor-views-bad
 
 handoff: $(HANDOFF_VIEWS)
 	@ls -l $(HANDOFF_VIEWS)
@@ -98,7 +99,12 @@ HANDOFF_TIMING = $(HANDOFF_PYTHON) flow/handoff/check_timing.py --sdc constraint
   $(foreach corner,$(HANDOFF_CORNERS),--spef $(corner)=$(HANDOFF_DIR)/$(TOP)_$(corner).spef)
 HANDOFF_LIB_ARGS = $(foreach corner,$(HANDOFF_CORNERS),--liberty $(corner)=$(HANDOFF_DIR)/$(TOP)_$(corner).lib)
 
-handoff-check: handoff-ports handoff-timing
+# Each mode and corner is timed in a session of its own on one thread, four at a time.
+HANDOFF_CONSTRAINTS = $(HANDOFF_PYTHON) flow/handoff/check_constraints.py --signoff $(HANDOFF_SIGNOFF_RUN) \
+  --netlist $(HANDOFF_DIR)/$(TOP).v $(foreach corner,$(HANDOFF_CORNERS),--spef $(corner)=$(HANDOFF_DIR)/$(TOP)_$(corner).spef) \
+  --jobs 4
+
+handoff-check: handoff-ports handoff-timing handoff-constraints
 
 handoff-ports: $(HANDOFF_LEF) $(HANDOFF_LIBS) $(HANDOFF_NETLISTS)
 	@mkdir -p $(HANDOFF_CHECKS)
@@ -111,8 +117,14 @@ handoff-timing: $(HANDOFF_LIBS) $(HANDOFF_SPEFS)
 	$(HANDOFF_TIMING) $(HANDOFF_LIB_ARGS) > $(HANDOFF_CHECKS)/timing.rpt; \
 	  status=$$?; cat $(HANDOFF_CHECKS)/timing.rpt; exit $$status
 
-# The ports check must reject an abstract with two link pins swapped, and the timing check
-# a slow model timed on the nominal parasitics.
+handoff-constraints: $(HANDOFF_NETLISTS) $(HANDOFF_SPEFS) $(HANDOFF_SDCS)
+	@mkdir -p $(HANDOFF_CHECKS)
+	$(HANDOFF_CONSTRAINTS) --work $(HANDOFF_CHECKS)/constraints $(foreach mode,func shift,--sdc $(mode)=$(HANDOFF_DIR)/$(TOP)_$(mode).sdc) \
+	  > $(HANDOFF_CHECKS)/constraints.rpt; status=$$?; cat $(HANDOFF_CHECKS)/constraints.rpt; exit $$status
+
+# The ports check must reject an abstract with two link pins swapped, the timing check a slow
+# model timed on the nominal parasitics, and the constraints check a func SDC whose clk_core
+# runs 0.2 ns short.
 $(HANDOFF_CHECKS)/bad/swapped_pins.lef: $(HANDOFF_LEF) flow/handoff/faults.py
 	@mkdir -p $(@D)
 	$(HANDOFF_PYTHON) flow/handoff/faults.py swap-pins $< $@ 'lnk_a_data[0]' 'lnk_a_data[1]'
@@ -123,12 +135,18 @@ $(HANDOFF_CHECKS)/bad/$(TOP)_slow_1p08V_125C.lib: $(HANDOFF_DIR)/$(TOP)_typ_1p20
 	CORNER=slow_1p08V_125C ROUTED_DB=$(HANDOFF_ROUTED_DB) SDC=$(HANDOFF_WORK)/func_model.sdc SPEF=$< OUT=$@ \
 	  $(PNR_RUN) flow/handoff/liberty.tcl > $(@D)/liberty_nominal.log 2>&1 || { tail -20 $(@D)/liberty_nominal.log; exit 1; }
 
+$(HANDOFF_CHECKS)/bad/$(TOP)_func.sdc: $(HANDOFF_DIR)/$(TOP)_func.sdc flow/handoff/faults.py
+	@mkdir -p $(@D)
+	$(HANDOFF_PYTHON) flow/handoff/faults.py short-period $< $@ clk_core 0.2
+
 handoff-check-bad: $(HANDOFF_CHECKS)/bad/swapped_pins.lef $(HANDOFF_CHECKS)/bad/$(TOP)_slow_1p08V_125C.lib \
-    $(HANDOFF_LIBS) $(HANDOFF_NETLISTS)
+    $(HANDOFF_CHECKS)/bad/$(TOP)_func.sdc $(HANDOFF_LIBS) $(HANDOFF_NETLISTS) $(HANDOFF_SPEFS) $(HANDOFF_SDCS)
 	$(call handoff_expect_failure,handoff-ports-bad,$(HANDOFF_PORTS) --lef $< \
 	  $(foreach lib,$(HANDOFF_LIBS),--liberty $(lib)) $(foreach netlist,$(HANDOFF_NETLISTS),--netlist $(netlist)))
 	$(call handoff_expect_failure,handoff-timing-bad,$(HANDOFF_TIMING) \
 	  --liberty slow_1p08V_125C=$(HANDOFF_CHECKS)/bad/$(TOP)_slow_1p08V_125C.lib)
+	$(call handoff_expect_failure,handoff-constraints-bad,$(HANDOFF_CONSTRAINTS) --work $(HANDOFF_CHECKS)/bad/constraints \
+	  --sdc func=$(HANDOFF_CHECKS)/bad/$(TOP)_func.sdc --sdc shift=$(HANDOFF_DIR)/$(TOP)_shift.sdc)
 
 # MONITOR VIEWS
 # The monitor's abstract against the placed and routed macro in the routed DEF and the

@@ -47,6 +47,19 @@ def short_window(source, target, window):
     print(f"faults: ready rises {window:g} ns after temp settles in {target}")
 
 
+def short_period(source, target, clock, cut):
+    """Copies an SDC with the period of one clock shortened by CUT ns."""
+    text = Path(source).read_text()
+    pattern = re.compile(rf"^(create_clock -name {re.escape(clock)} -period )([\d.]+)", re.M)
+    found = pattern.findall(text)
+    if len(found) != 1:
+        sys.exit(f"faults: {source} has {len(found)} clocks named {clock}")
+    period = float(found[0][1])
+    text = pattern.sub(lambda match: f"{match.group(1)}{period - cut:.6f}", text)
+    Path(target).write_text(text)
+    print(f"faults: {clock} has a period of {period - cut:g} ns instead of {period:g} ns in {target}")
+
+
 def main():
     parser = argparse.ArgumentParser(description="Faulty copies of views, for the checks' failing cases")
     commands = parser.add_subparsers(dest="command", required=True)
@@ -59,11 +72,18 @@ def main():
     short.add_argument("source")
     short.add_argument("target")
     short.add_argument("window", type=float)
+    period = commands.add_parser("short-period")
+    period.add_argument("source")
+    period.add_argument("target")
+    period.add_argument("clock")
+    period.add_argument("cut", type=float)
     args = parser.parse_args()
     if args.command == "swap-pins":
         swap_pins(args.source, args.target, args.first, args.second)
-    else:
+    elif args.command == "short-window":
         short_window(args.source, args.target, args.window)
+    else:
+        short_period(args.source, args.target, args.clock, args.cut)
 
 
 if __name__ == "__main__":
