@@ -50,7 +50,7 @@ synth: $(SYNTH_DIR)/$(TOP).v
 
 # FLOORPLAN
 FLOORPLAN_INPUTS := $(SYNTH_DIR)/$(TOP).v $(SDC) $(SETUP) flow/floorplan.tcl flow/pads.tcl \
-  flow/scan_swap.tcl flow/pdn.tcl
+  flow/scan_swap.tcl flow/pdn.tcl flow/supply_shapes.tcl
 
 $(FLOORPLAN_DIR)/inputs.sha: $(SYNTH_DIR)/$(TOP).v FORCE
 	$(call stamp,$(FLOORPLAN_INPUTS),$(PNR_VERSION))
@@ -90,7 +90,8 @@ $(CTS_DIR)/$(TOP).def: $(CTS_DIR)/inputs.sha
 cts: $(CTS_DIR)/$(TOP).def
 
 # ROUTING
-ROUTE_INPUTS := $(CTS_DIR)/$(TOP).odb $(SDC) $(SETUP) flow/route.tcl flow/clock_report.tcl flow/report.tcl
+ROUTE_INPUTS := $(CTS_DIR)/$(TOP).odb $(SDC) $(SETUP) flow/route.tcl flow/clock_report.tcl flow/report.tcl \
+  flow/pads.tcl flow/supply_shapes.tcl
 
 $(ROUTE_DIR)/inputs.sha: $(CTS_DIR)/$(TOP).def FORCE
 	$(call stamp,$(ROUTE_INPUTS),$(PNR_VERSION))

@@ -591,7 +591,8 @@ Power grid
 - The ring is 6 um wide on each layer. The straps of each net are 3 um wide at a 60 um pitch from a 30 um offset, on both layers (see IR drop for the pitch). On the 2,445 um core the offset keeps every strap clear of the monitor keep-out's west and south edges, so cutting the straps back there leaves no sliver (at 20 um a TopMetal1 strap straddled the west edge, and its 0.8 um remainder broke the minimum width).
 - The SRAM supply pins (``VDD!``, ``VDDARRAY!``, ``VSS!``) are Metal4 stripes across the pin edge. Over a flat macro they run north-south and Metal5 straps cross them.
 - Over an upright macro the stripes run east-west, parallel to Metal5, so TopMetal1 straps with via stacks down to Metal4 cross them, at least two per net over each macro.
-- The grid is fed only from the pads.
+- The grid is fed only from the pads. Each core supply pad joins the ring by a stub of three 20 um fingers, 2.5 um apart, on both top layers. The fingers carry the 60 um of metal that a solid stub would, and none is wide enough to need the slits that the kit asks for above 30 um.
+- ``AVDD`` and ``AVSS`` have supply ports on their bond pads, as ``VDD`` and ``VSS`` have, so the netlists, the abstract and the layout's labels carry them.
 
 Sizes and margins
 -----------------

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Print the sign-off supply sources of a routed DEF: where each supply pad's stub lands on its pin."""
+"""Print the sign-off supply sources of a routed DEF: where each finger of a supply pad's stub lands on its pin."""
 import re
 import sys
 
@@ -12,6 +12,7 @@ LANDING = {
 }
 PAD_HEIGHT = 180.0
 PAD_WIDTH = 80.0
+MIN_LANDING = 3.0
 
 
 def main():
@@ -57,7 +58,7 @@ def main():
             else:
                 span = (y, y + PAD_WIDTH)
                 across = inner + depth if edge == "east" else inner - depth
-            best = None
+            landings = set()
             for seg_layer, width, x0, y0, x1, y1 in nets.get(net, []):
                 if seg_layer != layer:
                     continue
@@ -72,14 +73,15 @@ def main():
                 else:
                     low, high, across_low, across_high = box[1], box[3], box[0], box[2]
                 low, high = max(low, span[0]), min(high, span[1])
-                if high <= low or not across_low < across < across_high:
+                if high - low < MIN_LANDING or not across_low < across < across_high:
                     continue
-                if best is None or high - low > best[0] + 1e-6:
-                    best = (high - low, (low + high) / 2)
-            if best is None:
+                landings.add(round((low + high) / 2, 2))
+            if not landings:
                 sys.exit(f"power_sources: no {net} shape on {layer} lands in {name}")
-            point = (best[1], across) if edge in ("north", "south") else (across, best[1])
-            points.append(f'["{layer}", {point[0]:.2f}, {point[1]:.2f}]')
+            # one source for each finger of the stub
+            for middle in sorted(landings):
+                point = (middle, across) if edge in ("north", "south") else (across, middle)
+                points.append(f'["{layer}", {point[0]:.2f}, {point[1]:.2f}]')
         if not points:
             sys.exit(f"power_sources: no pad for {net}")
         lines.append(f"sources.{net} = [{', '.join(points)}]")

@@ -121,6 +121,19 @@ set antennas [check_antennas -report_file $out_dir/antenna.rpt]
 puts "route: $antennas antenna violations"
 puts "route: [check_wiring] wiring faults"
 
+# PAD STUBS
+# The supply pad stubs, drawn solid for routing, become fingers (see the power grid script).
+source $project/flow/pads.tcl
+set tech [[ord::get_db] getTech]
+set dbu [$block getDbUnitsPerMicron]
+source $project/flow/supply_shapes.tcl
+set supply_pads [llength [lsearch -all -regexp [concat {*}[array get pads]] {^u_pad_v(dd|ss)_}]]
+set removed [remove_pad_stubs]
+if {$removed != $supply_pads} {
+  error "route: $removed pad stubs found for $supply_pads supply pads"
+}
+draw_pad_stubs 3 20.0 2.5
+
 write_db $out_dir/$top.odb
 write_def $out_dir/$top.def
 

@@ -1,7 +1,8 @@
 include = ["signoff/chervil_ctp.limits.toml", "signoff/chervil_ctp.crossings.toml", "signoff/chervil_ctp.macros.toml"]
 design = "design.json"
 
-patience = 3                       # a 2.445 mm die: the decks run in tiles
+patience = 4                       # a 2.445 mm die: the decks run in tiles, and the extra rules
+                                   # take over an hour on one core
 
 [vars]
 build = "build"                    # make signoff passes its BUILD
@@ -12,17 +13,32 @@ def = "$build/route/chervil_ctp.def"
 odb = "$build/gds/chervil_ctp.odb"
 gds = "$build/gds/chervil_ctp.gds"
 
-[decks]
-extra_rules = false                # over 10,000 cells, as at a release
-
 # SUPPLY PADS
-# Each supply is fed where its pad stub lands on the pad's own pin. flow/power_sources.py
-# prints these points from the routed DEF.
+# Each supply is fed where each finger of its pad stub lands on the pad's own pin.
+# flow/power_sources.py prints these points from the routed DEF.
 [power]
-sources.VDD = [["TopMetal2", 443.45, 2151.75], ["TopMetal2", 853.00, 2151.75], ["TopMetal2", 1181.00, 2151.75],
-               ["TopMetal2", 1673.00, 2151.75], ["TopMetal2", 293.25, 1263.00], ["TopMetal2", 1181.00, 293.25]]
-sources.VSS = [["TopMetal1", 364.02, 2131.50], ["TopMetal1", 787.27, 2131.50], ["TopMetal1", 1100.40, 2131.50],
-               ["TopMetal1", 1584.13, 2131.50], ["TopMetal1", 313.50, 1181.00], ["TopMetal1", 1273.27, 313.50]]
+sources.VDD = [["TopMetal2", 420.50, 2151.75], ["TopMetal2", 443.00, 2151.75],
+               ["TopMetal2", 465.50, 2151.75], ["TopMetal2", 830.50, 2151.75],
+               ["TopMetal2", 853.00, 2151.75], ["TopMetal2", 875.50, 2151.75],
+               ["TopMetal2", 1158.50, 2151.75], ["TopMetal2", 1181.00, 2151.75],
+               ["TopMetal2", 1203.50, 2151.75], ["TopMetal2", 1650.50, 2151.75],
+               ["TopMetal2", 1673.00, 2151.75], ["TopMetal2", 1695.50, 2151.75],
+               ["TopMetal2", 293.25, 1240.50], ["TopMetal2", 293.25, 1263.00],
+               ["TopMetal2", 293.25, 1285.50], ["TopMetal2", 1158.50, 293.25],
+               ["TopMetal2", 1181.00, 293.25], ["TopMetal2", 1203.50, 293.25]]
+sources.VSS = [["TopMetal1", 332.77, 2131.50], ["TopMetal1", 342.77, 2131.50],
+               ["TopMetal1", 361.00, 2131.50], ["TopMetal1", 383.50, 2131.50],
+               ["TopMetal1", 748.50, 2131.50], ["TopMetal1", 764.13, 2131.50],
+               ["TopMetal1", 770.40, 2131.50], ["TopMetal1", 777.27, 2131.50],
+               ["TopMetal1", 793.50, 2131.50], ["TopMetal1", 1070.40, 2131.50],
+               ["TopMetal1", 1080.02, 2131.50], ["TopMetal1", 1099.00, 2131.50],
+               ["TopMetal1", 1119.38, 2131.50], ["TopMetal1", 1129.38, 2131.50],
+               ["TopMetal1", 1568.50, 2131.50], ["TopMetal1", 1591.00, 2131.50],
+               ["TopMetal1", 1605.38, 2131.50], ["TopMetal1", 1610.40, 2131.50],
+               ["TopMetal1", 1618.52, 2131.50], ["TopMetal1", 313.50, 1158.50],
+               ["TopMetal1", 313.50, 1181.00], ["TopMetal1", 313.50, 1203.50],
+               ["TopMetal1", 1238.88, 313.50], ["TopMetal1", 1248.88, 313.50],
+               ["TopMetal1", 1263.27, 313.50], ["TopMetal1", 1285.50, 313.50]]
 sources.AVDD = [["Metal3", 1999.49, 2125.14]]
 sources.AVSS = [["Metal3", 2081.49, 2125.14]]
 

@@ -25,8 +25,7 @@ foreach layer [[ord::get_db_tech] getLayers] {
 set pad_layer [lindex $layers end]
 
 # BOND PADS
-# Every bond pad is a pin on the top metal, named after its port. AVDD and AVSS have no port
-# and take the name of their net.
+# Every bond pad is a pin on the top metal, named after its port.
 set pins {}
 set pin_boxes {}
 set pad_boxes {}
@@ -40,13 +39,11 @@ foreach inst [$block getInsts] {
     error "abstract: bond pad [$inst getName] is not connected"
   }
   set ports [$net getBTerms]
-  if {[llength $ports]} {
-    set name [[lindex $ports 0] getName]
-    set direction [[lindex $ports 0] getIoType]
-  } else {
-    set name [$net getName]
-    set direction INOUT
+  if {![llength $ports]} {
+    error "abstract: bond pad [$inst getName] is on net [$net getName], which has no port"
   }
+  set name [[lindex $ports 0] getName]
+  set direction [[lindex $ports 0] getIoType]
   set box [$iterm getBBox]
   set corners [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
   lappend pad_boxes $corners

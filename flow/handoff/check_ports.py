@@ -79,6 +79,8 @@ def check(args):
         supply_ports = sorted(name for name in ports if name in supplies)
         if signal_ports != signals:
             faults.append(f"{path}: ports {sorted(set(signal_ports) ^ set(signals))} differ from the pad list")
+        if supply_ports and supply_ports != supplies:
+            faults.append(f"{path}: supply ports {supply_ports}, not the pad list's {supplies}")
         if directions is None and not supply_ports:
             directions = {name: ports[name] for name in signal_ports}
         instances = {match.group(1): match.group(2) for match in
