@@ -29,14 +29,26 @@ def metal(number, size, pitch, distance):
                 cells=distance, over_memories=number == 67)
 
 
-# A second, finer pass reaches between the core's wires. Metal2 is still short of its global
-# density after that, and Metal3 and Metal4 of their density over the middle of the core, so what is left
-# of their free area is filled whole, cut by slots into pieces of at most 4 um.
+# Each layer first takes a coarse grid where it is open. What is left of its free area then takes
+# boxes from 4 um down to 1 um, the largest first: each size is laid out afresh in every free
+# polygon, and the next size fills what it left, one filler space of 0.42 um away. Boxes keep the
+# filler width and space rules by themselves, which shapes cut to the free outline would not.
+# Metal1 keeps 0.5 um to its own wires and pins, the other layers 0.45 um. The boxes stay off the
+# memories on every layer, since over them Metal5 would pass its global density limit.
+FREE_BOXES = [(4.0, 4.0), (4.0, 3.0), (3.0, 4.0), (3.0, 3.0), (4.0, 2.0), (2.0, 4.0), (3.0, 2.0), (2.0, 3.0),
+              (2.0, 2.0), (4.0, 1.0), (1.0, 4.0), (3.0, 1.0), (1.0, 3.0), (2.0, 1.0), (1.0, 2.0), (1.5, 1.5),
+              (1.0, 1.0)]
+
+
+def free_metal(number, distance):
+    return dict(free=True, layer=(number, 22), boxes=FREE_BOXES, space=0.42,
+                clear={(number, 0): distance, (number, 2): distance, (number, 22): 0.45,
+                       (number, 23): 0.0, TRANS: 1.0},
+                cells=1.0)
+
+
 metal_fills = [metal(number, 4.0, 5.0, 1.0) for number in (8, 10, 30, 50, 67)]
-metal_fills += [metal(number, 1.6, 2.2, 0.5) for number in (8, 10, 30, 50, 67)]
-metal_fills += [dict(free=True, layer=(number, 22), clear={(number, 0): 0.45, (number, 2): 0.45, (number, 22): 0.45},
-                     slot=0.5, pitch=4.5, narrowest=1.0, cells=1.0)
-                for number in (10, 30, 50)]
+metal_fills += [free_metal(number, 0.5 if number == 8 else 0.45) for number in (8, 10, 30, 50, 67)]
 top_fills = [dict(unit=(8.0, 8.0), pitch=(12.0, 12.0), offset=(2.0, 2.0),
                   shapes=[((number, 22), (0.0, 0.0, 8.0, 8.0))],
                   clear={(number, 0): 3.0, (number, 2): 3.0, (number, 23): 0.0, TRANS: 4.9},
@@ -124,21 +136,38 @@ def grid(fill):
 
 
 def free_fill(fill):
+    layer = index(fill["layer"])
     outlines = pads + memories
     free = area - outlines.sized(um(fill["cells"]))
     for spec, distance in fill["clear"].items():
         free -= db.Region(top.begin_shapes_rec(index(spec))).sized(um(distance))
-    bounds, slot, step = area.bbox(), um(fill["slot"]), um(fill["pitch"])
-    slots = db.Region()
-    for x in range(bounds.left, bounds.right, step):
-        slots.insert(db.Box(x, bounds.bottom, x + slot, bounds.top))
-    for y in range(bounds.bottom, bounds.top, step):
-        slots.insert(db.Box(bounds.left, y, bounds.right, y + slot))
-    half = um(fill["narrowest"] / 2)
-    pieces = (free - slots).sized(-half).sized(half) & free
-    pieces = pieces.with_area(um(fill["narrowest"]) ** 2, None, False)
-    top.shapes(index(fill["layer"])).insert(pieces)
-    print(f"fill: {pieces.count()} pieces on {fill['layer'][0]}/{fill['layer'][1]}, {time.time() - start:.0f} s")
+    space = um(fill["space"])
+
+    # Box sizes, largest first
+    boxes = layout.create_cell("FREE_FILL")
+    for width, height in fill["boxes"]:
+        box = db.Box(0, 0, um(width), um(height))
+        pattern = layout.create_cell(f"FREE_FILL_{width}x{height}")
+        pattern.shapes(layer).insert(box)
+        rest, unfilled = db.Region(), db.Region()
+        boxes.fill_region(free, pattern.cell_index(), box, db.Vector(box.width() + space, 0),
+                          db.Vector(0, box.height() + space), None, rest, db.Vector(space, space), unfilled)
+        free = rest + unfilled
+    boxes.flatten(True)
+
+    # Each free polygon is filled on its own, and the polygons that one size leaves can lie
+    # closer than the filler space, so boxes that come that close to another are dropped.
+    # The crowded boxes are found against a copy, as a region tested against itself finds none.
+    pieces = db.Region(boxes.shapes(layer))
+    pieces.merged_semantics = False
+    grown = pieces.sized(space // 2)
+    grown.merged_semantics = False
+    crowded = grown.overlapping(grown.dup(), 2)
+    pieces = pieces.not_interacting(crowded)
+    boxes.delete()
+    top.shapes(layer).insert(pieces)
+    print(f"fill: {pieces.count()} boxes on {fill['layer'][0]}/{fill['layer'][1]}, {crowded.count()} dropped, "
+          f"{time.time() - start:.0f} s")
 
 
 for fill in fills:
