@@ -101,10 +101,12 @@ foreach {rail pad} {AVDD u_pad_avdd AVSS u_pad_avss} {
   set terminals [lsort [lmap iterm [$net getITerms] {
     string cat [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
   }]]
-  # The pad's own bond pad abuts its pad pin and belongs to the pad.
+  # The pad's own bond pad abuts its pad pin and belongs to the pad, and the net's only port
+  # is its supply port of the same name on that bond pad.
   set expected [lsort [list $pad/pad IO_BOND_$pad/pad u_tpmon/$rail]]
-  if {$terminals ne $expected || [llength [$net getBTerms]]} {
-    puts $report "$rail: joins [join $terminals {, }] and [llength [$net getBTerms]] ports, not only [join $expected { and }]"
+  set ports [lmap bterm [$net getBTerms] {$bterm getName}]
+  if {$terminals ne $expected || $ports ne [list $rail]} {
+    puts $report "$rail: joins [join $terminals {, }] and ports [list $ports], not only [join $expected { and }] and port $rail"
     incr faults
   }
 
