@@ -14,7 +14,7 @@ from one build and its sign-off run, so they are refreshed with it:
    make pads-doc BUILD=build/NAME
    make board-timing-doc BUILD=build/NAME RUN_NAME=RUN
 
-The figures below are from the closing sign-off, run ``signoff_closure``, on the layout of
+The figures below are from the closing sign-off, run ``release_1_1``, on the layout of
 ``build/final``, which ``make signoff`` built from an empty folder on the 2,445 um outline
 fixed at RTL freeze. Its verdict and the release run are given in the README.
 
@@ -56,7 +56,7 @@ Power at the sustained workload
 -------------------------------
 
 With all four links at full rate, sign-off puts the chip at 61.3 mW at the typical corner,
-29.6 mW of it in the pads (run ``signoff_closure``). The board timing sheet splits that into the currents of the
+29.6 mW of it in the pads (run ``release_1_1``). The board timing sheet splits that into the currents of the
 three supplies and gives the static IR drop. The monitor's share rests on its Liberty view,
 so it is an estimate, and the current of the I/O supply is an upper bound.
 
@@ -65,7 +65,7 @@ Monitor
 
 ``u_tpmon`` is a 200 x 160 um macro placed R0 in the northeast corner of the core, with its
 east and north edges on those of the core and its 25 signal pins on its south edge. In the
-layout of run ``signoff_closure`` its lower left corner is at (1894.72, 1934.12) um.
+layout of run ``release_1_1`` its lower left corner is at (1894.72, 1934.12) um.
 
 - A keep-out of 25 um round the macro holds no cells and no ``VDD`` or ``VSS`` straps.
   Metal1 to Metal5 are blocked over it, with a Metal2 opening under each signal pin, so
@@ -74,8 +74,10 @@ layout of run ``signoff_closure`` its lower left corner is at (1894.72, 1934.12)
   keep-out. The project's monitor skew check times each data bit against ``ready`` on the
   extracted wires at the slow and fast corners (at most 5 ns).
 - ``AVDD`` and ``AVSS`` run from their ``sg13g2_IOPadAnalog`` pads on TopMetal2 and TopMetal1
-  to the monitor's TopMetal1 pins and join nothing else. The analog pad's pad pin reaches
-  the core side, so neither net touches the ring's supply rails. LVS in run ``signoff_closure``
+  to the monitor's TopMetal1 pins and join nothing else. Each has a supply port of its own
+  name on its bond pad, as ``VDD`` and ``VSS`` have, which the netlist with supply pins and
+  the LEF abstract carry. The analog pad's pad pin reaches
+  the core side, so neither net touches the ring's supply rails. LVS in run ``release_1_1``
   shows that they reach only the monitor and their pads, and the project's analog supply
   check bounds the rails at 1.21 and 1.20 ohm, 1.82 and 1.81 mV at 1.5 mA, against the
   chip's share of 12 mV of the 2% limit (``make analog-supply`` on the same layout).
@@ -124,26 +126,18 @@ Known limits and open items
    * - The design is about 52,600 placed cells (40,249 logic cells at synthesis) at
        ``EVENT_SLOTS`` = 4, against the plan's estimate of 31,000. This is a corrected
        estimate, not a miss: no legal slot count comes nearer.
-     - ``signoff_closure`` (size), ``runs/event_slots.rst``
-   * - ``AVDD`` and ``AVSS`` have no port in the layout database. The LEF abstract gives them
-       pins on their bond pads, but the netlists have none. The pad list marks them.
-     - ``signoff_closure`` (pad list, hand-off views)
+     - ``release_1_1`` (size), ``runs/event_slots.rst``
    * - The power check counts switching power on the two analog pads, which carry only the
        monitor's supply. The board timing sheet leaves it out.
-     - ``signoff_closure`` (power)
+     - ``release_1_1`` (power)
    * - Antenna rules are not checked on the inputs of ``bondpad_70x70`` and
        ``sg13g2_IOPadOut16mA``, whose LEF gives no gate area.
-     - ``signoff_closure`` (antenna)
-   * - The kit's extra DRC rules are off in the sign-off configuration, as it allows above
-       10,000 cells. Run once on the release GDS, they find 3,446 fill width and spacing
-       markers on Metal2 to Metal4 (the fill's free-area pass) and 9 slit markers on the
-       60 um supply pad stubs. Neither is fixed in release 1.0.
-     - extra rules run, ``runs/signoff_closure.rst``
+     - ``release_1_1`` (antenna)
    * - Paths through ``sg13g2_IOPadAnalog`` are timed from its typical view only, and the
        monitor's timing and power come from hand-written views.
-     - ``signoff_closure`` (slack, power)
+     - ``release_1_1`` (slack, power)
    * - The hold margin of ``spi_mosi`` is not reported apart by sign-off.
-     - ``signoff_closure`` (board timing sheet)
+     - ``release_1_1`` (board timing sheet)
    * - Neither the board's skew between ``out_clk`` and the output data nor simultaneous
        switching of the 18 outputs on the east I/O supply pairs is checked.
      - not checked
@@ -188,7 +182,7 @@ Hand-off checks
 
 This table lists the check that each view is compared against. Each check exits non-zero on
 a fault or when it cannot run, and each has a failing case that was seen to fail. The status
-is that on ``build/final`` (run ``signoff_closure``).
+is that on ``build/final`` (run ``release_1_1``).
 
 .. list-table:: Hand-off checks
    :header-rows: 1
@@ -200,7 +194,8 @@ is that on ``build/final`` (run ``signoff_closure``).
      - status on the final build
    * - LEF, Liberty, netlists
      - the pad order of the floorplan, from which the pad list is generated: every port, its
-       direction, its edge and its order along the edge, and the 68 signal and 20 supply pads
+       direction, its edge and its order along the edge, the 68 signal and 20 supply pads,
+       and the six supply ports of the netlist with supply pins
      - ``make handoff-ports``
      - PASS, 88 pads, 68 signal ports, 0 mismatches
    * - Liberty, per corner
@@ -215,12 +210,13 @@ is that on ``build/final`` (run ``signoff_closure``).
    * - GDS
      - DRC and LVS of the whole sign-off, and the die outline of the limits
      - ``make signoff``
-     - SIGNOFF PASS (drc, lvs, goals)
+     - SIGNOFF PASS (drc with the extra rules, lvs, goals)
    * - SPEF, per corner
      - the parasitics that sign-off timed at the same corner
      - ``make handoff-timing``
      - PASS, equal to sign-off's at 3 corners
    * - SDC, per mode
-     - the constraints of the mode, with every clock propagated. No check compares them yet.
-     - none
-     - not compared (open)
+     - the worst setup and hold slack of sign-off at each corner, timed in a fresh session
+       from the written SDC, the hand-off netlist and the SPEF of the corner
+     - ``make handoff-constraints``
+     - PASS, 12 slacks at 2 modes and 3 corners, worst difference 0.000 ns

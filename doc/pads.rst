@@ -8,8 +8,6 @@ This list is generated from the routed layout ``build/final/route/chervil_ctp.de
 
 Coordinates are the centres of the pad cell and of its bond pad in um, from the lower left corner of the die. Pads are numbered counter-clockwise from the northwest corner: down the west edge, along the south edge from west to east, up the east edge and along the north edge from east to west. The index counts along each edge in the same direction.
 
-Note that ``AVDD`` and ``AVSS`` have no port in this layout, so the hand-off netlists have no pin for them. The hand-off LEF abstract places such pins on their bond pads.
-
 Supply domains
 --------------
 
@@ -106,8 +104,8 @@ no.  edge   index  centre          bond pad centre  instance                cell
 64   east   20     2215.0, 1919.0  2340.0, 1919.0   ``u_pad_out_data_13``   ``sg13g2_IOPadOut16mA``  ``out_data[13]``   out     16 mA  IOVDD   Metal5     output link data bit 13
 65   east   21     2215.0, 2001.0  2340.0, 2001.0   ``u_pad_out_data_14``   ``sg13g2_IOPadOut16mA``  ``out_data[14]``   out     16 mA  IOVDD   Metal5     output link data bit 14
 66   east   22     2215.0, 2083.0  2340.0, 2083.0   ``u_pad_out_data_15``   ``sg13g2_IOPadOut16mA``  ``out_data[15]``   out     16 mA  IOVDD   Metal5     output link data bit 15
-67   north  1      2083.0, 2215.0  2083.0, 2340.0   ``u_pad_avss``          ``sg13g2_IOPadAnalog``   ``AVSS``           ground  n/a    AVDD    none       monitor ground
-68   north  2      2001.0, 2215.0  2001.0, 2340.0   ``u_pad_avdd``          ``sg13g2_IOPadAnalog``   ``AVDD``           power   n/a    AVDD    none       monitor supply
+67   north  1      2083.0, 2215.0  2083.0, 2340.0   ``u_pad_avss``          ``sg13g2_IOPadAnalog``   ``AVSS``           ground  n/a    AVDD    TopMetal2  monitor ground
+68   north  2      2001.0, 2215.0  2001.0, 2340.0   ``u_pad_avdd``          ``sg13g2_IOPadAnalog``   ``AVDD``           power   n/a    AVDD    TopMetal2  monitor supply
 69   north  3      1919.0, 2215.0  1919.0, 2340.0   ``u_pad_irq``           ``sg13g2_IOPadOut16mA``  ``irq``            out     16 mA  IOVDD   Metal5     interrupt, active high
 70   north  4      1837.0, 2215.0  1837.0, 2340.0   ``u_pad_iovdd_north0``  ``sg13g2_IOPadIOVdd``    ``IOVDD``          power   n/a    IOVDD   TopMetal2  I/O supply
 71   north  5      1755.0, 2215.0  1755.0, 2340.0   ``u_pad_iovss_north0``  ``sg13g2_IOPadIOVss``    ``IOVSS``          ground  n/a    IOVDD   TopMetal2  I/O ground

@@ -1,6 +1,6 @@
 name,figure,value
 chervil_ctp,bench_dropped_hits,0
-chervil_ctp,bench_hit_rate_mhits,100.15
+chervil_ctp,bench_hit_rate_mhits,99.88
 chervil_ctp,bench_latency_max_cycles,13
 chervil_ctp,cell_area_um2,894557
 chervil_ctp,core_area_um2,3.03962e+06
@@ -10,7 +10,7 @@ chervil_ctp,exceptions,17
 chervil_ctp,hold_slack_ns,0.087114
 chervil_ctp,max_delays_ns,7
 chervil_ctp,period_ns,7.272
-chervil_ctp,power_mw,61.325
+chervil_ctp,power_mw,61.2848
 chervil_ctp,setup_slack_ns,0.850766
 chervil_ctp,synth_cells,41846
 chervil_ctp,timed_endpoints,42977

@@ -39,6 +39,12 @@ outline_combined      2026-12-23  661e6d7      groute    +0.631    0.000     +0.
 outline_weight_30     2026-12-23  uncommitted  groute    +0.711    0.000     +0.094    0         --           --
 closure_first         2026-12-23  6eb8513      droute    +0.016    0.000     +0.082    0         0            1,674,953 (55%)
 signoff_closure       2026-12-23  094c9cc      droute    +0.016    0.000     +0.082    0         0            1,674,953 (55%)
+stubs_floorplan       2026-12-23  uncommitted  droute    +0.011    0.000     +0.081    0         0            -- [6]_
+stubs_no_ports        2026-12-23  uncommitted  groute    +0.717    0.000     +0.089    0         --           --
+stubs_blockages       2026-12-23  uncommitted  groute    +0.717    0.000     +0.089    0         --           --
+stubs_solid           2026-12-23  uncommitted  groute    +0.711    0.000     +0.094    0         --           --
+stubs_routed          2026-12-23  uncommitted  droute    +0.016    0.000     +0.082    0         0            1,674,953 (55%)
+release_1_1           2026-12-23  9a8e473      droute    +0.016    0.000     +0.082    0         0            1,674,953 (55%)
 ====================  ==========  ===========  ========  ========  ========  ========  ========  ===========  ======================
 
 .. [1] The output link with ideal clocks. The figure without it was 0.000 ns.
@@ -49,10 +55,13 @@ signoff_closure       2026-12-23  094c9cc      droute    +0.016    0.000     +0.
 .. [4] With free tracks left. The route script stops on it, so this database was routed past
    it. ``EVENT_SLOTS`` = 4 and a reorder stage of 16 entries. See the sign-off record.
 .. [5] As [4]_, with a reorder stage of 8 entries and the signal ports on Metal5.
+.. [6] Not kept: the build folder was reused for the next run.
 
 The ``outline_*`` rows are the floorplan experiments on the fixed outline, judged by region
 of the congestion map in the record of that name (``runs/outline_floorplan.rst``). The
-closure rows are in ``runs/closure_first.rst`` and ``runs/signoff_closure.rst``.
+closure rows are in ``runs/closure_first.rst`` and ``runs/signoff_closure.rst``. The
+``stubs_*`` rows try the supply pad stubs as fingers, and ``release_1_1`` is the closing run
+of release 1.1, both in ``runs/release_1_1.rst``.
 
 The placement and tree stages are timed on placement parasitics, the global-route stage on
 global routes, and the routed stages on extracted parasitics. The records behind the rows
