@@ -152,7 +152,7 @@ The status column gives the fix and the run that confirms it. The closing sign-o
      - medium
      - A directed run that counts past 65,535, and the early release in the model with a directed run that lands a hit inside a crystal's list.
      - directed runs (a counter past 65,535, an early release into a crystal's list), the mutant draw in CI
-     - fixed: the ``reorder_overflow`` run reads the counters at 65,535 and 65,536 and lands early releases inside crystal lists. Survivors fell from 3 of 30 to 1 of 30 and from 5 of 20 to 1 of 20 (the clock mux in scan mode, and the reorder threshold while the merge is held on a full stage)
+     - fixed: the ``reorder_overflow`` run reads the counters at 65,535 and 65,536 and lands early releases inside crystal lists. Survivors fell from 3 of 30 to 1 of 30 and from 5 of 20 to 1 of 20 (the clock mux in scan mode, and the reorder threshold while the merge is held on a full stage). In release 1.1 a scan capture phase in ``r4_out_full`` and a held-merge burst in ``reorder_overflow`` catch those two as well, 30 of 30 and 20 of 20 (run ``release_1_1``)
    * - R-3
      - A link word written before the core side of its FIFO leaves reset is dropped and not counted, and no outcome was specified.
      - low
