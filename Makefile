@@ -19,7 +19,7 @@ CHECK_DIR := $(BUILD)/check
 BUILD_REAL := $(realpath $(shell mkdir -p $(BUILD) && echo $(BUILD)))
 EQUIV_DIR := $(BUILD_REAL)/equivalence
 
-.PHONY: all check-tools ci bench synth floorplan place cts route gds picture route-pictures check-floorplan \
+.PHONY: all check-tools ci bench bench-sweep synth floorplan place cts route gds picture route-pictures check-floorplan \
   check-floorplan-bad equivalence early signoff scan-trees clean FORCE
 .DELETE_ON_ERROR:
 
@@ -210,6 +210,23 @@ early: $(PLACE_DIR)/$(TOP).def
 
 bench:
 	$(SIGNOFF_RUN) signoff/$(TOP).toml --only bench --out $(SIGNOFF_DIR)/bench
+
+# SEED SWEEP
+# Every bench run at each seed of SWEEP_SEEDS (first:last), outside sign-off, on the same sources
+# and cell models. The link oscillators, the traffic and the noise all follow the seed.
+SWEEP_DIR := $(BUILD)/sweep
+SWEEP_SEEDS ?= 1:20
+SWEEP_JOBS ?= 8
+SWEEP_TESTS ?=
+SWEEP_FILES = model/ctp_model_pkg.sv tb/ctp_tb_monitor_pkg.sv tb/ctp_tb_pkg.sv views/tpmon/tpmon_model.sv \
+  $(addprefix -v ,$(FOUR_STATE_MODELS)) $(RTL) tb/ctp_tb.sv
+
+bench-sweep:
+	@rm -rf $(SWEEP_DIR)/runs && mkdir -p $(SWEEP_DIR)
+	$(call SWEEP_BUILD,ctp_tb,$(SWEEP_DIR)/obj) -Imodel -Itb -Irtl $(SWEEP_FILES) > $(SWEEP_DIR)/build.log 2>&1 \
+	  || { tail -20 $(SWEEP_DIR)/build.log; exit 1; }
+	python3 tb/sweep.py --bench $(SWEEP_DIR)/obj/bench --out $(SWEEP_DIR)/runs --seeds $(SWEEP_SEEDS) \
+	  --jobs $(SWEEP_JOBS) $(if $(SWEEP_TESTS),--tests $(SWEEP_TESTS))
 
 # The whole sign-off, on the netlist, routed DEF and GDS of this build. SIGNOFF_OPTIONS=--record
 # renews runs/signoff.csv.

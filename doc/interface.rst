@@ -26,13 +26,13 @@ Pad instances are named ``u_pad_<port>``, with bus bits as ``u_pad_out_data_3``.
      - in
      - IOPadIn
      - west
-     - own, 100 MHz
+     - own, 100 MHz ± 100 ppm
      - forwarded clock
    * - ``lnk_c_clk``, ``lnk_d_clk``
      - in
      - IOPadIn
      - south
-     - own, 100 MHz
+     - own, 100 MHz ± 100 ppm
      - forwarded clock
    * - ``lnk_X_data[7:0]``, ``lnk_X_frame``
      - in
@@ -51,7 +51,7 @@ Pad instances are named ``u_pad_<port>``, with bus bits as ``u_pad_out_data_3``.
      - IOPadIn
      - north
      -
-     - 100 MHz, 50% duty cycle
+     - 100 MHz ± 100 ppm, 50% duty cycle
    * - ``spi_sclk``
      - in
      - IOPadIn
@@ -312,7 +312,7 @@ Registers are reset by ``rst_n`` only, never by the soft resets.
      - ``MIN_SKEW``
      - RW
      - 0
-     - [15:0] smallest skew in the skew table, signed, in u
+     - [15:0] at most the smallest skew in the skew table, signed, in u
    * - 0x000C
      - ``TEMP_COEF``
      - RW

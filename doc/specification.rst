@@ -104,11 +104,11 @@ Clocking
      - link FIFO read sides, merge, cluster builder, classifier, estimator, output FIFO write side, registers, monitor interface
    * - ``lnk_a_clk`` .. ``lnk_d_clk``
      - forwarded by each front end
-     - 100 MHz
+     - 100 MHz ± 100 ppm
      - that link's receiver and FIFO write side
    * - ``clk_sys``
      - pad, north
-     - 100 MHz
+     - 100 MHz ± 100 ppm
      - output FIFO read side, transmitter
    * - ``out_clk``
      - generated from ``clk_sys``
@@ -119,7 +119,7 @@ Clocking
      - up to 10 MHz
      - SPI slave
 
-All source clocks are asynchronous to each other.
+All source clocks are asynchronous to each other. The five 100 MHz clocks come from separate oscillators, so their phases slide against each other and against ``clk_core``, and the testbench draws each one's period and phase for every run.
 The chip has two modes:
 
 - ``func``: ``scan_mode`` and ``scan_en`` low, every domain on its own clock.
@@ -212,13 +212,14 @@ Selection:
 - It pops the head with the smallest extended time. Ties go to the lower link (A before B before C before D).
 - A link that has had no head for ``LINK_TIMEOUT`` core cycles while running is lost. It leaves the merge and sets ``STATUS.link_lost`` until the next run start. ``LINK_TIMEOUT`` = 0 turns this off.
 - The raw stream time S is the extended time of the last popped word, hit or marker. Hits are counted per link at the pop.
+- While the stream time stands still, a word at time S on one link waits for as long as a lower link keeps sending words at S, since each of them wins the tie. It is popped once that link's time moves on.
 
 Skew and reorder:
 
 - A popped hit's channel addresses the skew table, and the corrected time is c = raw extended time + skew (sign-extended, 20-bit wrap). Markers get no skew.
 - The reorder stage holds up to ``REORDER_DEPTH`` hits sorted by c, stable for equal c. It releases its earliest hit once c <= S + ``MIN_SKEW``, because no later word can then be earlier. One hit enters and one leaves per cycle, and a new hit earlier than a leaving one leaves in its place.
 - A hit that arrives when the stage is full forces the earliest entry out at once, due or not, and counts a reorder overflow.
-- ``MIN_SKEW`` must equal the smallest skew in the table. A larger value releases hits early, and they reach the cluster builder out of order.
+- ``MIN_SKEW`` must not exceed the smallest skew in the table. A larger value releases hits early, and they reach the cluster builder out of order. A smaller one delays every release by the difference and changes nothing else.
 
 The cluster time T is the released hit's c in a cycle with a release and S + ``MIN_SKEW`` otherwise, so markers move T forward.
 T never decreases except after a reorder overflow.
