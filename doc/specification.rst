@@ -252,7 +252,7 @@ A released hit of crystal k with corrected time c is applied as follows, with d 
    * - case
      - action
    * - no open slot for k
-     - open the lowest free slot with o = c, list {0}, n_w = 1, hits = 1, energy = ToT. If no slot is free, the oldest slot closes in this cycle (forced, unless it was already due) and the hit opens in the freed slot in the same cycle.
+     - open the lowest free slot with o = c, list {0}, n_w = 1, hits = 1, energy = ToT. If no slot is free, the oldest slot (smallest o, ties to the window that opened first) closes in this cycle (forced, unless it was already due) and the hit opens in the freed slot in the same cycle.
    * - 0 <= d < 320 (inside the 5 ns window)
      - insert into the sorted list, n_w + 1 (saturating at 8), hits + 1, energy + ToT. A hit that is not earlier than the eighth entry of a full list is not listed. Equal offsets keep arrival order.
    * - 320 <= d < 320 + ``HOLDOFF``
@@ -273,7 +273,7 @@ Closes in each cycle, evaluated against T before the cycle's hit is applied:
 
 At most one slot closes per cycle.
 The hit's own close (a forced close or a hit after the due time) takes the cycle first.
-Otherwise the oldest candidate closes (smallest o, ties to the lower slot index), and the slot of the crystal that the cycle's hit belongs to waits for that hit.
+Otherwise the oldest candidate closes (smallest o, ties to the window that opened first), and the slot of the crystal that the cycle's hit belongs to waits for that hit.
 Because due is monotonic in o, the oldest open slot is due whenever any slot is due, so a forced close never overtakes a due slot.
 
 A close that gives an event (n_w >= ``MIN_PHOTONS``) needs an output FIFO entry that is free and not claimed by an event in flight.
@@ -473,6 +473,7 @@ Throughput
 - Output link: four words per event at 100 MHz give 25 Mevents/s. At 100 Mhits/s the workload must keep its mean hits per event above 100 / 25 = 4, counting every hit of a slot including late hits and hits of windows that close without an event.
 - Reorder stage: it holds the hits whose raw time lies within the skew spread (largest minus smallest skew) behind S, so its mean occupancy is the hit rate times the spread. At 100 Mhits/s a 10 ns spread holds one hit on average, against 8 entries.
 - Merge hold: while the cluster builder holds the merge, the link FIFOs absorb 10.24 us of input before they drop words.
+- Event slots: a window holds its slot for the 5 ns window and ``HOLDOFF`` (305 ns at reset), and the sustained workload opens 5.3 million windows per second, 1.6 slots busy on average. Its pulses follow each other by at least eight photon spacings, which allows at most five windows to overlap. With four slots, 470 of every million pulses meet four busy slots and force a close, so a run of the workload (about 60 us) sees one with a probability of about 12%. Five slots give 0.1 per million and six none in 21 million pulses. The reference model alone measures these rates (``make forced-rate``). Four slots keep every hit and meet the latency bound, and a forced close only splits a pulse, so ``EVENT_SLOTS`` stays at 4, the setting nearest the size estimate, with this bound.
 
 Floorplan
 ---------
@@ -830,6 +831,13 @@ apart than at 2,400 um, with I/O fillers between them.
 
 The two whole sign-offs so far ran on the 2,400 um die. The closure run is the first on the
 fixed outline.
+
+Release 1.2 changes the RTL once after the freeze. With the link clocks on oscillators of their
+own, runs of dr01_slots (phase "slots plus two") and of the workload forced a different window
+than the reference model where two windows had the same opening time: their slot indices,
+which decided the tie, follow the cycles in which due slots close. Ties now go to the window
+that opened first (Cluster builder), and the change is made as a functional ECO on release
+1.1's routed layout.
 
 Scan and clock gating
 ---------------------

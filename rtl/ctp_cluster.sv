@@ -225,9 +225,10 @@ module ctp_cluster #(
 
   // AGE ORDER
   // Only the upper triangle is stored: bit i,j (i < j) is set when slot i
-  // opened before slot j or at the same time. A new window is placed against
-  // the others by the flags of the beat that opens it, since that beat carries
-  // its opening time.
+  // is older than slot j, by opening time and, for equal opening times, by
+  // opening order. A new window is placed against the others by the flags of
+  // the beat that opens it, since that beat carries its opening time, and it
+  // is younger than every window with the same opening time.
   logic [N-1:0] older_than [N];
 
   for (genvar i = 0; i < N; i++) begin : g_order_row
@@ -239,7 +240,7 @@ module ctp_cluster #(
           if (!rst_n) begin
             older <= 1'b0;
           end else if (do_open[i]) begin
-            older <= no_later[j];
+            older <= earlier[j];
           end else if (do_open[j]) begin
             older <= !earlier[i];
           end
@@ -254,10 +255,9 @@ module ctp_cluster #(
     end
   end
 
-  // The last slot's earlier flag and the first slot's no_later flag have no
-  // partner in the triangle.
+  // The age order needs only the earlier flags.
   logic unused_order_flags;
-  assign unused_order_flags = earlier[N - 1] ^ no_later[0];
+  assign unused_order_flags = ^no_later;
 
   function automatic logic [N-1:0] oldest(input logic [N-1:0] candidates, input logic [N-1:0] order [N]);
     for (int i = 0; i < N; i++) begin
