@@ -2,7 +2,8 @@ include tools/tools.mk
 
 TOP := chervil_ctp
 BUILD ?= build
-RTL := $(filter-out rtl/tpmon.sv,$(sort $(wildcard rtl/*.sv)))
+RTL_DIR ?= rtl
+RTL := $(filter-out %/tpmon.sv,$(sort $(wildcard $(RTL_DIR)/*.sv)))
 SDC := constraints/func.sdc
 MONITOR := $(wildcard views/tpmon/tpmon.lef views/tpmon/tpmon_*.lib)
 SETUP := flow/setup.tcl $(MONITOR)
@@ -19,7 +20,7 @@ CHECK_DIR := $(BUILD)/check
 BUILD_REAL := $(realpath $(shell mkdir -p $(BUILD) && echo $(BUILD)))
 EQUIV_DIR := $(BUILD_REAL)/equivalence
 
-.PHONY: all check-tools ci bench bench-sweep synth floorplan place cts route gds picture route-pictures check-floorplan \
+.PHONY: all check-tools ci bench bench-sweep forced-rate base synth floorplan place cts route gds picture route-pictures check-floorplan \
   check-floorplan-bad equivalence early signoff scan-trees clean FORCE
 .DELETE_ON_ERROR:
 
@@ -93,6 +94,10 @@ cts: $(CTS_DIR)/$(TOP).def
 ROUTE_INPUTS := $(CTS_DIR)/$(TOP).odb $(SDC) $(SETUP) flow/route.tcl flow/clock_report.tcl flow/report.tcl \
   flow/pads.tcl flow/supply_shapes.tcl
 
+# The release layout is the ECO below on the base layout. ECO= builds the whole flow instead.
+ECO ?= age_order_tie
+
+ifeq ($(ECO),)
 $(ROUTE_DIR)/inputs.sha: $(CTS_DIR)/$(TOP).def FORCE
 	$(call stamp,$(ROUTE_INPUTS),$(PNR_VERSION))
 
@@ -100,6 +105,39 @@ $(ROUTE_DIR)/$(TOP).def: $(ROUTE_DIR)/inputs.sha
 	CTS_DB=$(CTS_DIR)/$(TOP).odb OUT_DIR=$(ROUTE_DIR) $(PNR_RUN) flow/route.tcl \
 	  > $(ROUTE_DIR)/route.log 2>&1 || { tail -20 $(ROUTE_DIR)/route.log; exit 1; }
 	@grep -E '^(route|clock|timing):' $(ROUTE_DIR)/route.log
+else
+# BASE LAYOUT
+# Release 1.1's layout, rebuilt from the committed RTL with the ECO's fault patch, which puts
+# back release 1.1's RTL, through the whole flow in a build folder of its own.
+BASE_BUILD := $(BUILD)/base
+ECO_PATCH := tests/faults/$(ECO).patch
+
+$(BASE_BUILD)/src/rtl/stamp: $(wildcard rtl/*.sv) $(ECO_PATCH)
+	rm -rf $(BASE_BUILD)/src && mkdir -p $(BASE_BUILD)/src/rtl
+	cp rtl/*.sv $(BASE_BUILD)/src/rtl/
+	patch -s -p1 -d $(BASE_BUILD)/src < $(ECO_PATCH)
+	touch $@
+
+# Sign-off compares the ECO with the base's database, which OpenROAD writes with every view.
+base: $(BASE_BUILD)/src/rtl/stamp
+	$(MAKE) --no-print-directory route $(BASE_BUILD)/gds/$(TOP).odb BUILD=$(BASE_BUILD) \
+	  RTL_DIR=$(BASE_BUILD)/src/rtl ECO=
+
+# FUNCTIONAL ECO
+# The base's routed database takes the change that the new synthesis shows (eco/eco.tcl), and
+# is routed again only where nets changed, against the same supply shapes as the base.
+ECO_INPUTS := $(BASE_BUILD)/route/$(TOP).odb $(SYNTH_DIR)/$(TOP).v $(SDC) $(SETUP) eco/eco.tcl \
+  eco/check_registers.py flow/report.tcl flow/clock_report.tcl flow/pads.tcl flow/supply_shapes.tcl
+
+$(ROUTE_DIR)/inputs.sha: $(SYNTH_DIR)/$(TOP).v base FORCE
+	$(call stamp,$(ECO_INPUTS),$(PNR_VERSION))
+
+$(ROUTE_DIR)/$(TOP).def: $(ROUTE_DIR)/inputs.sha
+	BASE_DB=$(BASE_BUILD)/route/$(TOP).odb OUT_DIR=$(ROUTE_DIR) $(PNR_RUN) eco/eco.tcl \
+	  > $(ROUTE_DIR)/eco.log 2>&1 || { tail -20 $(ROUTE_DIR)/eco.log; exit 1; }
+	@grep -E '^(eco|route|clock|timing):' $(ROUTE_DIR)/eco.log
+	python3 eco/check_registers.py $(SYNTH_DIR)/$(TOP).v $(BASE_BUILD)/route/$(TOP).def $@ | tee $(ROUTE_DIR)/registers.rpt
+endif
 
 route: $(ROUTE_DIR)/$(TOP).def
 
@@ -227,6 +265,22 @@ bench-sweep:
 	  || { tail -20 $(SWEEP_DIR)/build.log; exit 1; }
 	python3 tb/sweep.py --bench $(SWEEP_DIR)/obj/bench --out $(SWEEP_DIR)/runs --seeds $(SWEEP_SEEDS) \
 	  --jobs $(SWEEP_JOBS) $(if $(SWEEP_TESTS),--tests $(SWEEP_TESTS))
+
+# FORCED-CLOSE RATE
+# The reference model alone under the sustained workload's traffic, at several slot counts,
+# outside sign-off (about five minutes with the defaults).
+RATE_DIR := $(BUILD)/rate
+RATE_STREAM_US ?= 1000000
+RATE_SEEDS ?= 1 2 3 4
+RATE_SLOTS ?= 4 5 6 8 12 16
+
+forced-rate:
+	@rm -rf $(RATE_DIR) && mkdir -p $(RATE_DIR)
+	for slots in $(RATE_SLOTS); do for seed in $(RATE_SEEDS); do echo $$slots $$seed; done; done | \
+	  xargs -P 4 -n 2 sh -c 'cd $(RATE_DIR) && $(RATE_SIM) --top ctp_rate_tb --seed $$1 $(CURDIR)/model/ctp_model_pkg.sv \
+	    $(CURDIR)/tb/rate/ctp_rate_tb.sv +slots=$$0 +seed=$$1 +stream_us=$(RATE_STREAM_US) +report=20 \
+	    > slots$$0_seed$$1.log 2>&1 || { tail -3 slots$$0_seed$$1.log; exit 255; }'
+	python3 tb/rate/rate_table.py --run-us 60 $(RATE_DIR)/slots*_seed*.log | tee $(RATE_DIR)/table.txt
 
 # The whole sign-off, on the netlist, routed DEF and GDS of this build. SIGNOFF_OPTIONS=--record
 # renews runs/signoff.csv.
