@@ -25,4 +25,4 @@ SIGNOFF_RUN = signoff run -j 4
 # VERSIONS
 # Each tool of the flow with the option that prints its version.
 TOOL_VERSIONS := gatesyn:--version laypnr:-version eqcheck:--version openroad:-version \
-  signoff:--version python3:--version convert:--version
+  signoff:--version poppy:--version python3:--version convert:--version
