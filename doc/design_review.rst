@@ -3,7 +3,7 @@ chervil-ctp design review
 
 The plan was reviewed before design work against the requirements alone, by working concrete cases through it: area and pins against the floorplan, budgets across clocks and corners, the clock and power plans, and the design's own hazards.
 Findings DR-01 to DR-15 come from the first plan, and R1 to R6 from the revised plan after those fixes.
-R-1 to R-10 come from the review of the first full pass, in the second table.
+R-1 to R-10 come from the review of the first full pass, in the second table, and R-11 to R-14 from the seed sweep of release 1.2's testbench, whose link clocks and ``clk_sys`` each have their own oscillator.
 Every fix is part of the specification.
 
 Testbench runs are named by their ``+test=`` value, flow runs by their make target, and sign-off checks by the check.
@@ -22,7 +22,7 @@ Rows whose run comes after scan stitching or routing say so.
      - Eight crystals open slots within 3 ns and a ninth window needs one. The merge was held for a free slot, the stream time stopped, no slot became due, and every link FIFO overflowed after 10.24 us.
      - high
      - The merge is never held for want of a slot. The oldest slot is closed early, flagged in its event and counted in ``FORCED_CLOSES``. One slot per crystal and ``SLOT_AGE_LIMIT`` cover a stream whose time stops.
-     - ``dr01_slots`` (``EVENT_SLOTS`` + 1 crystals opening within 5 ns), ``workload`` (no forced close)
+     - ``dr01_slots`` (``EVENT_SLOTS`` + 1 crystals opening within 5 ns), ``workload`` (forced closes within the bound of the specification's Throughput section)
    * - DR-02
      - Two channels of one crystal with skews of +64 u and -64 u. The photon that is first in corrected time arrived second, so the window opened 0.5 ns late, split in two, or grew to nearly 10 ns.
      - high
@@ -201,3 +201,27 @@ The status column gives the fix and the run that confirms it. The closing sign-o
      - The specification states which placement measured the outline's area and the utilization on the snapped core. 53.04% is 53% at the precision the requirement gives, so the outline stands.
      - ``make utilization`` at placement on the new outline
      - fixed: the specification states both, and ``make utilization`` gives 53.1% at placement and 55.1% after routing on the new outline
+   * - R-11
+     - Two windows open at the same corrected time, and a later hit forces the older of them out. The tie went to the lower slot index, and the chip's slot for a window depends on the cycles in which due slots close, so with the link clocks on their own oscillators the chip and the reference model forced different windows: ``dr01_slots`` phase "slots plus two" at seeds 26, 28, 56, 59, 85 and 91 and ``workload`` at seed 25 of the sweep (run ``sweep_oscillators``).
+     - high
+     - Ties go to the window that opened first, which the words alone decide, in the specification (Cluster builder), the RTL (the age flags read ``earlier`` in place of ``no_later``) and the model. Release 1.2 makes the change as a functional ECO on release 1.1's layout.
+     - ``dr01_slots`` phase ``tie_order`` (two windows at one time in consecutive cycles, the later one in the lower slot, then a forced close), which fails release 1.1's RTL at every seed (the ``[[fault]]`` of sign-off)
+     - fixed in release 1.2 (``runs/release_1_2.rst``)
+   * - R-12
+     - The age-limit phase of ``dr01_slots`` freezes the stream time where its last photon becomes due. A photon whose raw time equals the frozen time, on a link above one that keeps sending markers at that time, loses every tie and stays unmerged, so its window closed by age one photon short (release 1.1 record, seed 3 with drawn link phases).
+     - medium
+     - A testbench fault: the specification never promised that pop. It now says so (Merge), and says that ``MIN_SKEW`` may lie below the smallest skew. The run sets ``MIN_SKEW`` one below every skew of its table, so every photon's raw time lies below the frozen time.
+     - ``dr01_slots`` at every seed of the sweep
+     - fixed in the testbench and the specification
+   * - R-13
+     - The workload failed on forced closes at about one seed in eight, with the shared link phases of release 1.1 as well. The model alone gives 467 forced closes per million pulses of that traffic at four slots.
+     - medium
+     - The specification states the bound of four slots (Throughput), ``EVENT_SLOTS`` stays at 4, and the workload allows at most two forced closes in a run, against the 0.15 that the bound gives. The chip's count is compared with the model's in every run.
+     - ``workload``, and ``make forced-rate`` for the rate against the slot count
+     - fixed in the testbench and the specification
+   * - R-14
+     - ``dr03_windows`` reached only two classes at about one seed in four, and ``dr08_soft_resets`` missed a word position of its cut at a few seeds, since the core edge that takes the request moves the reset by up to one core period.
+     - low
+     - ``dr03_windows`` draws each pulse's rise between its class's thresholds and its energy inside its bin. ``dr08_soft_resets`` aims each write from the measured ``clk_sys`` and ``clk_core`` edges, with one output trial in each word.
+     - ``dr03_windows`` and ``dr08_soft_resets`` at every seed of the sweep
+     - fixed in the testbench
