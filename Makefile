@@ -183,9 +183,10 @@ doc/layout_placed.png: $(PLACE_DIR)/$(TOP).def flow/picture.tcl
 
 picture: doc/layout_placed.png
 
-# The pictures are reduced to 64 colours to stay small.
+# The pictures are reduced to 64 colours to stay small. The ECO routes only its changed nets,
+# so its congestion map is the base's global route.
 doc/congestion_global_route.png: $(ROUTE_DIR)/$(TOP).def flow/congestion_picture.tcl
-	DEF=$(ROUTE_DIR)/global_route.def IMAGE=$(abspath $(ROUTE_DIR))/congestion.png \
+	DEF=$(if $(ECO),$(BUILD)/base/route,$(ROUTE_DIR))/global_route.def IMAGE=$(abspath $(ROUTE_DIR))/congestion.png \
 	  $(PICTURE_RUN) flow/congestion_picture.tcl > $(ROUTE_DIR)/congestion_picture.log 2>&1 \
 	  || { tail -20 $(ROUTE_DIR)/congestion_picture.log; exit 1; }
 	$(PICTURE_SHRINK) $(ROUTE_DIR)/congestion.png $@
