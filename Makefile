@@ -201,13 +201,22 @@ doc/layout_routed.png: $(ROUTE_DIR)/$(TOP).def flow/picture.tcl
 route-pictures: doc/congestion_global_route.png doc/layout_routed.png
 
 # FLOORPLAN CHECKS
-check-floorplan: $(PLACE_DIR)/$(TOP).def
-	python3 flow/check_floorplan.py $(PLACE_DIR)/$(TOP).def
+# With the ECO, the release's placement is the base's.
+ifeq ($(ECO),)
+LAYOUT_PLACE_DIR := $(PLACE_DIR)
+LAYOUT_PLACED := $(PLACE_DIR)/$(TOP).def
+else
+LAYOUT_PLACE_DIR := $(BUILD)/base/place
+LAYOUT_PLACED := base
+endif
+
+check-floorplan: $(LAYOUT_PLACED)
+	python3 flow/check_floorplan.py $(LAYOUT_PLACE_DIR)/$(TOP).def
 
 # The check must reject a layout with a flipped macro.
-$(CHECK_DIR)/flipped.def: $(PLACE_DIR)/$(TOP).def flow/check_floorplan.py
+$(CHECK_DIR)/flipped.def: $(LAYOUT_PLACED) flow/check_floorplan.py
 	@mkdir -p $(@D)
-	python3 flow/check_floorplan.py --flip-macro u_fifo_c --write $@ $<
+	python3 flow/check_floorplan.py --flip-macro u_fifo_c --write $@ $(LAYOUT_PLACE_DIR)/$(TOP).def
 
 check-floorplan-bad: $(CHECK_DIR)/flipped.def
 	@if python3 flow/check_floorplan.py $<; then \
@@ -231,10 +240,13 @@ $(EQUIV_DIR)/inputs/reference.v: $(RTL) $(SETUP) $(SYNTH_DIR)/$(TOP).v $(EQUIV_J
 	$(SYNTH_REF) --top $(TOP) $(if $(EVENT_SLOTS),-G EVENT_SLOTS=$(EVENT_SLOTS)) $(EQUIV_LIBS) -o $@ $(RTL) \
 	  > $(EQUIV_DIR)/reference.log 2>&1 || { tail -20 $(EQUIV_DIR)/reference.log; exit 1; }
 
-equivalence: $(PLACE_DIR)/$(TOP).def $(EQUIV_DIR)/inputs/reference.v
+# With the ECO, the placed netlist is the base's, so the new synthesized netlist is compared.
+EQUIV_NETLIST := $(if $(ECO),$(SYNTH_DIR)/$(TOP).v,$(PLACE_DIR)/$(TOP).v)
+
+equivalence: $(EQUIV_NETLIST) $(EQUIV_DIR)/inputs/reference.v
 	rm -rf $(EQUIV_DIR)/inputs/stages
 	cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/inputs/stages
-	sed $(EQUIV_PAD_MAP) $(PLACE_DIR)/$(TOP).v > $(EQUIV_DIR)/inputs/netlist.v
+	sed $(EQUIV_PAD_MAP) $(EQUIV_NETLIST) > $(EQUIV_DIR)/inputs/netlist.v
 	sed $(EQUIV_PAD_MAP) $(EQUIV_DIR)/inputs/reference.v > $(EQUIV_DIR)/inputs/reference_pads.v
 	cp $(EQUIV_PADS) $(EQUIV_DIR)/inputs/pads.v
 	sed -e 's|@LIBS@|$(EQUIV_LIB_LIST)|' $(EQUIV_JOB) > $(EQUIV_DIR)/job.yaml
@@ -244,8 +256,8 @@ equivalence: $(PLACE_DIR)/$(TOP).def $(EQUIV_DIR)/inputs/reference.v
 SIGNOFF_DIR := $(BUILD)/signoff
 CI_CHECKS ?= lock,design,bench,coverage,mutants
 
-early: $(PLACE_DIR)/$(TOP).def
-	$(SIGNOFF_RUN) signoff/$(TOP).toml --early $(PLACE_DIR)/$(TOP).def --out $(SIGNOFF_DIR)/early
+early: $(LAYOUT_PLACED)
+	$(SIGNOFF_RUN) signoff/$(TOP).toml --early $(LAYOUT_PLACE_DIR)/$(TOP).def --out $(SIGNOFF_DIR)/early
 
 bench:
 	$(SIGNOFF_RUN) signoff/$(TOP).toml --only bench --out $(SIGNOFF_DIR)/bench
@@ -299,8 +311,8 @@ signoff: $(SYNTH_DIR)/$(TOP).v $(ROUTE_DIR)/$(TOP).def $(GDS_DIR)/$(TOP).gds $(G
 # The steps run in this order, and the first failure stops the run.
 ci:
 	$(SIGNOFF_RUN) signoff/$(TOP).toml --only $(CI_CHECKS) --out $(SIGNOFF_DIR)/ci_bench
-	$(MAKE) -j 1 synth floorplan place check-floorplan check-floorplan-bad equivalence early
-	$(MAKE) -j 1 scan-shift scan-shift-bad CHECK_DEF=$(PLACE_DIR)/$(TOP).def
+	$(MAKE) -j 1 synth $(if $(ECO),route,floorplan place) check-floorplan check-floorplan-bad equivalence early
+	$(MAKE) -j 1 scan-shift scan-shift-bad CHECK_DEF=$(if $(ECO),$(ROUTE_DIR),$(PLACE_DIR))/$(TOP).def
 	$(MAKE) -j 1 four-state four-state-bad
 
 # TOOLS
