@@ -45,6 +45,8 @@ stubs_blockages       2026-12-23  uncommitted  groute    +0.717    0.000     +0.
 stubs_solid           2026-12-23  uncommitted  groute    +0.711    0.000     +0.094    0         --           --
 stubs_routed          2026-12-23  uncommitted  droute    +0.016    0.000     +0.082    0         0            1,674,953 (55%)
 release_1_1           2026-12-23  9a8e473      droute    +0.016    0.000     +0.082    0         0            1,674,953 (55%)
+base_1_2              2026-12-23  520d455      droute    +0.016    0.000     +0.082    0         0            1,674,953 (55%)
+release_1_2           2026-12-23  520d455      eco       +0.016    0.000     +0.082    --        0            1,674,324 (55%)
 ====================  ==========  ===========  ========  ========  ========  ========  ========  ===========  ======================
 
 .. [1] The output link with ideal clocks. The figure without it was 0.000 ns.
@@ -61,7 +63,10 @@ The ``outline_*`` rows are the floorplan experiments on the fixed outline, judge
 of the congestion map in the record of that name (``runs/outline_floorplan.rst``). The
 closure rows are in ``runs/closure_first.rst`` and ``runs/signoff_closure.rst``. The
 ``stubs_*`` rows try the supply pad stubs as fingers, and ``release_1_1`` is the closing run
-of release 1.1, both in ``runs/release_1_1.rst``.
+of release 1.1, both in ``runs/release_1_1.rst``. ``base_1_2`` is release 1.1's layout
+rebuilt as the base of release 1.2's functional ECO, and ``release_1_2`` that ECO in the
+closing run of release 1.2 (``runs/release_1_2.rst``). The ECO routes only its changed nets
+incrementally, so it has no overflow figure of its own.
 
 The placement and tree stages are timed on placement parasitics, the global-route stage on
 global routes, and the routed stages on extracted parasitics. The records behind the rows
