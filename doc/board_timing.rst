@@ -28,7 +28,7 @@ within it keeps every margin on this sheet. ``out_clk`` is generated inside the 
 
 .. generated begin: clocks
 
-.. list-table:: Clocks as constrained, run release_1_1 (build/final), both modes
+.. list-table:: Clocks as constrained, run release_1_2 (build/final13), both modes
    :header-rows: 1
    :widths: 12 7 20 11 10 12 14 14
 
@@ -127,7 +127,7 @@ link's clock and its data.
 
 The constraints of this run give every link input a window from 2 ns before to 1.5 ns after the rising edge of its clock at the pads (input delay 8 ns max and 1.5 ns min, period 10 ns).
 
-.. list-table:: Link inputs at the pads, run release_1_1 (build/final), func mode
+.. list-table:: Link inputs at the pads, run release_1_2 (build/final13), func mode
    :header-rows: 1
    :widths: 6 16 11 11 13 13 30
 
@@ -209,7 +209,7 @@ pins, before the board adds its own skew between the lines.
 
 The FPGA needs 2.5 ns of setup and 1.5 ns of hold against the rising edge of ``out_clk`` at the pins, with 10 pF on every output (output delay 2.5 ns max and -1.5 ns min).
 
-.. list-table:: Output link at the pins, run release_1_1 (build/final), func mode
+.. list-table:: Output link at the pins, run release_1_2 (build/final13), func mode
    :header-rows: 1
    :widths: 16 20 20 14 14 14
 
@@ -247,7 +247,7 @@ is not stated. The host changes it half a period after the edge that samples it.
 
 SPI is mode 0 up to 10 MHz (period 100 ns). The constraints of this run let the host change ``spi_mosi`` and ``spi_cs_n`` from 0 to 15 ns after the falling edge of ``spi_sclk`` at the pad, and the host samples ``spi_miso`` on the rising edge with 15 ns of setup and 0 ns of hold. Every figure includes the constraints' clock uncertainty (3 ns setup, 0.05 ns hold).
 
-.. list-table:: SPI at the pads, run release_1_1 (build/final), func mode
+.. list-table:: SPI at the pads, run release_1_2 (build/final13), func mode
    :header-rows: 1
    :widths: 50 25 25
 
@@ -343,7 +343,7 @@ not use (the link clocks, ``clk_sys`` and the SPI pins) are driven on the same t
 
 .. generated begin: scan_timeplate
 
-.. list-table:: Tester timeplate, and the constraints of run release_1_1 (build/final), shift mode
+.. list-table:: Tester timeplate, and the constraints of run release_1_2 (build/final13), shift mode
    :header-rows: 1
    :widths: 46 27 27
 
@@ -370,7 +370,7 @@ not use (the link clocks, ``clk_sys`` and the SPI pins) are driven on the same t
 
 .. generated begin: scan_chains
 
-.. list-table:: Scan chains, run release_1_1 (build/final), routed layout
+.. list-table:: Scan chains, run release_1_2 (build/final13), routed layout
    :header-rows: 1
    :widths: 10 20 20 16 16 18
 
@@ -395,8 +395,8 @@ not use (the link clocks, ``clk_sys`` and the SPI pins) are driven on the same t
    * - 2
      - ``lnk_b_data[0]``
      - ``out_data[2]``
-     - 915
-     - 915
+     - 912
+     - 912
      - 1
    * - 3
      - ``lnk_b_data[1]``
@@ -436,7 +436,7 @@ bit for half a cycle.
 
 .. generated begin: scan_lockups
 
-.. list-table:: Lockup latches, run release_1_1 (build/final), routed layout
+.. list-table:: Lockup latches, run release_1_2 (build/final13), routed layout
    :header-rows: 1
    :widths: 22 8 35 35
 
@@ -493,7 +493,7 @@ bit for half a cycle.
 
 .. generated begin: scan_ports
 
-.. list-table:: Scan margins at the pads in ns, worst port in parentheses, run release_1_1 (build/final), shift mode
+.. list-table:: Scan margins at the pads in ns, worst port in parentheses, run release_1_2 (build/final13), shift mode
    :header-rows: 1
    :widths: 20 20 20 20 20
 
@@ -518,7 +518,7 @@ bit for half a cycle.
      - 23.41 (``out_data[7]``)
      - 3.69 (``out_data[0]``)
    * - other outputs
-     - 17.48 (``spi_miso``)
+     - 17.49 (``spi_miso``)
      - 9.13 (``out_data[11]``)
      - 24.20 (``spi_miso``)
      - 3.60 (``out_data[11]``)
@@ -534,7 +534,7 @@ with the supplies fed only at their pads.
 
 .. generated begin: supplies
 
-.. list-table:: Supply currents at the sustained workload (test=workload), run release_1_1 (build/final), func mode, typ_1p20V_25C
+.. list-table:: Supply currents at the sustained workload (test=workload), run release_1_2 (build/final13), func mode, typ_1p20V_25C
    :header-rows: 1
    :widths: 18 12 12 12 46
 
@@ -545,13 +545,13 @@ with the supplies fed only at their pads.
      - drawn by
    * - ``VDD`` (core)
      - 1.20
-     - 29.90
-     - 24.92
+     - 29.70
+     - 24.75
      - cells and SRAMs
    * - ``IOVDD`` (I/O)
      - 3.30
-     - 13.23
-     - 4.01
+     - 13.18
+     - 4.00
      - 68 signal pads, each output into its load; an upper bound, since part of each pad's internal power is drawn from ``VDD``
    * - ``AVDD`` (monitor)
      - 1.20
@@ -559,13 +559,13 @@ with the supplies fed only at their pads.
      - 1.50
      - the monitor's Liberty view, an estimate
 
-The power check gives 61.28 mW in all. Of that, 16.33 mW is switching power that it counts on the two analog pads, which carry only the monitor's supply, so it is left out of the table above.
+The power check gives 61.00 mW in all. Of that, 16.33 mW is switching power that it counts on the two analog pads, which carry only the monitor's supply, so it is left out of the table above.
 
 .. generated end: supplies
 
 .. generated begin: ir_drop
 
-.. list-table:: Static IR drop at the sustained workload, run release_1_1 (build/final), typical corner
+.. list-table:: Static IR drop at the sustained workload, run release_1_2 (build/final13), typical corner
    :header-rows: 1
    :widths: 10 12 12 16 50
 
@@ -575,13 +575,13 @@ The power check gives 61.28 mW in all. Of that, 16.33 mW is switching power that
      - limit of the check
      - worst point (um)
    * - ``VDD``
-     - 2.69
-     - 0.224
+     - 2.68
+     - 0.223
      - 3%
      - ``rebuffer4764`` at (538.53, 786.407)
    * - ``VSS``
-     - 1.93
-     - 0.161
+     - 1.92
+     - 0.160
      - 3%
      - ``clkbuf_leaf_36__00558_`` at (1053.08, 1061.88)
    * - ``AVDD``
@@ -604,20 +604,20 @@ Sources
 
 The figures above were read from these files:
 
-- ``build/final/signoff/full/timing/func/slow_1p08V_125C/effective.sdc``
-- ``build/final/signoff/full/timing/shift/slow_1p08V_125C/effective.sdc``
-- ``build/final/signoff/full/timing/func/slow_1p08V_125C/sta.tsv``
-- ``build/final/signoff/full/timing/func/fast_1p32V_m40C/sta.tsv``
+- ``build/final13/signoff/full/timing/func/slow_1p08V_125C/effective.sdc``
+- ``build/final13/signoff/full/timing/shift/slow_1p08V_125C/effective.sdc``
+- ``build/final13/signoff/full/timing/func/slow_1p08V_125C/sta.tsv``
+- ``build/final13/signoff/full/timing/func/fast_1p32V_m40C/sta.tsv``
 - ``signoff/chervil_ctp.limits.toml``
-- ``build/final/checks/scan_shift/trace.rpt``
-- ``build/final/signoff/full/layout/final.def``
-- ``build/final/signoff/full/report.json``
-- ``build/final/signoff/full/timing/shift/slow_1p08V_125C/sta.tsv``
-- ``build/final/signoff/full/timing/shift/fast_1p32V_m40C/sta.tsv``
-- ``build/final/signoff/full/ir/VDD.log``
-- ``build/final/signoff/full/ir/AVDD.log``
-- ``build/final/signoff/full/power/instances.tsv``
-- ``build/final/signoff/full/power/power.tcl``
+- ``build/final13/checks/scan_shift/trace.rpt``
+- ``build/final13/signoff/full/layout/final.def``
+- ``build/final13/signoff/full/report.json``
+- ``build/final13/signoff/full/timing/shift/slow_1p08V_125C/sta.tsv``
+- ``build/final13/signoff/full/timing/shift/fast_1p32V_m40C/sta.tsv``
+- ``build/final13/signoff/full/ir/VDD.log``
+- ``build/final13/signoff/full/ir/AVDD.log``
+- ``build/final13/signoff/full/power/instances.tsv``
+- ``build/final13/signoff/full/power/power.tcl``
 - ``/opt/pdk/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib``
 
 .. generated end: sources
