@@ -46,7 +46,9 @@ stubs_solid           2026-12-23  uncommitted  groute    +0.711    0.000     +0.
 stubs_routed          2026-12-23  uncommitted  droute    +0.016    0.000     +0.082    0         0            1,674,953 (55%)
 release_1_1           2026-12-23  9a8e473      droute    +0.016    0.000     +0.082    0         0            1,674,953 (55%)
 base_1_2              2026-12-23  520d455      droute    +0.016    0.000     +0.082    0         0            1,674,953 (55%)
-release_1_2           2026-12-23  520d455      eco       +0.016    0.000     +0.082    --        0            1,674,324 (55%)
+release_1_2_first     2026-12-23  520d455      eco       +0.016    0.000     +0.082    --        0            1,674,324 (55%)
+base_1_2_closing      2026-12-24  0c3782f      droute    +0.016    0.000     +0.082    0         0            1,674,953 (55%)
+release_1_2           2026-12-24  0c3782f      eco       +0.016    0.000     +0.082    --        0            1,674,324 (55%)
 ====================  ==========  ===========  ========  ========  ========  ========  ========  ===========  ======================
 
 .. [1] The output link with ideal clocks. The figure without it was 0.000 ns.
@@ -64,8 +66,10 @@ of the congestion map in the record of that name (``runs/outline_floorplan.rst``
 closure rows are in ``runs/closure_first.rst`` and ``runs/signoff_closure.rst``. The
 ``stubs_*`` rows try the supply pad stubs as fingers, and ``release_1_1`` is the closing run
 of release 1.1, both in ``runs/release_1_1.rst``. ``base_1_2`` is release 1.1's layout
-rebuilt as the base of release 1.2's functional ECO, and ``release_1_2`` that ECO in the
-closing run of release 1.2 (``runs/release_1_2.rst``). The ECO routes only its changed nets
+rebuilt as the base of release 1.2's functional ECO, and ``release_1_2_first`` that ECO in
+the first closing run of release 1.2, which failed on a testbench fault. ``base_1_2_closing``
+and ``release_1_2`` are the base and the ECO of release 1.2's closing run, which passed
+(``runs/release_1_2.rst``). The ECO routes only its changed nets
 incrementally, so it has no overflow figure of its own.
 
 The placement and tree stages are timed on placement parasitics, the global-route stage on
