@@ -49,6 +49,8 @@ base_1_2              2026-12-23  520d455      droute    +0.016    0.000     +0.
 release_1_2_first     2026-12-23  520d455      eco       +0.016    0.000     +0.082    --        0            1,674,324 (55%)
 base_1_2_closing      2026-12-24  0c3782f      droute    +0.016    0.000     +0.082    0         0            1,674,953 (55%)
 release_1_2           2026-12-24  0c3782f      eco       +0.016    0.000     +0.082    --        0            1,674,324 (55%)
+north_strip_1_3       2026-12-24  4eed466 [7]_ groute    +0.533    0.000     +0.088    203       --           --
+north_strip_1_1       2026-12-24  4eed466 [7]_ groute    +0.223    0.000     +0.069    34        --           --
 ====================  ==========  ===========  ========  ========  ========  ========  ========  ===========  ======================
 
 .. [1] The output link with ideal clocks. The figure without it was 0.000 ns.
@@ -60,6 +62,9 @@ release_1_2           2026-12-24  0c3782f      eco       +0.016    0.000     +0.
    it. ``EVENT_SLOTS`` = 4 and a reorder stage of 16 entries. See the sign-off record.
 .. [5] As [4]_, with a reorder stage of 8 entries and the signal ports on Metal5.
 .. [6] Not kept: the build folder was reused for the next run.
+.. [7] With the north strip region of ``runs/release_1_3_trials.rst``, on the current RTL
+   (``north_strip_1_3``) and on release 1.1's RTL (``north_strip_1_1``). Routing stops at the
+   overflow.
 
 The ``outline_*`` rows are the floorplan experiments on the fixed outline, judged by region
 of the congestion map in the record of that name (``runs/outline_floorplan.rst``). The
@@ -69,7 +74,8 @@ of release 1.1, both in ``runs/release_1_1.rst``. ``base_1_2`` is release 1.1's 
 rebuilt as the base of release 1.2's functional ECO, and ``release_1_2_first`` that ECO in
 the first closing run of release 1.2, which failed on a testbench fault. ``base_1_2_closing``
 and ``release_1_2`` are the base and the ECO of release 1.2's closing run, which passed
-(``runs/release_1_2.rst``). The ECO routes only its changed nets
+(``runs/release_1_2.rst``). The ``north_strip_*`` rows are the first trials of release 1.3.
+The ECO routes only its changed nets
 incrementally, so it has no overflow figure of its own.
 
 The placement and tree stages are timed on placement parasitics, the global-route stage on
