@@ -49,8 +49,8 @@ base_1_2              2026-12-23  520d455      droute    +0.016    0.000     +0.
 release_1_2_first     2026-12-23  520d455      eco       +0.016    0.000     +0.082    --        0            1,674,324 (55%)
 base_1_2_closing      2026-12-24  0c3782f      droute    +0.016    0.000     +0.082    0         0            1,674,953 (55%)
 release_1_2           2026-12-24  0c3782f      eco       +0.016    0.000     +0.082    --        0            1,674,324 (55%)
-north_strip_1_3       2026-12-24  4eed466 [7]_ groute    +0.533    0.000     +0.088    203       --           --
-north_strip_1_1       2026-12-24  4eed466 [7]_ groute    +0.223    0.000     +0.069    34        --           --
+north_strip_1_3 [7]_  2026-12-24  4eed466      groute    +0.533    0.000     +0.088    203       --           --
+north_strip_1_1 [7]_  2026-12-24  4eed466      groute    +0.223    0.000     +0.069    34        --           --
 ====================  ==========  ===========  ========  ========  ========  ========  ========  ===========  ======================
 
 .. [1] The output link with ideal clocks. The figure without it was 0.000 ns.
