@@ -5,13 +5,13 @@ After detailed routing the flow reports and repairs timing from its own extracti
 release 1.2's closing build (``build/final13``, run ``release_1_2``) that extraction reads the
 clock trees far later than sign-off does:
 
-============================================  ==============  ==============
-figure                                        flow            sign-off
-============================================  ==============  ==============
-``clk_core`` mean insertion, slow             6.22 ns         4.58 ns
-link clocks, mean insertion, slow             3.94 to 4.44 ns 2.18 to 2.67 ns
-link input pad nets, slow                     1.85 pF         0.23 pF
-============================================  ==============  ==============
+============================================  ===============  ===============
+figure                                        flow             sign-off
+============================================  ===============  ===============
+``clk_core`` mean insertion, slow             6.22 ns          4.58 ns
+link clocks, mean insertion, slow             3.94 to 4.44 ns  2.18 to 2.67 ns
+link input pad nets, slow                     1.85 pF          0.23 pF
+============================================  ===============  ===============
 
 We compared the SPEF that the flow's commands write from the routed database with sign-off's
 slow SPEF, net by net. The rules file is the same in both (the kit's OpenRCX rules, equal by

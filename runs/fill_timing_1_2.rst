@@ -103,14 +103,14 @@ Run time
 
 On one thread a session, four sessions at a time, the whole run took 264 s:
 
-=============================  =========  ===========
-Step                           Time       Peak memory
-=============================  =========  ===========
-Reading the fill from the GDS  about 8 s  0.3 GB
-Extraction without fill        28 s       0.8 GB
-Extraction with fill           142 s      1.2 GB
-Timing, each of 12 sessions    33 to 41 s 0.6 GB
-=============================  =========  ===========
+=============================  ==========  ===========
+Step                           Time        Peak memory
+=============================  ==========  ===========
+Reading the fill from the GDS  about 8 s   0.3 GB
+Extraction without fill        28 s        0.8 GB
+Extraction with fill           142 s       1.2 GB
+Timing, each of 12 sessions    33 to 41 s  0.6 GB
+=============================  ==========  ===========
 
 The fill nearly triples the extracted wires (397,841 to 1,087,157) and makes the extraction
 five times slower, which is still small beside sign-off.
