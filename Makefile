@@ -21,7 +21,7 @@ BUILD_REAL := $(realpath $(shell mkdir -p $(BUILD) && echo $(BUILD)))
 EQUIV_DIR := $(BUILD_REAL)/equivalence
 
 .PHONY: all check-tools ci bench bench-sweep forced-rate base synth floorplan place cts route gds picture route-pictures check-floorplan \
-  check-floorplan-bad equivalence early signoff scan-trees clean FORCE
+  check-floorplan-bad equivalence early signoff scan-trees correlation clean FORCE
 .DELETE_ON_ERROR:
 
 all: place picture check-floorplan
@@ -306,6 +306,18 @@ signoff: $(SYNTH_DIR)/$(TOP).v $(ROUTE_DIR)/$(TOP).def $(GDS_DIR)/$(TOP).gds $(G
 	$(SIGNOFF_RUN) signoff/$(TOP).toml -D build=$(BUILD) $(SIGNOFF_OPTIONS) --out $(SIGNOFF_DIR)/full; \
 	  verdict=$$?; $(MAKE) -k --no-print-directory checks checks-bad; checks=$$?; \
 	  test $$verdict -eq 0 -a $$checks -eq 0
+
+# CORRELATION
+# The flow's timing of the routed layout, extracted as sign-off extracts it, against the
+# figures of sign-off's last whole run on the same build.
+CORRELATION_DIR := $(BUILD)/correlation
+
+correlation: $(ROUTE_DIR)/$(TOP).def
+	@mkdir -p $(CORRELATION_DIR)
+	ROUTE_DB=$(ROUTE_DIR)/$(TOP).odb OUT_DIR=$(CORRELATION_DIR) $(PNR_RUN) flow/correlation.tcl \
+	  > $(CORRELATION_DIR)/correlation.log 2>&1 || { tail -20 $(CORRELATION_DIR)/correlation.log; exit 1; }
+	python3 flow/correlation.py --flow $(CORRELATION_DIR) --signoff $(SIGNOFF_DIR)/full \
+	  > $(CORRELATION_DIR)/correlation.rst && cat $(CORRELATION_DIR)/correlation.rst
 
 # CONTINUOUS INTEGRATION
 # The steps run in this order, and the first failure stops the run.
