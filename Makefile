@@ -314,7 +314,8 @@ CORRELATION_DIR := $(BUILD)/correlation
 
 correlation: $(ROUTE_DIR)/$(TOP).def
 	@mkdir -p $(CORRELATION_DIR)
-	ROUTE_DB=$(ROUTE_DIR)/$(TOP).odb OUT_DIR=$(CORRELATION_DIR) $(PNR_RUN) flow/correlation.tcl \
+	ROUTE_DB=$(ROUTE_DIR)/$(TOP).odb OUT_DIR=$(CORRELATION_DIR) EXTRACT_OPTIONS='$(PNR_EXTRACT_OPTIONS)' \
+	  $(PNR_RUN) flow/correlation.tcl \
 	  > $(CORRELATION_DIR)/correlation.log 2>&1 || { tail -20 $(CORRELATION_DIR)/correlation.log; exit 1; }
 	python3 flow/correlation.py --flow $(CORRELATION_DIR) --signoff $(SIGNOFF_DIR)/full \
 	  > $(CORRELATION_DIR)/correlation.rst && cat $(CORRELATION_DIR)/correlation.rst

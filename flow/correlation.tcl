@@ -15,7 +15,7 @@ foreach {layer ohms} {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 
   [$tech findLayer $layer] setResistance $ohms
 }
 define_process_corner -ext_model_index 0 nominal
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules -allow_connection_faults
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules {*}$::env(EXTRACT_OPTIONS)
 write_spef $out_dir/nominal.spef
 
 # The bond pad's stacked plates are one net and load nothing, so the port nets are left to
