@@ -27,6 +27,13 @@ release 1.1, no     0.0%             (release 1.1)        0 markers
 region (base)
 ==================  ===============  ===================  =======================
 
+A second trial on the current RTL started the west block at y = 1,150 um, where release 1.1
+put the units' lower edge (build folder ``exp/ebuild``): channel 0.6% (452 um2), global route
+setup +0.246 ns, and 132 overflow markers. The hotspot at the west mouth of the output FIFOs'
+channel is gone, and what is left lies at that channel's east end by the transmitter
+(x = 2,000 to 2,100 um, y = 900 to 1,100 um) and between FIFOs C and D, where no unit of the
+region lies.
+
 The region holds the channel with both netlists, but global routing then overflows. With
 the current RTL the overflow lies at the west mouth of the output FIFOs' shared channel
 (x = 1,300 to 1,500 um, y = 1,100 um), at its east end by the transmitter, and in the 40 um
