@@ -34,6 +34,11 @@ channel is gone, and what is left lies at that channel's east end by the transmi
 (x = 2,000 to 2,100 um, y = 900 to 1,100 um) and between FIFOs C and D, where no unit of the
 region lies.
 
+For comparison, the current RTL without the region, with the channel check set aside in a
+scratch copy (build folder ``exp/fbuild``), places 29.5% other logic in the channel and
+global-routes with 0 overflow markers. The overflow therefore comes from the region, which
+moves other logic into the channels at the output FIFOs and between the link FIFOs.
+
 The region holds the channel with both netlists, but global routing then overflows. With
 the current RTL the overflow lies at the west mouth of the output FIFOs' shared channel
 (x = 1,300 to 1,500 um, y = 1,100 um), at its east end by the transmitter, and in the 40 um
