@@ -103,10 +103,13 @@ foreach {launch capture} {lnk_a_clk spi_sclk spi_sclk clk_sys} {
 }
 
 # MONITOR
-# tpmon has no clock, and its outputs have no timing arc, so the timer can start no path
-# at them and a bound here would be rejected. Its outputs are held stable from 20 ns
-# before ready rises, and ready goes through a synchronizer. The monitor-skew check
-# bounds each output's arrival at its capture registers instead (5.0 ns at slow).
+# tpmon has no clock. Its outputs are held stable from 20 ns before ready rises,
+# and ready goes through a synchronizer, so the paths into the capture registers
+# are bounded like the other crossings and their hold is not timed. The bound
+# starts at the macro pins, which have neither arcs nor a clock.
+set monitor_outputs [get_pins {u_tpmon/ready u_tpmon/temp[*] u_tpmon/ro_count[*]}]
+set_max_delay 7.0 -ignore_clock_latency -from $monitor_outputs
+set_false_path -hold -from $monitor_outputs
 
 # The monitor samples start and ack asynchronously.
 set_max_delay 7.0 -ignore_clock_latency -through [get_pins {u_tpmon/start u_tpmon/ack}]

@@ -39,9 +39,13 @@ set_output_delay -clock clk_core -max 10.0 $tester_outputs
 set_output_delay -clock clk_core -min 0.0 $tester_outputs
 
 # MONITOR
-# tpmon has no clock, no arc from its outputs and no place in a scan chain, so the
-# timer can start no path at its outputs. The monitor-skew check bounds their wires in
-# the functional layout, and a capture test samples them as they stand.
+# tpmon has no clock and is not in a scan chain. Its outputs are held stable
+# from 20 ns before ready rises, so the capture paths are bounded and their
+# hold is not timed. The bound starts at the macro pins, which have neither
+# arcs nor a clock.
+set monitor_outputs [get_pins {u_tpmon/ready u_tpmon/temp[*] u_tpmon/ro_count[*]}]
+set_max_delay 7.0 -ignore_clock_latency -from $monitor_outputs
+set_false_path -hold -from $monitor_outputs
 
 # The monitor samples start and ack asynchronously.
 set_max_delay 7.0 -ignore_clock_latency -through [get_pins {u_tpmon/start u_tpmon/ack}]

@@ -37,13 +37,6 @@ if {$sdc_misses > 0} {
 # A forwarded clock's output port carries its own clock and needs no delay, and scan data
 # pins count only once the chains are stitched. check_setup also lists data pins whose only
 # bound is a set_max_delay from an unclocked pin, so each listed pin is looked up again.
-# The monitor's outputs have no arc, so a register fed only by them has no timed path. The
-# monitor-skew check bounds those wires.
-proc monitor_only {pin} {
-  set starts [get_full_name [get_fanin -to $pin -startpoints_only -flat]]
-  expr {[llength $starts] > 0 && [llength [lsearch -all -inline -not -glob $starts u_tpmon/*]] == 0}
-}
-
 proc check_endpoints {stage} {
   with_output_to_variable report {check_setup -verbose -unconstrained_endpoints}
   set clock_ports {}
@@ -66,9 +59,6 @@ proc check_endpoints {stage} {
       set object [get_ports -quiet $name]
     }
     if {$object ne "" && [llength [find_timing_paths -to $object -path_delay max]] > 0} {
-      continue
-    }
-    if {$object ne "" && [monitor_only $object]} {
       continue
     }
     lappend open $name
