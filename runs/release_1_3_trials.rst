@@ -3,8 +3,9 @@ Release 1.3 trials: north strip region and clock tree settings
 
 These runs took the whole flow on the current RTL (``ECO=``) to placement, the clock trees and
 global route, in build folders ``build/n1`` (current RTL) and ``build/n1f`` (release 1.1's
-RTL, the ``age_order_tie`` fault patch), at commit 4eed466 with the changes named below. None
-of them is in the release flow yet.
+RTL, the ``age_order_tie`` fault patch), at commit 4eed466 with the changes named below. All
+but the first placement on the current RTL also had the monitor bounds taken out of the
+constraints (05978c2, reverted by f0b2e04). None of them is in the release flow yet.
 
 North strip region
 ------------------
