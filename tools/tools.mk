@@ -8,6 +8,8 @@ PNR_VERSION := $(shell laypnr -version 2>&1 | head -1)
 PNR_RUN = laypnr -exit
 # laypnr's extraction stops on the analog supply nets' type (RCX-0577) unless faults only warn.
 PNR_EXTRACT_OPTIONS = -allow_connection_faults
+# Procedures that stand for laypnr's own commands in the flow's scripts.
+PNR_HOOKS = tools/pnr_hooks.tcl
 
 # PICTURES
 PICTURE_RUN = QT_QPA_PLATFORM=offscreen openroad -no_splash -gui -exit

@@ -1,0 +1,12 @@
+# LAYPNR HOOKS
+# The flow's scripts are plain OpenROAD Tcl. Where a step needs a command or option that only
+# laypnr has, the script calls one of these procedures instead.
+
+# Its extraction stops on the analog supply nets' type (RCX-0577) unless faults only warn.
+set ::extract_options {-allow_connection_faults}
+
+# Repair of setup, hold and limits on extracted wires after the detailed route, with rounds of
+# incremental routing and extraction.
+proc repair_on_extracted_wires {rules} {
+  repair_routed_timing -extract_args "-ext_model_file $rules $::extract_options"
+}
