@@ -51,7 +51,7 @@ synth: $(SYNTH_DIR)/$(TOP).v
 
 # FLOORPLAN
 FLOORPLAN_INPUTS := $(SYNTH_DIR)/$(TOP).v $(SDC) $(SETUP) flow/floorplan.tcl flow/pads.tcl \
-  flow/scan_swap.tcl flow/pdn.tcl flow/supply_shapes.tcl
+  flow/scan_swap.tcl flow/pdn.tcl flow/supply_shapes.tcl flow/cones.tcl
 
 $(FLOORPLAN_DIR)/inputs.sha: $(SYNTH_DIR)/$(TOP).v FORCE
 	$(call stamp,$(FLOORPLAN_INPUTS),$(PNR_VERSION))
@@ -65,7 +65,7 @@ floorplan: $(FLOORPLAN_DIR)/$(TOP).odb
 
 # PLACEMENT
 PLACE_INPUTS := $(FLOORPLAN_DIR)/$(TOP).odb $(SDC) $(SETUP) flow/place.tcl flow/scan_stitch.tcl \
-  flow/channel_check.tcl flow/report.tcl
+  flow/channel_check.tcl flow/cones.tcl flow/report.tcl
 
 $(PLACE_DIR)/inputs.sha: $(FLOORPLAN_DIR)/$(TOP).odb FORCE
 	$(call stamp,$(PLACE_INPUTS),$(PNR_VERSION))
@@ -92,17 +92,18 @@ cts: $(CTS_DIR)/$(TOP).def
 
 # ROUTING
 ROUTE_INPUTS := $(CTS_DIR)/$(TOP).odb $(SDC) $(SETUP) flow/route.tcl flow/clock_report.tcl flow/report.tcl \
-  flow/pads.tcl flow/supply_shapes.tcl
+  flow/pads.tcl flow/supply_shapes.tcl flow/spef_corner.py $(PNR_HOOKS)
 
-# The release layout is the ECO below on the base layout. ECO= builds the whole flow instead.
-ECO ?= age_order_tie
+# The release layout is the whole flow. ECO=age_order_tie builds release 1.2's way instead: the
+# functional ECO below on release 1.1's layout, rebuilt as the base.
+ECO ?=
 
 ifeq ($(ECO),)
 $(ROUTE_DIR)/inputs.sha: $(CTS_DIR)/$(TOP).def FORCE
 	$(call stamp,$(ROUTE_INPUTS),$(PNR_VERSION))
 
 $(ROUTE_DIR)/$(TOP).def: $(ROUTE_DIR)/inputs.sha
-	CTS_DB=$(CTS_DIR)/$(TOP).odb OUT_DIR=$(ROUTE_DIR) $(PNR_RUN) flow/route.tcl \
+	CTS_DB=$(CTS_DIR)/$(TOP).odb OUT_DIR=$(ROUTE_DIR) PNR_HOOKS=$(PNR_HOOKS) $(PNR_RUN) flow/route.tcl \
 	  > $(ROUTE_DIR)/route.log 2>&1 || { tail -20 $(ROUTE_DIR)/route.log; exit 1; }
 	@grep -E '^(route|clock|timing):' $(ROUTE_DIR)/route.log
 else
@@ -143,7 +144,7 @@ route: $(ROUTE_DIR)/$(TOP).def
 
 # Buffer trees of scan_en and scan_mode on the routed database, with scan_en's shift timing.
 $(ROUTE_DIR)/scan_trees.rpt: $(ROUTE_DIR)/$(TOP).def flow/scan_trees.tcl
-	ROUTE_DB=$(ROUTE_DIR)/$(TOP).odb OUT_DIR=$(ROUTE_DIR) $(PNR_RUN) flow/scan_trees.tcl \
+	ROUTE_DB=$(ROUTE_DIR)/$(TOP).odb OUT_DIR=$(ROUTE_DIR) PNR_HOOKS=$(PNR_HOOKS) $(PNR_RUN) flow/scan_trees.tcl \
 	  > $(ROUTE_DIR)/scan_trees.log 2>&1 || { tail -20 $(ROUTE_DIR)/scan_trees.log; exit 1; }
 	@grep '^scan_trees:' $(ROUTE_DIR)/scan_trees.log
 
@@ -227,7 +228,7 @@ check-floorplan-bad: $(CHECK_DIR)/flipped.def
 # Both sides are compared in functional mode. The libraries are those of synthesis, with
 # the I/O library as synthesis read it.
 KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
-EQUIV_LIB_FILES := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+EQUIV_LIB_FILES := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
   $(BUILD_REAL)/synth/sg13g2_io_slow_1p08V_3p0V_125C.lib \
   $(foreach cell,2P_256x32 1P_256x16 1P_256x32 1P_256x64,$(KIT)/sg13g2_sram/lib/RM_IHPSG13_$(cell)_c2_bm_bist_slow_1p08V_125C.lib) \
   $(realpath views/tpmon/tpmon_slow.lib)
@@ -313,12 +314,15 @@ signoff: $(SYNTH_DIR)/$(TOP).v $(ROUTE_DIR)/$(TOP).def $(GDS_DIR)/$(TOP).gds $(G
 CORRELATION_DIR := $(BUILD)/correlation
 
 correlation: $(ROUTE_DIR)/$(TOP).def
-	@mkdir -p $(CORRELATION_DIR)
-	ROUTE_DB=$(ROUTE_DIR)/$(TOP).odb OUT_DIR=$(CORRELATION_DIR) EXTRACT_OPTIONS='$(PNR_EXTRACT_OPTIONS)' \
-	  $(PNR_RUN) flow/correlation.tcl \
-	  > $(CORRELATION_DIR)/correlation.log 2>&1 || { tail -20 $(CORRELATION_DIR)/correlation.log; exit 1; }
-	python3 flow/correlation.py --flow $(CORRELATION_DIR) --signoff $(SIGNOFF_DIR)/full \
-	  > $(CORRELATION_DIR)/correlation.rst && cat $(CORRELATION_DIR)/correlation.rst
+	for mode in func shift; do \
+	  mkdir -p $(CORRELATION_DIR)/$$mode; \
+	  MODE=$$mode ROUTE_DB=$(ROUTE_DIR)/$(TOP).odb OUT_DIR=$(CORRELATION_DIR)/$$mode PNR_HOOKS=$(PNR_HOOKS) \
+	    $(PNR_RUN) flow/correlation.tcl > $(CORRELATION_DIR)/$$mode/correlation.log 2>&1 \
+	    || { tail -20 $(CORRELATION_DIR)/$$mode/correlation.log; exit 1; }; \
+	  python3 flow/correlation.py --mode $$mode --flow $(CORRELATION_DIR)/$$mode --signoff $(SIGNOFF_DIR)/full \
+	    > $(CORRELATION_DIR)/$$mode/correlation.rst || exit 1; \
+	  echo "$$mode mode:"; cat $(CORRELATION_DIR)/$$mode/correlation.rst; \
+	done
 
 # CONTINUOUS INTEGRATION
 # The steps run in this order, and the first failure stops the run.

@@ -5,21 +5,28 @@ import collections
 import re
 from pathlib import Path
 
-GROUPS = {
-    "link_inputs": (re.compile(r"^lnk_[a-d]_(data\[\d\]|frame)$"), "start"),
-    "output_link": (re.compile(r"^out_(data\[\d+\]|frame)$"), "end"),
-    "spi_inputs": (re.compile(r"^spi_(sclk|cs_n|mosi)$"), "start"),
-    "spi_output": (re.compile(r"^spi_miso$"), "end"),
+MODE_GROUPS = {
+    "func": {
+        "link_inputs": (re.compile(r"^lnk_[a-d]_(data\[\d\]|frame)$"), "start"),
+        "output_link": (re.compile(r"^out_(data\[\d+\]|frame)$"), "end"),
+        "spi_inputs": (re.compile(r"^spi_(sclk|cs_n|mosi)$"), "start"),
+        "spi_output": (re.compile(r"^spi_miso$"), "end"),
+    },
+    "shift": {
+        "scan_inputs": (re.compile(r"^(lnk_[a-d]_(data\[\d\]|frame)|spi_mosi|spi_cs_n|rst_n|scan_en)$"), "start"),
+        "scan_outputs": (re.compile(r"^(out_(data\[\d+\]|frame)|spi_miso|irq)$"), "end"),
+    },
 }
+GROUPS = {}
 
 
-def signoff_side(folder):
+def signoff_side(folder, mode):
     clocks = {}
     worst = {}
     ports = {}
     for corner, name in (("slow", "slow_1p08V_125C"), ("fast", "fast_1p32V_m40C")):
         latencies = collections.defaultdict(list)
-        for line in open(Path(folder) / "timing/func" / name / "sta.tsv"):
+        for line in open(Path(folder) / "timing" / mode / name / "sta.tsv"):
             fields = line.rstrip("\n").split("\t")
             # SRAM clock pins stand apart, and sign-off times a lockup latch at its active
             # (falling) edge, where the flow's table takes the rising source edge.
@@ -64,9 +71,11 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--flow", required=True, help="folder of the flow's correlation run")
     parser.add_argument("--signoff", required=True, help="sign-off's run folder")
+    parser.add_argument("--mode", default="func", choices=sorted(MODE_GROUPS))
     arguments = parser.parse_args()
+    GROUPS.update(MODE_GROUPS[arguments.mode])
     flow = flow_side(arguments.flow)
-    signoff = signoff_side(arguments.signoff)
+    signoff = signoff_side(arguments.signoff, arguments.mode)
     rows = []
     for (clock, corner), values in sorted(flow[0].items()):
         if (clock, corner) not in signoff[0]:

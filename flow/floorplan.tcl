@@ -251,6 +251,51 @@ if {$illegal > 0} {
 }
 
 source $project/flow/scan_swap.tcl
+
+# REGISTER FILE REGION
+# The register file, the SPI slave and the monitor interface are held in one box in the
+# northwest, centred where their registers lay in release 1.1's layout (x = 880, y = 1,440 um),
+# between the SPI pads and the tables that they load. Left free, the placer pulls them into
+# the estimator channel, whose mouth lies on their nets to the tables' load ports, the
+# temperature term and the monitor. The group takes their registers and every gate whose
+# fan-out reaches only them, as the channel check counts a unit's logic. The placer keeps
+# other cells out of a region, so the box is sized from the group's area at the placement
+# density: a larger one pushed the rest of the logic into the channels between the SRAMs,
+# and one sized for the registers alone overflowed at its edges.
+source $project/flow/cones.tcl
+
+set region_units {u_regs u_spi u_monitor_if}
+set region_center {880.0 1440.0}
+set cones [cone_units]
+set region_cells {}
+set region_area 0.0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set unit [unit_of $name]
+  if {$unit eq "" && [dict exists $cones $name]} {
+    set unit [dict get $cones $name]
+  }
+  if {$unit eq "" || [llength [lmap item $unit {expr {$item in $region_units ? [continue] : $item}}]]} {
+    continue
+  }
+  set master [$inst getMaster]
+  lappend region_cells $inst
+  set region_area [expr {$region_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+}
+set region_side [expr {sqrt($region_area / $placement_density)}]
+lassign $region_center center_x center_y
+set region_box [list [expr {$center_x - $region_side / 2}] [expr {$center_y - $region_side / 2}] \
+  [expr {$center_x + $region_side / 2}] [expr {$center_y + $region_side / 2}]]
+set region [odb::dbRegion_create $block register_file]
+$region setRegionType INCLUSIVE
+odb::dbBox_create $region {*}[lmap value $region_box {expr {round($value * $dbu)}}]
+set group [odb::dbGroup_create $region register_file]
+foreach inst $region_cells {
+  $group addInst $inst
+}
+puts [format "floorplan: %d cells of %s (%.0f um2) in a region of %.0f um square at (%.0f, %.0f)" \
+  [llength $region_cells] [join $region_units {, }] $region_area $region_side {*}[lrange $region_box 0 1]]
+
 source $project/flow/pdn.tcl
 
 write_db $out_dir/$top.odb

@@ -100,6 +100,16 @@ check_placement
 source $project/flow/channel_check.tcl
 check_endpoints stitched
 
+# The register file's region has served the placement, and is taken off so that trees, buffers
+# and repairs in later stages are free of it. With it in place, the repair after detailed
+# routing stopped with an internal error while it sited buffers.
+foreach group [$block getGroups] {
+  odb::dbGroup_destroy $group
+}
+foreach region [$block getRegions] {
+  odb::dbRegion_destroy $region
+}
+
 # TIMING
 # Clocks other than clk_sys and out_clk are still ideal, so hold is judged only at the output link.
 estimate_parasitics -placement

@@ -1,5 +1,6 @@
 source [file dirname [info script]]/setup.tcl
 source $project/flow/report.tcl
+source $project/$::env(PNR_HOOKS)
 
 set out_dir $::env(OUT_DIR)
 set_thread_count $threads
@@ -101,11 +102,34 @@ global_connect
 detailed_route -output_drc $out_dir/drc_first.rpt
 
 # REPAIR ON EXTRACTED WIRES
-# Extraction counts the bond pads' load on the input ports, which estimates leave out. The
-# repair reroutes what it changes, so the rule check runs again after it.
-set_extraction_rules_file $platform/rcx_patterns.rules
+# The repair reroutes what it changes, so the rule check runs again after it.
 unset_dont_touch [link_input_nets]
-repair_routed_timing -extract_args "-ext_model_file $platform/rcx_patterns.rules"
+repair_on_extracted_wires $platform/rcx_patterns.rules
+
+# REPAIR ON SIGN-OFF'S PARASITICS
+# The repair above reads the bond pads' plates on the port nets as load (see read_extracted).
+# Its result is timed again as sign-off reads it. Ends that miss, or setup under the release's
+# target margin, are repaired on those figures, and the changed nets are routed again.
+read_extracted $out_dir {slow slow fast fast shift_slow slow shift_fast fast}
+lassign [slack_summary max slow] setup_worst
+lassign [slack_summary min fast] hold_worst
+puts [format "route: on sign-off's parasitics, setup %.3f ns (slow), hold %.3f ns (fast)" $setup_worst $hold_worst]
+if {$setup_worst < $routed_setup_margin || $hold_worst < 0.0} {
+  remove_fillers
+  global_route -start_incremental
+  repair_timing -setup -setup_margin $routed_setup_margin -skip_pin_swap
+  repair_timing -hold -hold_margin 0.0
+  detailed_placement
+  check_placement
+  global_route -end_incremental
+  filler_placement sg13g2_fill_*
+  global_connect
+  detailed_route -output_drc $out_dir/drc_second.rpt
+  read_extracted $out_dir {slow slow fast fast shift_slow slow shift_fast fast}
+  lassign [slack_summary max slow] setup_worst
+  lassign [slack_summary min fast] hold_worst
+  puts [format "route: after the second repair, setup %.3f ns (slow), hold %.3f ns (fast)" $setup_worst $hold_worst]
+}
 check_placement
 file delete -force $out_dir/drc.rpt
 detailed_route -check_only -output_drc $out_dir/drc.rpt
@@ -138,7 +162,7 @@ write_db $out_dir/$top.odb
 write_def $out_dir/$top.def
 
 # TIMING ON EXTRACTED WIRES
-extract_parasitics -for_timing
+read_extracted $out_dir {slow slow fast fast shift_slow slow shift_fast fast}
 report_stage $out_dir
 report_shift $out_dir
 source $project/flow/clock_report.tcl

@@ -1,4 +1,5 @@
 source [file dirname [info script]]/setup.tcl
+source $project/$::env(PNR_HOOKS)
 
 set out_dir $::env(OUT_DIR)
 set_thread_count $threads
@@ -8,8 +9,8 @@ set ::clock_tree_built 1
 read_sdc $project/constraints/shift.sdc
 set_propagated_clock [all_clocks]
 set_wire_values
-set_extraction_rules_file $platform/rcx_patterns.rules
-extract_parasitics -for_timing
+file mkdir $out_dir/scan_trees
+read_extracted $out_dir/scan_trees {slow slow fast fast}
 
 # SCAN CONTROL TREES
 # Each tree is walked from its pad through buffers and inverters. scan_mode is held by case

@@ -33,9 +33,12 @@ lappend cell_lefs $tpmon_views/tpmon.lef
 set corner_suffix(slow) {slow_1p08V_125C io_slow_1p08V_3p0V_125C slow_1p08V_125C slow}
 set corner_suffix(fast) {fast_1p32V_m40C io_fast_1p32V_3p6V_m40C fast_1p32V_m55C fast}
 
+# The cell libraries are the flow platform's copies, which sign-off times with. The kit's later
+# revision reads about 0.25 ns faster on register paths at slow, so a layout built on it met
+# figures that sign-off did not confirm. Pads and SRAMs come from the kit, as in sign-off.
 proc corner_libs {corner} {
   lassign $::corner_suffix($corner) cells io sram monitor
-  set libs [list $::kit/sg13g2_stdcell/lib/sg13g2_stdcell_$cells.lib \
+  set libs [list $::platform/lib/sg13g2_stdcell_$cells.lib \
                  $::kit/sg13g2_io/lib/sg13g2_$io.lib]
   foreach cell $::sram_cells {
     lappend libs $::kit/sg13g2_sram/lib/${cell}_$sram.lib
@@ -66,12 +69,17 @@ set route_adjustments {Metal2 0.4 Metal3 0.3 Metal4 0.05 Metal5 0.1}
 
 # Detailed routing starts only from a global route whose worst setup slack is above this.
 set route_setup_floor -0.36
+# After routing, setup at slow is repaired up to this margin, the release's target.
+set routed_setup_margin 0.5
 
 # CLOCK TREES
 # The kit's fanout limit of 8 holds on clock nets too, and repeaters on long clock wires stand
 # at most 160 um apart (the tree builder takes no less than 40 rows).
 set cts_settings {-sink_clustering_size 8 -distance_between_buffers 160}
-set cts_max_skew 0.15
+# At a skew limit of 0.15 ns or less the tree builder balances the gated branches with chains
+# of small buffers, which made clk_core's tree about 1 ns longer, with more skew, not less,
+# than at 0.2 to 0.4 ns, which all gave the same tree (release 1.3 trials, clock tree settings).
+set cts_max_skew 0.4
 
 # TIMING
 set setup_uncertainty_share 0.03
@@ -92,8 +100,21 @@ proc read_libraries {} {
   }
 }
 
+# Wire values per micron are the platform's. Its via resistances are a tenth of the kit's
+# (the maximum values of the process specification, section 2.14, which the technology LEF
+# and sign-off's extraction use), so the kit's values replace them, in the estimates and in
+# the database that the extraction reads.
+set via_resistance {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2}
+
 proc set_wire_values {} {
   source $::platform/setRC.tcl
+  set tech [ord::get_db_tech]
+  foreach {layer ohms} $::via_resistance {
+    if {$layer ne "Cont"} {
+      set_layer_rc -via $layer -resistance [expr {$ohms * 1e-3}]
+    }
+    [$tech findLayer $layer] setResistance $ohms
+  }
 }
 
 # Nets from the link data and frame pads to their capture registers. The bond pad's load on
@@ -105,4 +126,23 @@ proc link_input_nets {} {
     lappend nets [get_nets -of_objects [get_pins [get_full_name $pad]/p2c]]
   }
   return $nets
+}
+
+# Parasitics of the routed layout as sign-off reads them: one extraction with the kit's rules,
+# its capacitance scaled by the rules' spread of 12% for each corner, and the port nets left to
+# the pad cells' Liberty. The bond pad's pin is a stack of six 70 um plates of one net, which the
+# extraction counts as 1.6 pF of load. Scenes are given with the corner whose file they read.
+proc read_extracted {out_dir scenes} {
+  set block [ord::get_db_block]
+  define_process_corner -ext_model_index 0 nominal
+  extract_parasitics -ext_model_file $::platform/rcx_patterns.rules {*}$::extract_options
+  write_spef $out_dir/nominal.spef
+  set ports [lmap bterm [$block getBTerms] {$bterm getName}]
+  foreach {corner scale} {slow 1.12 fast 0.88} {
+    exec python3 $::project/flow/spef_corner.py --scale $scale --empty [join $ports ,] \
+      $out_dir/nominal.spef $out_dir/$corner.spef
+  }
+  foreach {scene corner} $scenes {
+    read_spef -corner $scene $out_dir/$corner.spef
+  }
 }

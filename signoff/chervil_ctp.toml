@@ -77,24 +77,6 @@ extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3
 name = "fast_1p32V_m40C"
 extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
 
-# ECO
-# Release 1.2 is release 1.1's routed layout, rebuilt in the base build folder, with the functional ECO of
-# eco/eco.tcl. Every cell of the base stays where it was. The ECO removes the three no_later
-# flags and the logic that only they used, and fills the gaps with plain filler cells.
-[frozen]
-start = "$build/base/gds/chervil_ctp.odb"
-keep = ["pins", "outline", "placement"]
-except = ["_35321_", "_35326_", "_35330_", "_35331_", "_35332_", "_35336_", "_35337_", "_35338_",
-          "_35339_", "_35340_", "_35431_", "_40154_", "_40559_", "_40560_", "_40797_", "_40798_",
-          "_40799_", "_40800_", "_40802_", "_40805_", "_40810_", "_40813_", "_40817_", "_40818_",
-          "_40819_", "_40820_", "_40821_", "_44829_", "_68784_", "_68805_", "_69300_", "_69301_",
-          "_69302_", "_69303_", "_69304_", "_69305_", "_69306_", "_69307_", "_69308_", "_69309_",
-          "_69310_", "_69311_", "_69312_", "_69313_", "_69314_", "_69315_",
-          "u_cluster.g_slot[1].u_slot.no_later$_DFFE_PN0P_",
-          "u_cluster.g_slot[2].u_slot.no_later$_DFFE_PN0P_",
-          "u_cluster.g_slot[3].u_slot.no_later$_DFFE_PN0P_"]
-reason = "the age order of equal opening times reads the earlier flags, so the no_later flags and their fan-in have no load left and are removed; eco/eco.tcl lists them in eco_cells.txt"
-
 # FAULTS
 [[fault]]
 patch = "tests/faults/age_order_tie.patch"
