@@ -107,6 +107,12 @@ foreach {launch capture} {lnk_a_clk spi_sclk spi_sclk clk_sys} {
 # and ready goes through a synchronizer, so the paths into the capture registers
 # are bounded like the other crossings and their hold is not timed. The bound
 # starts at the macro pins, which have neither arcs nor a clock.
+# The timer warns that these pins are not valid start points (STA-1554), but it
+# keeps them in both exceptions and times the paths against the 7.0 ns bound.
+# The forms that it takes without a warning match no path (-through the pins,
+# -from the cell) or fail sign-off's check that no constraint helps (an input
+# delay on the pins), and without the lines the synchronizer's first stage is
+# timed in no mode.
 set monitor_outputs [get_pins {u_tpmon/ready u_tpmon/temp[*] u_tpmon/ro_count[*]}]
 set_max_delay 7.0 -ignore_clock_latency -from $monitor_outputs
 set_false_path -hold -from $monitor_outputs
