@@ -101,8 +101,7 @@ source $project/flow/channel_check.tcl
 check_endpoints stitched
 
 # The register file's region has served the placement, and is taken off so that trees, buffers
-# and repairs in later stages are free of it. With it in place, the repair after detailed
-# routing stopped with an internal error while it sited buffers.
+# and repairs in later stages are free of it.
 foreach group [$block getGroups] {
   odb::dbGroup_destroy $group
 }

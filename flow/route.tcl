@@ -107,29 +107,29 @@ unset_dont_touch [link_input_nets]
 repair_on_extracted_wires $platform/rcx_patterns.rules
 
 # REPAIR ON SIGN-OFF'S PARASITICS
-# The repair above reads the bond pads' plates on the port nets as load (see read_extracted).
-# Its result is timed again as sign-off reads it. Ends that miss, or setup under the release's
-# target margin, are repaired on those figures, and the changed nets are routed again.
+# The repair above reads the bond pads' plates on the port nets as load (see read_extracted),
+# and leaves slew and load alone. Its result is timed again as sign-off reads it, slew and load
+# are mended, setup is repaired up to the release's target margin and hold to zero, and the
+# changed nets are routed again.
 read_extracted $out_dir {slow slow fast fast shift_slow slow shift_fast fast}
 lassign [slack_summary max slow] setup_worst
 lassign [slack_summary min fast] hold_worst
 puts [format "route: on sign-off's parasitics, setup %.3f ns (slow), hold %.3f ns (fast)" $setup_worst $hold_worst]
-if {$setup_worst < $routed_setup_margin || $hold_worst < 0.0} {
-  remove_fillers
-  global_route -start_incremental
-  repair_timing -setup -setup_margin $routed_setup_margin -skip_pin_swap
-  repair_timing -hold -hold_margin 0.0
-  detailed_placement
-  check_placement
-  global_route -end_incremental
-  filler_placement sg13g2_fill_*
-  global_connect
-  detailed_route -output_drc $out_dir/drc_second.rpt
-  read_extracted $out_dir {slow slow fast fast shift_slow slow shift_fast fast}
-  lassign [slack_summary max slow] setup_worst
-  lassign [slack_summary min fast] hold_worst
-  puts [format "route: after the second repair, setup %.3f ns (slow), hold %.3f ns (fast)" $setup_worst $hold_worst]
-}
+remove_fillers
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $routed_setup_margin -skip_pin_swap
+repair_timing -hold -hold_margin 0.0
+detailed_placement
+check_placement
+global_route -end_incremental
+filler_placement sg13g2_fill_*
+global_connect
+detailed_route -output_drc $out_dir/drc_second.rpt
+read_extracted $out_dir {slow slow fast fast shift_slow slow shift_fast fast}
+lassign [slack_summary max slow] setup_worst
+lassign [slack_summary min fast] hold_worst
+puts [format "route: after the second repair, setup %.3f ns (slow), hold %.3f ns (fast)" $setup_worst $hold_worst]
 check_placement
 file delete -force $out_dir/drc.rpt
 detailed_route -check_only -output_drc $out_dir/drc.rpt
