@@ -228,17 +228,38 @@ module ctp_regs (
   end
 
   // ADDRESS DECODE
+  // cmd_addr changes only on request_new, which sets capture_valid for the
+  // next cycle, so the gated fields load on capture_valid. Address 0 decodes
+  // as a register, unlike the reset value, so decode_register stays ungated.
+  logic clk_decode;
+  logic decode_load;
+
+  assign decode_load = capture_valid || !rst_n;
+
+  ctp_clock_gate u_cg_decode (
+    .clk         (clk),
+    .enable      (decode_load),
+    .test_enable (scan_en),
+    .gclk        (clk_decode)
+  );
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       decode_valid <= 1'b0;
       decode_register <= 1'b0;
+    end else begin
+      decode_valid <= capture_valid;
+      decode_register <= (cmd_addr[15:6] == 10'd0);
+    end
+  end
+
+  always_ff @(posedge clk_decode or negedge rst_n) begin
+    if (!rst_n) begin
       decode_index <= '0;
       decode_skew <= 1'b0;
       decode_walk <= 1'b0;
       decode_weight <= 1'b0;
     end else begin
-      decode_valid <= capture_valid;
-      decode_register <= (cmd_addr[15:6] == 10'd0);
       decode_index <= cmd_addr[5:0];
       decode_skew <= (cmd_addr[15:8] == 8'h10);
       decode_walk <= (cmd_addr[15:8] == 8'h20);
@@ -506,6 +527,7 @@ module ctp_regs (
   ctp_regs_temp_term u_temp_term (
     .clk       (clk),
     .rst_n     (rst_n),
+    .scan_en   (scan_en),
     .start     (term_start),
     .temp      (mon_temp),
     .temp_ref  (temp_ref),
@@ -578,11 +600,12 @@ module ctp_regs (
 
   for (genvar i = 0; i < COUNTERS; i++) begin : g_counter
     ctp_regs_counter u_counter (
-      .clk   (clk),
-      .rst_n (rst_n),
-      .clear (clear_stats),
-      .count (event_pulse[i]),
-      .value (counter_value[i])
+      .clk     (clk),
+      .rst_n   (rst_n),
+      .scan_en (scan_en),
+      .clear   (clear_stats),
+      .count   (event_pulse[i]),
+      .value   (counter_value[i])
     );
   end
 
@@ -601,7 +624,19 @@ module ctp_regs (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic clk_maxima;
+  logic maxima_load;
+
+  assign maxima_load = clear_stats || lat_valid_reg || due_wait_valid_reg || !rst_n;
+
+  ctp_clock_gate u_cg_maxima (
+    .clk         (clk),
+    .enable      (maxima_load),
+    .test_enable (scan_en),
+    .gclk        (clk_maxima)
+  );
+
+  always_ff @(posedge clk_maxima or negedge rst_n) begin
     if (!rst_n) begin
       lat_close_max <= '0;
     end else if (clear_stats) begin
@@ -611,7 +646,7 @@ module ctp_regs (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_maxima or negedge rst_n) begin
     if (!rst_n) begin
       lat_due_max <= '0;
     end else if (clear_stats) begin
@@ -698,19 +733,35 @@ module ctp_regs (
 
   // REPLY
   // Read data is held one cycle before the reply toggle moves.
+  logic clk_reply;
+  logic reply_load;
+
+  assign reply_load = decode_valid || table_wait || !rst_n;
+
+  ctp_clock_gate u_cg_reply (
+    .clk         (clk),
+    .enable      (reply_load),
+    .test_enable (scan_en),
+    .gclk        (clk_reply)
+  );
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      rsp_rdata <= '0;
       reply_pending <= 1'b0;
     end else begin
       reply_pending <= (decode_valid && !(table_access && table_allowed)) || table_done;
-      if (decode_valid && !table_access) begin
-        rsp_rdata <= cmd_write ? 32'd0 : register_value;
-      end else if (table_refused_set) begin
-        rsp_rdata <= '0;
-      end else if (table_done) begin
-        rsp_rdata <= cmd_write ? 32'd0 : table_rdata;
-      end
+    end
+  end
+
+  always_ff @(posedge clk_reply or negedge rst_n) begin
+    if (!rst_n) begin
+      rsp_rdata <= '0;
+    end else if (decode_valid && !table_access) begin
+      rsp_rdata <= cmd_write ? 32'd0 : register_value;
+    end else if (table_refused_set) begin
+      rsp_rdata <= '0;
+    end else if (table_done) begin
+      rsp_rdata <= cmd_write ? 32'd0 : table_rdata;
     end
   end
 
