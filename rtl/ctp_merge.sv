@@ -164,23 +164,54 @@ module ctp_merge #(
     end
   end
 
+  // The base gate is open during reset, because a two-state simulator starts
+  // with the reset already low and its flops take the reset only on a clock edge.
+  logic clk_base;
+  logic clk_pop;
+  logic base_load;
+
+  assign base_load = pop_now || !base_valid || !rst_n;
+
+  ctp_clock_gate u_cg_base (
+    .clk         (clk),
+    .enable      (base_load),
+    .test_enable (scan_en),
+    .gclk        (clk_base)
+  );
+
+  ctp_clock_gate u_cg_pop (
+    .clk         (clk),
+    .enable      (pop_now),
+    .test_enable (scan_en),
+    .gclk        (clk_pop)
+  );
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       base_valid <= 1'b0;
-      base_last <= '0;
       hit_popped <= '0;
     end else begin
       if (!run) begin
         base_valid <= 1'b0;
       end else if (pop_now) begin
         base_valid <= 1'b1;
-        base_last <= sel_time;
       end else if (!base_valid && |first_take) begin
         base_valid <= 1'b1;
-        base_last <= {2'b00, first_time};
       end
       for (int x = 0; x < 4; x++) begin
         hit_popped[x] <= pop[x] && head_tot[x] != '0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk_base or negedge rst_n) begin
+    if (!rst_n) begin
+      base_last <= '0;
+    end else if (run) begin
+      if (pop_now) begin
+        base_last <= sel_time;
+      end else if (!base_valid && |first_take) begin
+        base_last <= {2'b00, first_time};
       end
     end
   end
@@ -195,7 +226,7 @@ module ctp_merge #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_pop) begin
     if (pop_now) begin
       pop_channel <= sel_channel;
       pop_tot <= sel_tot;
@@ -231,25 +262,43 @@ module ctp_merge #(
     .rdata  (skew_rdata)
   );
 
+  logic clk_table;
+  logic table_load;
+
+  assign table_load = tbl_req || !rst_n;
+
+  ctp_clock_gate u_cg_table (
+    .clk         (clk),
+    .enable      (table_load),
+    .test_enable (scan_en),
+    .gclk        (clk_table)
+  );
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       table_pending <= 1'b0;
-      table_write <= 1'b0;
-      table_addr <= '0;
-      table_wdata <= '0;
       table_read_done <= 1'b0;
       tbl_done <= 1'b0;
     end else begin
       if (tbl_req) begin
         table_pending <= 1'b1;
-        table_write <= tbl_write;
-        table_addr <= tbl_addr[7:0];
-        table_wdata <= tbl_wdata[15:0];
       end else if (table_go) begin
         table_pending <= 1'b0;
       end
       table_read_done <= table_go;
       tbl_done <= table_read_done;
+    end
+  end
+
+  always_ff @(posedge clk_table or negedge rst_n) begin
+    if (!rst_n) begin
+      table_write <= 1'b0;
+      table_addr <= '0;
+      table_wdata <= '0;
+    end else if (tbl_req) begin
+      table_write <= tbl_write;
+      table_addr <= tbl_addr[7:0];
+      table_wdata <= tbl_wdata[15:0];
     end
   end
 
@@ -275,7 +324,16 @@ module ctp_merge #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic clk_read;
+
+  ctp_clock_gate u_cg_read (
+    .clk         (clk),
+    .enable      (advance && pop_valid),
+    .test_enable (scan_en),
+    .gclk        (clk_read)
+  );
+
+  always_ff @(posedge clk_read) begin
     if (advance && pop_valid) begin
       read_channel <= pop_channel;
       read_tot <= pop_tot;
@@ -302,10 +360,22 @@ module ctp_merge #(
     end
   end
 
+  logic clk_skew;
+
+  ctp_clock_gate u_cg_skew (
+    .clk         (clk),
+    .enable      (advance && read_valid),
+    .test_enable (scan_en),
+    .gclk        (clk_skew)
+  );
+
   always_ff @(posedge clk) begin
     if (advance || table_read_done) begin
       skew <= skew_rdata;
     end
+  end
+
+  always_ff @(posedge clk_skew) begin
     if (advance && read_valid) begin
       skew_channel <= read_channel;
       skew_tot <= read_tot;
@@ -331,7 +401,16 @@ module ctp_merge #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic clk_word;
+
+  ctp_clock_gate u_cg_word (
+    .clk         (clk),
+    .enable      (advance && skew_valid),
+    .test_enable (scan_en),
+    .gclk        (clk_word)
+  );
+
+  always_ff @(posedge clk_word) begin
     if (advance && skew_valid) begin
       word_channel <= skew_channel;
       word_tot <= skew_tot;

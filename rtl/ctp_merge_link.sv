@@ -78,15 +78,35 @@ module ctp_merge_link (
 
   assign new_time = {new_wrap, word_time};
 
+  // The gate is open during reset, because a two-state simulator starts with
+  // the reset already low and its flops take the reset only on a clock edge.
+  logic clk_time;
+  logic time_load;
+
+  assign time_load = take || !rst_n;
+
+  ctp_clock_gate u_cg_time (
+    .clk         (clk),
+    .enable      (time_load),
+    .test_enable (scan_en),
+    .gclk        (clk_time)
+  );
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       seen <= 1'b0;
-      last_time <= '0;
-      wrap <= '0;
     end else if (!run || !eligible) begin
       seen <= 1'b0;
     end else if (take) begin
       seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk_time or negedge rst_n) begin
+    if (!rst_n) begin
+      last_time <= '0;
+      wrap <= '0;
+    end else if (run && eligible && take) begin
       last_time <= word_time;
       wrap <= new_wrap;
     end

@@ -130,14 +130,34 @@ module ctp_merge_reorder #(
   end
 
   // RAW STREAM TIME
+  // Both gates below are open during reset, because a two-state simulator starts
+  // with the reset already low and its flops take the reset only on a clock edge.
+  logic clk_threshold;
+  logic threshold_load;
+
+  assign threshold_load = (advance && word_valid) || !rst_n;
+
+  ctp_clock_gate u_cg_threshold (
+    .clk         (clk),
+    .enable      (threshold_load),
+    .test_enable (scan_en),
+    .gclk        (clk_threshold)
+  );
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       started <= 1'b0;
-      threshold <= '0;
     end else if (run_rise) begin
       started <= 1'b0;
     end else if (advance && word_valid) begin
       started <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk_threshold or negedge rst_n) begin
+    if (!rst_n) begin
+      threshold <= '0;
+    end else if (!run_rise && advance && word_valid) begin
       threshold <= word_threshold;
     end
   end
@@ -145,32 +165,54 @@ module ctp_merge_reorder #(
   // OUTPUT
   // Without a release the cluster time is the threshold. It is held before
   // the first word of a run and while the stage drains after a stop.
+  // A release needs a filled head, and the hit fields load only on a release.
+  logic clk_hit;
+  logic hit_load;
+
+  assign hit_load = (advance && filled[0]) || !rst_n;
+
+  ctp_clock_gate u_cg_hit (
+    .clk         (clk),
+    .enable      (hit_load),
+    .test_enable (scan_en),
+    .gclk        (clk_hit)
+  );
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       hit_valid <= 1'b0;
-      hit_channel <= '0;
-      hit_time <= '0;
-      hit_tot <= '0;
       cluster_time <= '0;
       overflow <= 1'b0;
     end else if (advance) begin
       hit_valid <= release_now;
       overflow <= overrun;
       if (bypass) begin
-        hit_channel <= word_channel;
-        hit_time <= word_time;
-        hit_tot <= word_tot;
         cluster_time <= word_time;
       end else if (release_now) begin
-        hit_channel <= entry_channel[0];
-        hit_time <= entry_time[0];
-        hit_tot <= entry_tot[0];
         cluster_time <= entry_time[0];
       end else if (started && run) begin
         cluster_time <= threshold;
       end
     end else begin
       overflow <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk_hit or negedge rst_n) begin
+    if (!rst_n) begin
+      hit_channel <= '0;
+      hit_time <= '0;
+      hit_tot <= '0;
+    end else if (advance) begin
+      if (bypass) begin
+        hit_channel <= word_channel;
+        hit_time <= word_time;
+        hit_tot <= word_tot;
+      end else if (release_now) begin
+        hit_channel <= entry_channel[0];
+        hit_time <= entry_time[0];
+        hit_tot <= entry_tot[0];
+      end
     end
   end
 
