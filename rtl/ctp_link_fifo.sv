@@ -131,7 +131,21 @@ module ctp_link_fifo (
   assign write_pointer_next = write_pointer_reg + 9'd1;
   assign drop_count_next = drop_count_reg + 4'd1;
 
-  always_ff @(posedge wr_clk or negedge wr_rst_n) begin
+  // Both pointer gates are open during reset, because a two-state simulator starts
+  // with the reset already low and its flops take the reset only on a clock edge.
+  logic write_clk;
+  logic write_load;
+
+  assign write_load = wr_en || !read_alive_sync || !wr_rst_n;
+
+  ctp_clock_gate u_cg_write (
+    .clk         (wr_clk),
+    .enable      (write_load),
+    .test_enable (scan_en),
+    .gclk        (write_clk)
+  );
+
+  always_ff @(posedge write_clk or negedge wr_rst_n) begin
     if (!wr_rst_n) begin
       write_pointer_reg <= '0;
       write_gray_reg <= '0;
@@ -185,24 +199,41 @@ module ctp_link_fifo (
   assign read_issue = !read_flush && !fifo_empty && !owed_count_reg[2];
   assign read_pointer_next = read_pointer_reg + 9'd1;
 
-  always_ff @(posedge clk or negedge rd_rst_n) begin
+  logic read_clk;
+  logic read_load;
+
+  assign read_load = read_issue || read_flush || !rd_rst_n;
+
+  ctp_clock_gate u_cg_read (
+    .clk         (clk),
+    .enable      (read_load),
+    .test_enable (scan_en),
+    .gclk        (read_clk)
+  );
+
+  always_ff @(posedge read_clk or negedge rd_rst_n) begin
     if (!rd_rst_n) begin
       read_pointer_reg <= '0;
       read_gray_reg <= '0;
+    end else if (read_flush) begin
+      read_pointer_reg <= '0;
+      read_gray_reg <= '0;
+    end else if (read_issue) begin
+      read_pointer_reg <= read_pointer_next;
+      read_gray_reg <= pointer_to_gray(read_pointer_next);
+    end
+  end
+
+  always_ff @(posedge clk or negedge rd_rst_n) begin
+    if (!rd_rst_n) begin
       owed_count_reg <= '0;
       issue_valid_reg <= 1'b0;
       fetch_valid_reg <= 1'b0;
     end else if (read_flush) begin
-      read_pointer_reg <= '0;
-      read_gray_reg <= '0;
       owed_count_reg <= '0;
       issue_valid_reg <= 1'b0;
       fetch_valid_reg <= 1'b0;
     end else begin
-      if (read_issue) begin
-        read_pointer_reg <= read_pointer_next;
-        read_gray_reg <= pointer_to_gray(read_pointer_next);
-      end
       owed_count_reg <= owed_count_reg + 3'(read_issue) - 3'(pop);
       issue_valid_reg <= read_issue;
       fetch_valid_reg <= issue_valid_reg;
