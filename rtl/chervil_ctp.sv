@@ -589,12 +589,14 @@ module chervil_ctp #(
     .rd_rst_n (rst_n_sys),
     .rd_valid (out_valid),
     .rd_data  (out_word),
-    .rd_ready (out_ready)
+    .rd_ready (out_ready),
+    .scan_en  (scan_en_pad)
   );
 
   ctp_out_tx u_out_tx (
     .clk      (clk_sys_tree),
     .rst_n    (rst_n_sys),
+    .scan_en  (scan_en_pad),
     .rd_valid (out_valid),
     .rd_data  (out_word),
     .rd_ready (out_ready),

@@ -12,7 +12,9 @@ module ctp_out_fifo (
   input  logic        rd_rst_n,
   output logic        rd_valid,
   output logic [63:0] rd_data,
-  input  logic        rd_ready
+  input  logic        rd_ready,
+
+  input  logic        scan_en
 );
 
   // A reset of either side empties the FIFO. Each side holds its pointers
@@ -88,18 +90,39 @@ module ctp_out_fifo (
   assign wr_bin_next = wr_bin_reg + {8'd0, write};
   assign used_next = wr_bin_next - rd_bin_late_reg;
 
-  always_ff @(posedge clk or negedge wr_rst_n) begin
+  // Every gate here is open during reset, because a two-state simulator starts
+  // with the reset already low and its flops take the reset only on a clock edge.
+  logic write_clk;
+  logic write_load;
+
+  assign write_load = wr_en || !rd_alive_sync || !wr_rst_n;
+
+  ctp_clock_gate u_cg_write (
+    .clk         (clk),
+    .enable      (write_load),
+    .test_enable (scan_en),
+    .gclk        (write_clk)
+  );
+
+  always_ff @(posedge write_clk or negedge wr_rst_n) begin
     if (!wr_rst_n) begin
       wr_bin_reg <= 9'd0;
       wr_gray_reg <= 9'd0;
-      free_reg <= 9'd0;
     end else if (!rd_alive_sync) begin
       wr_bin_reg <= 9'd0;
       wr_gray_reg <= 9'd0;
-      free_reg <= 9'd0;
     end else begin
       wr_bin_reg <= wr_bin_next;
       wr_gray_reg <= wr_bin_next ^ (wr_bin_next >> 1);
+    end
+  end
+
+  always_ff @(posedge clk or negedge wr_rst_n) begin
+    if (!wr_rst_n) begin
+      free_reg <= 9'd0;
+    end else if (!rd_alive_sync) begin
+      free_reg <= 9'd0;
+    end else begin
       free_reg <= (used_next > 9'd256) ? 9'd0 : 9'd256 - used_next;
     end
   end
@@ -193,23 +216,50 @@ module ctp_out_fifo (
   assign read = rd_alive_reg && wr_alive_sync && not_empty && !pending_reg && !data_valid_reg;
   assign rd_bin_next = rd_bin_reg + 9'd1;
 
-  always_ff @(posedge rd_clk or negedge rd_rst_n) begin
+  logic read_clk;
+  logic read_load;
+  logic data_clk;
+  logic data_load;
+
+  assign read_load = read || !wr_alive_sync || !rd_rst_n;
+  assign data_load = pending_reg || !rd_rst_n;
+
+  ctp_clock_gate u_cg_read (
+    .clk         (rd_clk),
+    .enable      (read_load),
+    .test_enable (scan_en),
+    .gclk        (read_clk)
+  );
+
+  ctp_clock_gate u_cg_data (
+    .clk         (rd_clk),
+    .enable      (data_load),
+    .test_enable (scan_en),
+    .gclk        (data_clk)
+  );
+
+  always_ff @(posedge read_clk or negedge rd_rst_n) begin
     if (!rd_rst_n) begin
       rd_bin_reg <= 9'd0;
       rd_gray_reg <= 9'd0;
-      pending_reg <= 1'b0;
-      data_valid_reg <= 1'b0;
     end else if (!wr_alive_sync) begin
       rd_bin_reg <= 9'd0;
       rd_gray_reg <= 9'd0;
+    end else if (read) begin
+      rd_bin_reg <= rd_bin_next;
+      rd_gray_reg <= rd_bin_next ^ (rd_bin_next >> 1);
+    end
+  end
+
+  always_ff @(posedge rd_clk or negedge rd_rst_n) begin
+    if (!rd_rst_n) begin
+      pending_reg <= 1'b0;
+      data_valid_reg <= 1'b0;
+    end else if (!wr_alive_sync) begin
       pending_reg <= 1'b0;
       data_valid_reg <= 1'b0;
     end else begin
       pending_reg <= read;
-      if (read) begin
-        rd_bin_reg <= rd_bin_next;
-        rd_gray_reg <= rd_bin_next ^ (rd_bin_next >> 1);
-      end
       if (pending_reg) begin
         data_valid_reg <= 1'b1;
       end else if (rd_ready) begin
@@ -218,7 +268,7 @@ module ctp_out_fifo (
     end
   end
 
-  always_ff @(posedge rd_clk or negedge rd_rst_n) begin
+  always_ff @(posedge data_clk or negedge rd_rst_n) begin
     if (!rd_rst_n) begin
       data_reg <= 64'd0;
     end else if (pending_reg) begin
