@@ -90,17 +90,38 @@ module ctp_cluster #(
   assign next_time = skid_valid ? skid_time : in_time;
   assign hold = skid_valid;
 
+  // A stall needs a hit in the beat and no credit, so the skid fields load
+  // only then. The gate is open during reset, because a two-state simulator
+  // starts with the reset already low and its flops take the reset only on a clock edge.
+  logic clk_skid;
+  logic skid_load;
+
+  assign skid_load = (beat_hit && !credit) || !rst_n;
+
+  ctp_clock_gate u_cg_skid (
+    .clk         (clk),
+    .enable      (skid_load),
+    .test_enable (scan_en),
+    .gclk        (clk_skid)
+  );
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       skid_valid <= 1'b0;
-      skid_hit <= 1'b0;
-      skid_crystal <= '0;
-      skid_tot <= '0;
-      skid_time <= '0;
     end else if (!stall) begin
       skid_valid <= 1'b0;
     end else if (!skid_valid) begin
       skid_valid <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk_skid or negedge rst_n) begin
+    if (!rst_n) begin
+      skid_hit <= 1'b0;
+      skid_crystal <= '0;
+      skid_tot <= '0;
+      skid_time <= '0;
+    end else if (stall && !skid_valid) begin
       skid_hit <= hit_valid;
       skid_crystal <= hit_channel[7:4];
       skid_tot <= hit_tot;

@@ -125,7 +125,21 @@ module ctp_cluster_slot (
   assign live = busy && !(!earlier && !in_window && !enough);
 
   // AGE AND DUE WAIT
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The gate is open during reset, because a two-state simulator starts with
+  // the reset already low and its flops take the reset only on a clock edge.
+  logic clk_age;
+  logic age_load;
+
+  assign age_load = do_open || busy || !rst_n;
+
+  ctp_clock_gate u_cg_age (
+    .clk         (clk),
+    .enable      (age_load),
+    .test_enable (scan_en),
+    .gclk        (clk_age)
+  );
+
+  always_ff @(posedge clk_age or negedge rst_n) begin
     if (!rst_n) begin
       age <= '0;
       aged <= 1'b0;
