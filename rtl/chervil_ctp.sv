@@ -677,6 +677,7 @@ module chervil_ctp #(
   ctp_monitor_if u_monitor_if (
     .clk            (clk_core_pad),
     .rst_n          (rst_n_core_regs),
+    .scan_en        (scan_en_pad),
     .tpmon_start    (tpmon_start),
     .tpmon_ack      (tpmon_ack),
     .tpmon_ready    (tpmon_ready),

@@ -2,6 +2,7 @@
 module ctp_monitor_if (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   // monitor pins
   output logic        tpmon_start,
@@ -61,9 +62,23 @@ module ctp_monitor_if (
   end
 
   // INTERVAL TIMER
-  assign interval_due = (mon_interval != 24'd0) && (interval_count >= (mon_interval - 24'd1));
+  // The timer stands at zero while the interval is zero. Both gates are open
+  // during reset, because a two-state simulator starts with the reset already
+  // low and its flops take the reset only on a clock edge.
+  logic interval_clk;
+  logic interval_load;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  assign interval_due = (mon_interval != 24'd0) && (interval_count >= (mon_interval - 24'd1));
+  assign interval_load = (mon_interval != 24'd0) || (interval_count != 24'd0) || !rst_n;
+
+  ctp_clock_gate u_cg_interval (
+    .clk         (clk),
+    .enable      (interval_load),
+    .test_enable (scan_en),
+    .gclk        (interval_clk)
+  );
+
+  always_ff @(posedge interval_clk or negedge rst_n) begin
     if (!rst_n) begin
       interval_count <= '0;
     end else if ((mon_interval == 24'd0) || interval_due) begin
@@ -92,16 +107,34 @@ module ctp_monitor_if (
   assign answered = start_reg && ready_sync;
   assign expired = start_reg && !ready_sync && (timeout_count == mon_timeout);
 
+  logic timeout_clk;
+  logic timeout_load;
+
+  assign timeout_load = start_allowed || start_reg || !rst_n;
+
+  ctp_clock_gate u_cg_timeout (
+    .clk         (clk),
+    .enable      (timeout_load),
+    .test_enable (scan_en),
+    .gclk        (timeout_clk)
+  );
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       start_reg <= 1'b0;
-      timeout_count <= '0;
     end else if (start_allowed) begin
       start_reg <= 1'b1;
-      timeout_count <= '0;
     end else if (answered || expired) begin
       start_reg <= 1'b0;
-    end else if (start_reg) begin
+    end
+  end
+
+  always_ff @(posedge timeout_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      timeout_count <= '0;
+    end else if (start_allowed) begin
+      timeout_count <= '0;
+    end else if (!answered && !expired && start_reg) begin
       timeout_count <= timeout_count + 16'd1;
     end
   end
