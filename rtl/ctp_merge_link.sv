@@ -172,20 +172,35 @@ module ctp_merge_link (
   end
 
   // TIMEOUT
-  // The count runs while the merge waits for this link's head.
+  // The count runs while the merge waits for this link's head. Otherwise it
+  // only has to be cleared, so its gate is also open while it is not zero.
   logic [15:0] idle_cycles;
+  logic        clk_idle;
+  logic        idle_load;
+
+  assign idle_load = (run && eligible && !head_valid) || (idle_cycles != 16'd0) || !rst_n;
+
+  ctp_clock_gate u_cg_idle (
+    .clk         (clk),
+    .enable      (idle_load),
+    .test_enable (scan_en),
+    .gclk        (clk_idle)
+  );
+
+  always_ff @(posedge clk_idle or negedge rst_n) begin
+    if (!rst_n) begin
+      idle_cycles <= '0;
+    end else if (!run || !eligible || head_valid) begin
+      idle_cycles <= '0;
+    end else if (idle_cycles != 16'hffff) begin
+      idle_cycles <= idle_cycles + 16'd1;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      idle_cycles <= '0;
       lost <= 1'b0;
     end else begin
-      if (!run || !eligible || head_valid) begin
-        idle_cycles <= '0;
-      end else if (idle_cycles != 16'hffff) begin
-        idle_cycles <= idle_cycles + 16'd1;
-      end
-
       if (run_rise) begin
         lost <= 1'b0;
       end else if (run && enable && !head_valid && timeout != '0 && idle_cycles == timeout) begin
