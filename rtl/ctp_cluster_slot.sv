@@ -148,7 +148,7 @@ module ctp_cluster_slot (
       age <= '0;
       aged <= 1'b0;
       due_cycles <= '0;
-    end else if (busy) begin
+    end else begin
       if (age != 16'hffff) begin
         age <= age + 16'd1;
       end

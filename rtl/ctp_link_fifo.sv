@@ -218,7 +218,7 @@ module ctp_link_fifo (
     end else if (read_flush) begin
       read_pointer_reg <= '0;
       read_gray_reg <= '0;
-    end else if (read_issue) begin
+    end else begin
       read_pointer_reg <= read_pointer_next;
       read_gray_reg <= pointer_to_gray(read_pointer_next);
     end

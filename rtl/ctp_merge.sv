@@ -227,11 +227,9 @@ module ctp_merge #(
   end
 
   always_ff @(posedge clk_pop) begin
-    if (pop_now) begin
-      pop_channel <= sel_channel;
-      pop_tot <= sel_tot;
-      pop_time <= sel_time;
-    end
+    pop_channel <= sel_channel;
+    pop_tot <= sel_tot;
+    pop_time <= sel_time;
   end
 
   // SKEW TABLE
@@ -295,7 +293,7 @@ module ctp_merge #(
       table_write <= 1'b0;
       table_addr <= '0;
       table_wdata <= '0;
-    end else if (tbl_req) begin
+    end else begin
       table_write <= tbl_write;
       table_addr <= tbl_addr[7:0];
       table_wdata <= tbl_wdata[15:0];
@@ -334,11 +332,9 @@ module ctp_merge #(
   );
 
   always_ff @(posedge clk_read) begin
-    if (advance && pop_valid) begin
-      read_channel <= pop_channel;
-      read_tot <= pop_tot;
-      read_time <= pop_time;
-    end
+    read_channel <= pop_channel;
+    read_tot <= pop_tot;
+    read_time <= pop_time;
   end
 
   // SKEW STAGE
@@ -376,11 +372,9 @@ module ctp_merge #(
   end
 
   always_ff @(posedge clk_skew) begin
-    if (advance && read_valid) begin
-      skew_channel <= read_channel;
-      skew_tot <= read_tot;
-      skew_time <= read_time;
-    end
+    skew_channel <= read_channel;
+    skew_tot <= read_tot;
+    skew_time <= read_time;
   end
 
   // CORRECTED STAGE
@@ -411,12 +405,10 @@ module ctp_merge #(
   );
 
   always_ff @(posedge clk_word) begin
-    if (advance && skew_valid) begin
-      word_channel <= skew_channel;
-      word_tot <= skew_tot;
-      word_corrected <= skew_time + {{4{skew[15]}}, skew};
-      word_threshold <= skew_time + {{4{min_skew[15]}}, min_skew};
-    end
+    word_channel <= skew_channel;
+    word_tot <= skew_tot;
+    word_corrected <= skew_time + {{4{skew[15]}}, skew};
+    word_threshold <= skew_time + {{4{min_skew[15]}}, min_skew};
   end
 
   // REORDER

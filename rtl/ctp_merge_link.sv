@@ -106,7 +106,7 @@ module ctp_merge_link (
     if (!rst_n) begin
       last_time <= '0;
       wrap <= '0;
-    end else if (run && eligible && take) begin
+    end else begin
       last_time <= word_time;
       wrap <= new_wrap;
     end

@@ -135,7 +135,7 @@ module ctp_merge_reorder #(
   logic clk_threshold;
   logic threshold_load;
 
-  assign threshold_load = (advance && word_valid) || !rst_n;
+  assign threshold_load = (!run_rise && advance && word_valid) || !rst_n;
 
   ctp_clock_gate u_cg_threshold (
     .clk         (clk),
@@ -157,7 +157,7 @@ module ctp_merge_reorder #(
   always_ff @(posedge clk_threshold or negedge rst_n) begin
     if (!rst_n) begin
       threshold <= '0;
-    end else if (!run_rise && advance && word_valid) begin
+    end else begin
       threshold <= word_threshold;
     end
   end
@@ -203,7 +203,7 @@ module ctp_merge_reorder #(
       hit_channel <= '0;
       hit_time <= '0;
       hit_tot <= '0;
-    end else if (advance) begin
+    end else begin
       if (bypass) begin
         hit_channel <= word_channel;
         hit_time <= word_time;

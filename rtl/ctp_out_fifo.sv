@@ -245,7 +245,7 @@ module ctp_out_fifo (
     end else if (!wr_alive_sync) begin
       rd_bin_reg <= 9'd0;
       rd_gray_reg <= 9'd0;
-    end else if (read) begin
+    end else begin
       rd_bin_reg <= rd_bin_next;
       rd_gray_reg <= rd_bin_next ^ (rd_bin_next >> 1);
     end

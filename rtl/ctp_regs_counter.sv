@@ -26,8 +26,8 @@ module ctp_regs_counter (
   logic low_load;
   logic high_load;
 
-  assign low_load = clear || count || !rst_n;
-  assign high_load = clear || (count && low_full) || !rst_n;
+  assign low_load = clear || (count && !saturated) || !rst_n;
+  assign high_load = clear || (count && !saturated && low_full) || !rst_n;
 
   ctp_clock_gate u_cg_low (
     .clk         (clk),
@@ -51,7 +51,7 @@ module ctp_regs_counter (
     end else if (clear) begin
       low_reg <= '0;
       low_full <= 1'b0;
-    end else if (count && !saturated) begin
+    end else begin
       low_reg <= low_reg + 16'd1;
       low_full <= (low_reg == 16'hFFFE);
     end
@@ -62,7 +62,7 @@ module ctp_regs_counter (
       high_reg <= '0;
     end else if (clear) begin
       high_reg <= '0;
-    end else if (count && !saturated && low_full) begin
+    end else begin
       high_reg <= high_reg + 16'd1;
     end
   end

@@ -74,7 +74,7 @@ module ctp_regs_temp_term (
       step_reg <= '0;
       last_step_reg <= 1'b0;
       busy_reg <= 1'b1;
-    end else if (busy_reg) begin
+    end else begin
       accumulator_reg <= {sum[16], sum[16:1]};
       multiplier_reg <= {sum[0], multiplier_reg[12:1]};
       step_reg <= step_reg + 4'd1;
@@ -98,7 +98,7 @@ module ctp_regs_temp_term (
   always_ff @(posedge clk_term or negedge rst_n) begin
     if (!rst_n) begin
       term_reg <= '0;
-    end else if (finish_reg) begin
+    end else begin
       term_reg <= {accumulator_reg[12:0], multiplier_reg[12:8]};
     end
   end
