@@ -107,22 +107,24 @@ module ctp_out_fifo (
   always_ff @(posedge write_clk or negedge wr_rst_n) begin
     if (!wr_rst_n) begin
       wr_bin_reg <= 9'd0;
-      wr_gray_reg <= 9'd0;
     end else if (!rd_alive_sync) begin
       wr_bin_reg <= 9'd0;
-      wr_gray_reg <= 9'd0;
     end else begin
       wr_bin_reg <= wr_bin_next;
-      wr_gray_reg <= wr_bin_next ^ (wr_bin_next >> 1);
     end
   end
 
+  // wr_gray_reg stays on the free-running clock. Gated, it would be right only
+  // through its tie to wr_bin_reg, which a register-by-register equivalence check cannot see.
   always_ff @(posedge clk or negedge wr_rst_n) begin
     if (!wr_rst_n) begin
+      wr_gray_reg <= 9'd0;
       free_reg <= 9'd0;
     end else if (!rd_alive_sync) begin
+      wr_gray_reg <= 9'd0;
       free_reg <= 9'd0;
     end else begin
+      wr_gray_reg <= wr_bin_next ^ (wr_bin_next >> 1);
       free_reg <= (used_next > 9'd256) ? 9'd0 : 9'd256 - used_next;
     end
   end

@@ -228,38 +228,17 @@ module ctp_regs (
   end
 
   // ADDRESS DECODE
-  // cmd_addr changes only on request_new, which sets capture_valid for the
-  // next cycle, so the gated fields load on capture_valid. Address 0 decodes
-  // as a register, unlike the reset value, so decode_register stays ungated.
-  logic clk_decode;
-  logic decode_load;
-
-  assign decode_load = capture_valid || !rst_n;
-
-  ctp_clock_gate u_cg_decode (
-    .clk         (clk),
-    .enable      (decode_load),
-    .test_enable (scan_en),
-    .gclk        (clk_decode)
-  );
-
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       decode_valid <= 1'b0;
       decode_register <= 1'b0;
-    end else begin
-      decode_valid <= capture_valid;
-      decode_register <= (cmd_addr[15:6] == 10'd0);
-    end
-  end
-
-  always_ff @(posedge clk_decode or negedge rst_n) begin
-    if (!rst_n) begin
       decode_index <= '0;
       decode_skew <= 1'b0;
       decode_walk <= 1'b0;
       decode_weight <= 1'b0;
     end else begin
+      decode_valid <= capture_valid;
+      decode_register <= (cmd_addr[15:6] == 10'd0);
       decode_index <= cmd_addr[5:0];
       decode_skew <= (cmd_addr[15:8] == 8'h10);
       decode_walk <= (cmd_addr[15:8] == 8'h20);
