@@ -67,6 +67,7 @@ module ctp_cluster #(
   // Hold is a register, so the merge sends one more beat after the beat in
   // process stalls. That beat waits in the skid register.
   logic        stall;
+  logic        credit;
   logic        skid_valid;
   logic        skid_hit;
   logic [3:0]  skid_crystal;
@@ -285,9 +286,6 @@ module ctp_cluster #(
       oldest[i] = candidates[i] && &(~candidates | order[i]);
     end
   endfunction
-
-  // CREDIT
-  logic credit;
 
   // HIT RULES
   logic [N-1:0] match;

@@ -203,16 +203,14 @@ module ctp_merge_reorder #(
       hit_channel <= '0;
       hit_time <= '0;
       hit_tot <= '0;
-    end else begin
-      if (bypass) begin
-        hit_channel <= word_channel;
-        hit_time <= word_time;
-        hit_tot <= word_tot;
-      end else if (release_now) begin
-        hit_channel <= entry_channel[0];
-        hit_time <= entry_time[0];
-        hit_tot <= entry_tot[0];
-      end
+    end else if (bypass) begin
+      hit_channel <= word_channel;
+      hit_time <= word_time;
+      hit_tot <= word_tot;
+    end else if (release_now) begin
+      hit_channel <= entry_channel[0];
+      hit_time <= entry_time[0];
+      hit_tot <= entry_tot[0];
     end
   end
 
