@@ -573,10 +573,17 @@ Placement rules:
 - The cluster builder fills the centre.
 - The classifier and the estimator lie east of the cluster builder between the two tables. The weight table's data bits run in order along its pin edge (bit 0 at the west end), so lane k sits below byte k and the weight word's fan-out stays local.
 - The two output FIFOs lie against the east edge with their pins facing a shared channel, and the transmitter sits at the east end of that channel beside the output pads.
-- The SPI slave, the registers and the monitor interface run along the north edge, and the capture registers for the monitor sit just south of its keep-out.
+- The SPI slave, the register file and the monitor interface sit in the northwest, between the SPI pads and the tables that they load, in a placement region (see below).
 
 We keep 40 um channels at every pin edge and between macros.
 The channel around the estimator carries all of its connections to the north strip and to the cluster builder, so it is kept free of other logic.
+
+The register file, the SPI slave and the monitor interface are held by an inclusive placement region.
+Their nets to the tables' load ports, the temperature term and the monitor run through the mouth of the estimator channel, so a free placer pulled them into it (29.5% of the channel's cell area on the RTL of release 1.2).
+The region is a square centred at x = 880 um, y = 1,440 um, where their registers lay in release 1.1's layout.
+It holds their registers and every gate whose fan-out reaches only them, the same attribution as the channel check, and is sized from that area at the placement density of 0.5 (about 454 um a side).
+The placer keeps other cells out of a region, so a larger box pushes the rest of the logic into the channels between the SRAMs, and one sized for the registers alone crowds the wires at its edges.
+The region binds global placement and legalization only, and is removed before the clock trees are built.
 
 Monitor keep-out
 ~~~~~~~~~~~~~~~~

@@ -71,3 +71,101 @@ gated branches with chains of small buffers. At 0.4 ns the tree is 0.63 ns short
 power 13% lower and its skew lower too. A wider buffer spacing takes five levels out of the
 trunk. These two are the first settings for the next layout, once the flow's extraction
 agrees with sign-off's.
+
+Region sized from its members (release flow)
+---------------------------------------------
+
+The north-strip region above held about 0.56 mm2, far more than its units need, and the
+congestion map of its global route (build ``exp/ebuild``) showed the reason for the overflow
+elsewhere: the region itself was lightly used, while the placer kept every other cell out of
+it and packed them tighter around. The region in the flow is therefore one square, centred
+at x = 880 um, y = 1,440 um, where the units' registers lay in release 1.1's layout (their
+mean), and sized from its members' area at the placement density of 0.5. These runs are at
+commit 2cbf1fc's flow with the changes named, in build folders ``t1``, ``t1f``, ``t2`` and
+``t2f`` (``f``: release 1.1's RTL through the ``age_order_tie`` fault patch), to global route.
+
+=========================  =========  ============  ===========  =======  ========  =========
+region                     netlist    members       box          channel  global    setup at
+                                                                 check    route     global
+                                                                          overflow  route (ns)
+=========================  =========  ============  ===========  =======  ========  =========
+registers only (t1)        current    1,052 cells,  364 um       0.6%     10        +0.569
+                                      66,255 um2
+registers only (t1f)       1.1        1,052 cells   364 um       0.6%     2         --
+registers and their        current    5,114 cells,  454 um       0.7%     1         +0.391
+logic (t2)                            103,281 um2
+registers and their        1.1        5,126 cells   455 um       0.7%     0         +0.597
+logic (t2f)
+=========================  =========  ============  ===========  =======  ========  =========
+
+With the registers alone the box overflowed at its own west and east edges (x = 698 and
+1,062 um), on the counters' nets, whose logic lay outside it. The group now takes every
+gate whose fan-out reaches only these units, as the channel check counts a unit's cells.
+The one marker left on the current RTL (t2) lies at the southwest corner of the low output
+FIFO (x = 1,368 um, y = 986 um), among clock nets. The release netlist, with the clock gates
+of the power work, is judged in its own run.
+
+The first whole run of t2f stopped in the repair after detailed routing, with an internal
+error of the place-and-route tool while it sited buffers (see ``tools/README.rst``). The
+region is now removed after placement, and t2f then routed with 0 markers.
+
+Flow timing against sign-off on the new layout
+----------------------------------------------
+
+On t2f's routed layout (release 1.1's netlist, the flow of c153e27) the flow's last report
+and sign-off's ``--only timing`` run agree:
+
+================================  ========  =========
+figure (func)                     flow      sign-off
+================================  ========  =========
+worst setup at slow (ns)          +0.534    +0.626
+worst hold at fast (ns)           +0.080    +0.079
+clk_core mean insertion, slow     2.880     2.868
+clk_core skew, slow               0.835     0.818
+================================  ========  =========
+
+Before the second repair the flow read +0.300 ns of setup on sign-off's parasitics; the repair
+on those figures, with 1,001 buffers and 652 resized cells, brought it to +0.534. The tree
+stage's estimate of the clk_core mean was 2.949 ns, 2.4% over the routed figure.
+
+Without the port nets emptied, the route stage's last report kept the first repair's 1.85 pF
+on every port net and read ``rst_n``'s bound as missed by 0.304 ns. Emptied, as sign-off does,
+the same paths pass.
+
+Clock tree skew
+---------------
+
+clk_core's mean insertion is 1.7 ns below release 1.2's, but its skew is 0.82 ns against
+0.44 ns. The late registers are behind the estimator's gates and in the merge, the early ones
+in link FIFO A and the register file. Three attempts:
+
+- Skew limits on the current RTL's placement (t2). 0.2, 0.3 and 0.4 ns give the same tree:
+  3.011/3.147/3.445 ns at the tree stage, skew 0.434 ns. 0.1 and 0.15 ns give a longer tree
+  with more skew: 3.921/4.152/4.627 ns, skew 0.706 ns.
+- The tree builder's own report (CTS-0912) counts 554 ps of skew and 158 ps more for routing,
+  and says that this passes the limit. The limit does not bound the spread that sign-off
+  measures.
+- The routed tree repair of the place-and-route tool, asked for 0.3 ns, measured 3.1 ns on
+  clk_core: it counts the SRAM clock pins, which the flow clocks 0.8 ns early on purpose, and
+  the clock gates. It undid its round.
+
+Monitor bounds (U-5)
+--------------------
+
+Sign-off's timer warns 46 times in each functional session that the monitor's output pins
+are not valid start points (STA-1554). A report on release 1.2's routed layout
+(``report_checks -to`` the ready synchronizer's first stage) shows that the path is timed all
+the same, in the path delay group against the 7.0 ns bound (slack 6.07 ns). Each form without
+the warning was tried:
+
+=======================================  ==========================================================
+form                                     result
+=======================================  ==========================================================
+``-through`` the pins                    no warning; no path matches, the first stage is untimed
+``-from [get_cells u_tpmon]``            no warning; no path matches
+``set_input_delay`` on the pins, on a    no warning and the bound holds; sign-off's sdc check
+virtual clock, ``-from`` that clock      fails (no_help: an input delay on an inner pin)
+lines taken out (05978c2)                sign-off's constrained check fails
+=======================================  ==========================================================
+
+The lines stay, and the constraints say why.
