@@ -225,3 +225,51 @@ The status column gives the fix and the run that confirms it. The closing sign-o
      - ``dr03_windows`` draws each pulse's rise between its class's thresholds and its energy inside its bin. ``dr08_soft_resets`` aims each write from the measured ``clk_sys`` and ``clk_core`` edges, with one output trial in each word.
      - ``dr03_windows`` and ``dr08_soft_resets`` at every seed of the sweep
      - fixed in the testbench
+
+Review of release 1.2
+---------------------
+
+Release 1.2 was rebuilt from a clean checkout and read against its records: the whole flow on its RTL, the flow's timing beside sign-off's on the same routed layout, and sign-off's worst paths and power.
+U-1, U-2 and S-5 come from that reading, U-5 from sign-off's timing logs, and T-2 from the fill that sign-off's extraction leaves out.
+Release 1.3 answers them; the run record of release 1.3 gives the figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 7 25 20 16
+
+   * - case
+     - failing case
+     - severity
+     - fix
+     - test
+     - status
+   * - U-1
+     - The whole flow on release 1.2's RTL stopped at the estimator channel check (run ``newflow_1_2``): with 49 cells fewer, the placer put the register file and the SPI slave between the tables. The floorplan held those units only by the placer's free choice.
+     - high
+     - An inclusive placement region holds the register file, the SPI slave and the monitor interface, with every gate whose fan-out reaches only them, in a box sized from their area, where release 1.1 placed them (specification, Floorplan). The whole flow on the current RTL is the release flow.
+     - the channel check at placement, with the current RTL and with release 1.1's RTL through the ``[[fault]]`` patch
+     - fixed in release 1.3: 0.8% and 0.7% other logic in the channel, global route without overflow (``runs/release_1_3_trials.rst``)
+   * - U-2
+     - After routing the flow reported and repaired timing from an extraction that read 1.6 pF of bond pad plates on every port net, a tenth of the kit's via resistance, and one set of values for both corners, so its clock insertions were 1.6 to 1.8 ns over sign-off's.
+     - high
+     - The flow uses the kit's via resistances in every stage, and after routing it reads the extraction as sign-off does (port nets emptied, capacitance scaled by 1.12 and 0.88), repairs on those figures and reports from them. It reads the flow platform's cell libraries, as sign-off does.
+     - ``make correlation``: the flow against sign-off on the same routed layout, in both modes and at both corners
+     - fixed in release 1.3 (``runs/release_1_3.rst``, Correlation)
+   * - U-5
+     - Sign-off's timer warns that the monitor's output pins, which have no timing arc, are not valid start points for the constraints' bounds (46 warnings a session).
+     - low
+     - A report shows the paths timed against the 7.0 ns bound all the same. Each form without the warning was tried: ``-through`` and ``-from`` the cell match no path, an input delay on the pins fails sign-off's no-help check, and without the lines the ready synchronizer is timed in no mode. The lines stay, and the constraints give the reason.
+     - sign-off's constrained, sdc and slack checks
+     - open: the warning stands, with its reason (``runs/release_1_3_trials.rst``, Monitor bounds)
+   * - S-5
+     - The worst setup path's capture clock passed the ``clk_core`` pad, eight ``sg13g2_buf_16`` repeaters, a chain of small balancing buffers and a clock gate, about 29 levels, and the clock network took 10.9 mW.
+     - medium
+     - The tree is built with a skew limit of 0.4 ns, under which the builder adds no balancing chains, and 63 clock gates in the RTL stop the clock of 1,383 register bits that hold their value (power baseline of release 1.2).
+     - sign-off's power and clocks checks against release 1.2's figures
+     - fixed in release 1.3 except the skew target (``runs/release_1_3.rst``)
+   * - T-2
+     - Sign-off extracts the routed DEF, which has no metal fill; the fill is drawn into the GDS only.
+     - medium
+     - The fill was read in as grounded metal and timed (``flow/fill_timing.py``), which bounds what it costs. The README says what sign-off's timing includes.
+     - ``python3 flow/fill_timing.py`` on a routed build
+     - measured on release 1.2 (``runs/fill_timing_1_2.rst``); not repeated on release 1.3

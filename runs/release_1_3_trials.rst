@@ -148,6 +148,16 @@ in link FIFO A and the register file. Three attempts:
 - The routed tree repair of the place-and-route tool, asked for 0.3 ns, measured 3.1 ns on
   clk_core: it counts the SRAM clock pins, which the flow clocks 0.8 ns early on purpose, and
   the clock gates. It undid its round.
+- The tree builder's data-path skew turned off (``-useful_skew 0``, and ``-may_skew 0`` too) on
+  the gated RTL's placement (t3): 641.7 ps of skew by its own count, against 575.8 ps with
+  the defaults.
+- Late branches moved to earlier taps after the tree (a scratch change of the tree stage, not
+  in the flow): each clock gate or leaf buffer of clk_core whose latest register lay over
+  0.18 ns beyond the registers' mean was hung on an earlier net of the ungated tree, as the
+  flow hangs the SRAM clock pins. 314 branches moved, and the spread at the tree stage grew
+  from 0.581 to 1.610 ns (2.450/3.008/4.059 ns), with setup falling from +0.286 to +0.133 ns:
+  moving one branch changes the load and the arrival of the tap that others were judged
+  against, so a single pass does not converge.
 
 Monitor bounds (U-5)
 --------------------
