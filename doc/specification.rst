@@ -134,7 +134,7 @@ Clock structure:
 - The SPI output register ``u_spi.miso_reg`` is a rising-edge flip-flop on ``clk_miso``, the output of ``u_clk_mux_miso``. In ``func`` the mux passes ``spi_sclk`` inverted by ``u_spi_sclk_inv``, so the register launches on the falling SCLK edge as mode 0 requires. In scan mode it passes ``clk_core``, and the register launches on the rising edge like every other flip-flop.
 - ``out_clk`` comes from ``u_out_clk_gate``, an ``sg13g2_nor2_1`` of the system tree's clock and ``scan_mode``, and is driven through its own output pad. In ``func`` the gate inverts the system clock, so the receiver samples each word in its middle. In scan mode it holds ``out_clk`` low.
 - The capture registers of each link sit next to their pads on a short local branch of that link's tree.
-- Every SRAM clock pin is reached about 0.8 ns ahead of the registers around it. The clock tree script sets this by design (see SRAM read and hold below).
+- Every SRAM clock pin is reached ahead of the registers around it. The clock tree script aims at 0.8 ns by design (see SRAM read and hold below); in release 1.3 sign-off measures leads of 0.76 to 2.10 ns at slow, the largest at the output FIFO's write port (``runs/release_1_3.rst``).
 - Clock gates are ``ctp_clock_gate`` wrappers around ``sg13g2_slgcp_1`` with the test enable on ``scan_en``. They gate the slot registers, the pipeline stages on their valid bits, the link word assemblers, the FIFO output registers and the register file.
 
 Each domain has a ``ctp_reset_sync`` (asynchronous assertion, two-stage release).
@@ -698,7 +698,7 @@ The SRAM Liberty gives a clock-to-output of 5.0 to 5.6 ns at slow and an input h
 - Read, balanced clocks: 7.272 ns - 0.218 ns uncertainty - 5.6 ns x 1.05 (OCV) = 1.17 ns for the wire and the setup of the capture register.
 - Write, balanced clocks: a register launches its data about 0.33 ns after the clock, against a hold of up to 1.0 ns plus 0.05 ns uncertainty, so hold fails by 0.57 to 0.72 ns.
 - With every macro clocked 0.8 ns early, input hold has 0.33 + 0.8 - 1.0 - 0.05 = 0.08 ns to 0.23 ns before OCV on the clock branches, and the read path has 1.17 + 0.8 = 1.97 ns to a register placed at the macro's pins.
-- Macro inputs pay the 0.8 ns in setup, which leaves about 6.2 ns from a register to a macro input. Their setup requirement is small.
+- Macro inputs pay the lead in setup, which leaves about 6.2 ns from a register to a macro input at 0.8 ns, and about 4.9 ns at the largest lead of release 1.3 (2.1 ns). Their setup requirement is small.
 - Read paths at ``clk_sys`` (the output FIFO's port B) have 10 ns - 0.3 ns - 5.88 ns = 3.8 ns even with balanced clocks.
 
 The 0.08 ns worst hold margin is thin, so the clock tree keeps the early branches short, and any remainder is repaired at routing.
@@ -764,23 +764,23 @@ In ``shift`` the tester drives and strobes every pin, ``rst_n`` and ``scan_en`` 
 Recovery and removal of ``rst_n`` are timed in ``shift`` like the setup and hold of any other input.
 Nothing samples an input or launches an output on the falling edge in scan mode, because the MISO register runs on ``clk_core`` through ``u_clk_mux_miso`` and ``out_clk`` is held low by ``u_out_clk_gate``.
 
-The margins below take their delays from the routed timing of the first full pass at slow, so they are estimates. The record of the closure run gives the measured figures.
+The margins below take their delays from sign-off's timing of release 1.3 (run ``release_1_3``) at slow, unless a fast figure is named. Earlier versions of this section used the flow's routed figures, which read the bond pads' plates as 1.6 pF of load on every port net and so gave about 2 ns more of clock insertion and pad delay than sign-off.
 
-- t_ins is the clock insertion from the ``clk_core`` pad to a register, about 5.2 to 5.5 ns on the ``clk_core`` tree and from about 4.7 ns on the other domains' trees through their muxes (2.2 to 2.3 ns at fast).
-- t_pad runs from the input delay to the pad's core-side pin. The driving cell of the limits (``sg13g2_buf_4``) into the bond pad's 1.9 pF and the pad cell take about 2.3 ns for a rising and 4.1 ns for a falling input.
+- t_ins is the clock insertion from the ``clk_core`` pad to a register: 2.78 to 3.55 ns at slow (mean 3.04 ns) and 1.17 to 1.39 ns at fast. In ``shift`` every register is on that clock, the other domains' trees through their muxes.
+- t_pad runs from the input delay to the pad's core-side pin. The driving cell of the limits (``sg13g2_buf_4``) into the pad pin and the pad cell take about 0.41 ns for a rising and 1.03 ns for a falling input.
 - The scan flip-flop needs about 0.4 ns of setup (t_su) and at most 0.15 ns of hold (t_hold) at slow, and the uncertainty is 1.2 ns for setup and 0.05 ns for hold.
 
 Scan-in, and every other input:
 
-- Setup: the data changes at 30 ns at the latest and is captured at 40 ns + t_ins. The margin is 40 + t_ins - 30 - t_pad - t_su - 1.2 = 40 + 4.7 - 30 - 4.1 - 0.4 - 1.2 = 9.0 ns, less the path from the pad to the register.
-- Hold: the data changes at 15 ns at the earliest, after the capture at t_ins. The margin is 15 + t_pad - t_ins - t_hold - 0.05 = 15 + 2.3 - 5.5 - 0.15 - 0.05 = 11.6 ns, plus the path from the pad. The worst link capture register of the first pass needs its data held until 5.50 ns after the edge and gets it 2.29 ns after the input delay, so it keeps 15 + 2.29 - 5.50 = 11.8 ns.
-- ``rst_n``: its tree adds about 4.1 ns beyond the pad, so recovery keeps about 40 + 4.7 - 1.2 - 0.2 - (30 + 2.3 + 4.1) = 6.9 ns, and the same delay widens the removal margin.
-- ``scan_en``: its tree to every scan flip-flop is the path after the pad and comes off the 9.0 ns setup margin. It needs no hold padding under this timeplate. The closure run record reports the tree.
+- Setup: the data changes at 30 ns at the latest and is captured at 40 ns + t_ins. The margin is 40 + t_ins - 30 - t_pad - t_su - 1.2 = 40 + 2.78 - 30 - 1.03 - 0.4 - 1.2 = 10.1 ns, less the path from the pad to the register.
+- Hold: the data changes at 15 ns at the earliest, after the capture at t_ins. The margin is 15 + t_pad - t_ins - t_hold - 0.05 = 15 + 0.41 - 3.55 - 0.15 - 0.05 = 11.7 ns, plus the path from the pad.
+- ``rst_n``: its tree and the reset muxes take up to about 7.9 ns beyond the pad (to ``u_link_rx_d``), so recovery keeps about 40 + 2.8 - 1.2 - 0.3 - (30 + 0.4 + 7.9) = 3.0 ns; sign-off's worst shift setup slack, 2.85 ns, is that path. The same delay widens the removal margin.
+- ``scan_en``: its tree to every scan flip-flop is the path after the pad and comes off the 10.1 ns setup margin. It needs no hold padding under this timeplate. The closure run record reports the tree.
 
 Scan-out, and every other output:
 
-- Setup: the output is launched at t_ins and passes the clock-to-output and the wire to the pad (about 0.5 ns) and the 16 mA pad into 10 pF (4.6 to 4.9 ns). It must be stable by the 30 ns strobe, 40 - 10 - 1.2 = 28.8 ns after the edge, so the margin is 28.8 - (5.5 + 0.5 + 4.9) = 17.9 ns.
-- Hold: with 0 ns minimum the output may change at the rising edge itself, and it cannot change before t_ins has passed (about 2.2 ns at fast), so hold keeps at least that margin.
+- Setup: the output is launched at t_ins and passes the clock-to-output and the wire to the pad (about 0.5 ns) and the 16 mA pad into 10 pF (4.6 to 4.9 ns). It must be stable by the 30 ns strobe, 40 - 10 - 1.2 = 28.8 ns after the edge, so the margin is 28.8 - (3.55 + 0.5 + 4.9) = 19.9 ns.
+- Hold: with 0 ns minimum the output may change at the rising edge itself, and it cannot change before t_ins has passed (about 1.2 ns at fast), so hold keeps at least that margin.
 
 In the first pass ``spi_miso`` and ``out_clk`` launched on the falling edge at 20 ns, which left 8.8 ns for about 9.5 ns of tree and pad. ``spi_miso`` now launches on the rising edge like the scan outputs, and ``out_clk`` does not toggle.
 

@@ -51,6 +51,13 @@ base_1_2_closing      2026-12-24  0c3782f      droute    +0.016    0.000     +0.
 release_1_2           2026-12-24  0c3782f      eco       +0.016    0.000     +0.082    --        0            1,674,324 (55%)
 north_strip_1_3 [7]_  2026-12-24  4eed466      groute    +0.533    0.000     +0.088    203       --           --
 north_strip_1_1 [7]_  2026-12-24  4eed466      groute    +0.223    0.000     +0.069    34        --           --
+region_regs_1_3 [8]_  2026-12-24  uncommitted  groute    +0.569    0.000     +0.084    10        --           --
+region_regs_1_1 [8]_  2026-12-24  uncommitted  groute    +0.608    0.000     +0.060    2         --           --
+region_1_3 [8]_       2026-12-24  uncommitted  groute    +0.391    0.000     +0.089    1         --           --
+region_1_1 [8]_       2026-12-24  uncommitted  groute    +0.597    0.000     +0.085    0         --           --
+region_1_1_routed     2026-12-24  c153e27      droute    +0.534    0.000     +0.080    0         0            1,684,887 (55%)
+gated_1_3 [9]_        2026-12-24  uncommitted  droute    +0.493    0.000     +0.078    0         0            1,660,726 (55%)
+release_1_3           2026-12-24  6ef3d91      droute    +0.493    0.000     +0.078    0         0            1,660,726 (55%)
 ====================  ==========  ===========  ========  ========  ========  ========  ========  ===========  ======================
 
 .. [1] The output link with ideal clocks. The figure without it was 0.000 ns.
@@ -65,6 +72,13 @@ north_strip_1_1 [7]_  2026-12-24  4eed466      groute    +0.223    0.000     +0.
 .. [7] With the north strip region of ``runs/release_1_3_trials.rst``, on the current RTL
    (``north_strip_1_3``) and on release 1.1's RTL (``north_strip_1_1``). Routing stops at the
    overflow.
+.. [8] The register file region sized from its registers alone (``region_regs_*``) and from
+   its registers and their logic (``region_*``), on the RTL of release 1.2 (``_1_3``) and on
+   release 1.1's RTL through the fault patch (``_1_1``), in ``runs/release_1_3_trials.rst``.
+   Routing stops at the overflow.
+.. [9] The release flow on a snapshot of the gated RTL, one commit before its last two
+   changes, which moved a declaration and rewrote one if chain; ``release_1_3`` gave the
+   same figures.
 
 The ``outline_*`` rows are the floorplan experiments on the fixed outline, judged by region
 of the congestion map in the record of that name (``runs/outline_floorplan.rst``). The
@@ -74,7 +88,11 @@ of release 1.1, both in ``runs/release_1_1.rst``. ``base_1_2`` is release 1.1's 
 rebuilt as the base of release 1.2's functional ECO, and ``release_1_2_first`` that ECO in
 the first closing run of release 1.2, which failed on a testbench fault. ``base_1_2_closing``
 and ``release_1_2`` are the base and the ECO of release 1.2's closing run, which passed
-(``runs/release_1_2.rst``). The ``north_strip_*`` rows are the first trials of release 1.3.
+(``runs/release_1_2.rst``). The ``north_strip_*`` rows are the first trials of release 1.3,
+and the ``region_*`` and ``gated_1_3`` rows the trials that led to its flow. ``release_1_3`` is
+the closing run of release 1.3 (``runs/release_1_3.rst``); from ``region_1_1_routed`` on, the
+routed figures are the flow's own after its second repair, on parasitics read as sign-off
+reads them.
 The ECO routes only its changed nets
 incrementally, so it has no overflow figure of its own.
 
