@@ -50,6 +50,15 @@ All figures are at the slow corner. At the fast corner the ``clk_core`` tree has
 capture branch, which the second round removed.
 The ``out_clk`` tap lies 0.176 ns ahead of the mean of ``clk_sys``.
 
+.. note::
+
+   Correction (release 1.3). The latencies in this record are the flow's own, at the tree
+   stage, on estimated wires whose vias had a tenth of the kit's resistance. Later routed
+   figures of the flow also read each clock port's bond pad plates as 1.6 pF of load, which
+   sign-off leaves out. Sign-off's figures for the same trees on release 1.2's layout are in
+   ``runs/correlation_1_2.rst`` (``clk_core`` mean 4.584 ns at slow), and those of release
+   1.3's trees in ``runs/release_1_3.rst``.
+
 Before and after the SRAM correction
 ------------------------------------
 

@@ -118,6 +118,14 @@ clock ports carry their bond pads' load too. The SRAMs lead their registers by 0
 1.21 ns, except the write port of ``u_out_fifo_lo`` at 1.86 ns. The ``out_clk`` tap lies
 0.24 ns ahead of the mean of ``clk_sys``.
 
+.. note::
+
+   Correction (release 1.3). The growth of about 1.6 ns came from the flow's extraction, which
+   read the bond pads' plates on the clock ports as load; sign-off leaves the port nets to the
+   pad cells' Liberty and does not see it. Sign-off's latencies on release 1.2's layout are
+   in ``runs/correlation_1_2.rst``, and the flow now reads the parasitics as sign-off does
+   (``runs/release_1_3.rst``).
+
 Router markers
 --------------
 
