@@ -94,8 +94,9 @@ cts: $(CTS_DIR)/$(TOP).def
 ROUTE_INPUTS := $(CTS_DIR)/$(TOP).odb $(SDC) $(SETUP) flow/route.tcl flow/clock_report.tcl flow/report.tcl \
   flow/pads.tcl flow/supply_shapes.tcl flow/spef_corner.py $(PNR_HOOKS)
 
-# The release layout is the whole flow. ECO=age_order_tie builds release 1.2's way instead: the
-# functional ECO below on release 1.1's layout, rebuilt as the base.
+# The release layout is the whole flow. ECO=age_order_tie applies release 1.2's functional ECO
+# below to a base built through the fault patch; it gives release 1.2's layout only at release
+# 1.2's commit, whose flow and RTL the base then has.
 ECO ?=
 
 ifeq ($(ECO),)

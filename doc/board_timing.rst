@@ -28,7 +28,7 @@ within it keeps every margin on this sheet. ``out_clk`` is generated inside the 
 
 .. generated begin: clocks
 
-.. list-table:: Clocks as constrained, run release_1_2 (build/final13), both modes
+.. list-table:: Clocks as constrained, run release_1_3 (build/final14), both modes
    :header-rows: 1
    :widths: 12 7 20 11 10 12 14 14
 
@@ -127,7 +127,7 @@ link's clock and its data.
 
 The constraints of this run give every link input a window from 2 ns before to 1.5 ns after the rising edge of its clock at the pads (input delay 8 ns max and 1.5 ns min, period 10 ns).
 
-.. list-table:: Link inputs at the pads, run release_1_2 (build/final13), func mode
+.. list-table:: Link inputs at the pads, run release_1_3 (build/final14), func mode
    :header-rows: 1
    :widths: 6 16 11 11 13 13 30
 
@@ -140,60 +140,60 @@ The constraints of this run give every link input a window from 2 ns before to 1
      - worst ports (setup, hold)
    * - A
      - slow_1p08V_125C
-     - 1.45
-     - 0.48
-     - 0.55
-     - 1.02
-     - ``lnk_a_data[6]``, ``lnk_a_data[2]``
+     - 0.93
+     - 0.84
+     - 1.07
+     - 0.66
+     - ``lnk_a_data[3]``, ``lnk_a_data[0]``
    * - A
      - fast_1p32V_m40C
-     - 1.57
+     - 1.34
+     - 1.27
+     - 0.66
+     - 0.23
+     - ``lnk_a_data[3]``, ``lnk_a_data[0]``
+   * - B
+     - slow_1p08V_125C
+     - 0.92
+     - 0.76
      - 1.08
-     - 0.43
-     - 0.42
-     - ``lnk_a_data[6]``, ``lnk_a_data[2]``
-   * - B
-     - slow_1p08V_125C
-     - 1.46
-     - 0.27
-     - 0.54
-     - 1.23
-     - ``lnk_b_data[0]``, ``lnk_b_data[3]``
+     - 0.74
+     - ``lnk_b_frame``, ``lnk_b_data[0]``
    * - B
      - fast_1p32V_m40C
-     - 1.60
-     - 1.00
-     - 0.40
-     - 0.50
-     - ``lnk_b_data[4]``, ``lnk_b_data[3]``
+     - 1.35
+     - 1.20
+     - 0.65
+     - 0.30
+     - ``lnk_b_frame``, ``lnk_b_data[0]``
    * - C
      - slow_1p08V_125C
-     - 1.48
-     - 0.27
-     - 0.52
-     - 1.23
-     - ``lnk_c_frame``, ``lnk_c_data[2]``
+     - 0.79
+     - 0.62
+     - 1.21
+     - 0.88
+     - ``lnk_c_data[1]``, ``lnk_c_data[2]``
    * - C
      - fast_1p32V_m40C
-     - 1.59
-     - 1.01
-     - 0.41
-     - 0.49
-     - ``lnk_c_frame``, ``lnk_c_data[2]``
+     - 1.29
+     - 1.17
+     - 0.71
+     - 0.33
+     - ``lnk_c_data[1]``, ``lnk_c_data[2]``
    * - D
      - slow_1p08V_125C
-     - 1.52
-     - 0.26
-     - 0.48
-     - 1.24
-     - ``lnk_d_data[7]``, ``lnk_d_data[4]``
+     - 0.93
+     - 0.57
+     - 1.07
+     - 0.93
+     - ``lnk_d_data[1]``, ``lnk_d_data[6]``
    * - D
      - fast_1p32V_m40C
-     - 1.61
-     - 0.99
-     - 0.39
-     - 0.51
-     - ``lnk_d_data[7]``, ``lnk_d_data[4]``
+     - 1.37
+     - 1.12
+     - 0.63
+     - 0.38
+     - ``lnk_d_data[1]``, ``lnk_d_data[6]``
 
 .. generated end: link_inputs
 
@@ -209,7 +209,7 @@ pins, before the board adds its own skew between the lines.
 
 The FPGA needs 2.5 ns of setup and 1.5 ns of hold against the rising edge of ``out_clk`` at the pins, with 10 pF on every output (output delay 2.5 ns max and -1.5 ns min).
 
-.. list-table:: Output link at the pins, run release_1_2 (build/final13), func mode
+.. list-table:: Output link at the pins, run release_1_3 (build/final14), func mode
    :header-rows: 1
    :widths: 16 20 20 14 14 14
 
@@ -220,16 +220,16 @@ The FPGA needs 2.5 ns of setup and 1.5 ns of hold against the rising edge of ``o
      - valid after out_clk (ns)
      - valid window (ns)
    * - slow_1p08V_125C
-     - 1.46 (``out_data[15]``)
-     - 2.23 (``out_data[11]``)
-     - 3.96
-     - 3.73
-     - 7.69
+     - 1.39 (``out_data[15]``)
+     - 2.24 (``out_data[5]``)
+     - 3.89
+     - 3.74
+     - 7.63
    * - fast_1p32V_m40C
-     - 1.88 (``out_data[15]``)
-     - 2.73 (``out_data[11]``)
-     - 4.38
-     - 4.23
+     - 1.87 (``out_data[15]``)
+     - 2.74 (``out_data[5]``)
+     - 4.37
+     - 4.24
      - 8.61
 
 .. generated end: output_link
@@ -247,7 +247,7 @@ is not stated. The host changes it half a period after the edge that samples it.
 
 SPI is mode 0 up to 10 MHz (period 100 ns). The constraints of this run let the host change ``spi_mosi`` and ``spi_cs_n`` from 0 to 15 ns after the falling edge of ``spi_sclk`` at the pad, and the host samples ``spi_miso`` on the rising edge with 15 ns of setup and 0 ns of hold. Every figure includes the constraints' clock uncertainty (3 ns setup, 0.05 ns hold).
 
-.. list-table:: SPI at the pads, run release_1_2 (build/final13), func mode
+.. list-table:: SPI at the pads, run release_1_3 (build/final14), func mode
    :header-rows: 1
    :widths: 50 25 25
 
@@ -255,29 +255,29 @@ SPI is mode 0 up to 10 MHz (period 100 ns). The constraints of this run let the 
      - slow_1p08V_125C
      - fast_1p32V_m40C
    * - ``spi_mosi`` setup margin
-     - 29.56
-     - 31.06
+     - 28.53
+     - 30.66
    * - ``spi_mosi`` latest change after the falling edge
-     - 44.56
-     - 46.06
+     - 43.53
+     - 45.66
    * - ``spi_cs_n`` recovery margin (its fall before the next clock edge)
-     - 27.80
-     - 30.34
+     - 28.32
+     - 30.50
    * - ``spi_cs_n`` removal margin (its fall after the clock edge before it)
-     - 2.87
-     - 1.11
+     - 2.06
+     - 0.80
    * - ``spi_miso`` setup margin at the host
-     - 22.24
-     - 28.04
+     - 22.41
+     - 28.15
    * - ``spi_miso`` valid after the falling edge, at most
-     - 9.76
-     - 3.96
+     - 9.59
+     - 3.85
    * - ``spi_miso`` hold margin at the host
-     - 58.12
-     - 53.07
+     - 57.86
+     - 52.94
    * - ``spi_miso`` held after the falling edge, at least
-     - 8.17
-     - 3.12
+     - 7.91
+     - 2.99
 
 .. generated end: spi
 
@@ -343,7 +343,7 @@ not use (the link clocks, ``clk_sys`` and the SPI pins) are driven on the same t
 
 .. generated begin: scan_timeplate
 
-.. list-table:: Tester timeplate, and the constraints of run release_1_2 (build/final13), shift mode
+.. list-table:: Tester timeplate, and the constraints of run release_1_3 (build/final14), shift mode
    :header-rows: 1
    :widths: 46 27 27
 
@@ -370,7 +370,7 @@ not use (the link clocks, ``clk_sys`` and the SPI pins) are driven on the same t
 
 .. generated begin: scan_chains
 
-.. list-table:: Scan chains, run release_1_2 (build/final13), routed layout
+.. list-table:: Scan chains, run release_1_3 (build/final14), routed layout
    :header-rows: 1
    :widths: 10 20 20 16 16 18
 
@@ -389,20 +389,20 @@ not use (the link clocks, ``clk_sys`` and the SPI pins) are driven on the same t
    * - 1
      - ``lnk_a_data[1]``
      - ``out_data[1]``
-     - 918
-     - 918
+     - 917
+     - 917
      - 1
    * - 2
      - ``lnk_b_data[0]``
      - ``out_data[2]``
-     - 912
-     - 912
+     - 915
+     - 915
      - 1
    * - 3
      - ``lnk_b_data[1]``
      - ``out_data[3]``
-     - 918
-     - 918
+     - 917
+     - 917
      - 1
    * - 4
      - ``lnk_c_data[0]``
@@ -419,8 +419,8 @@ not use (the link clocks, ``clk_sys`` and the SPI pins) are driven on the same t
    * - 6
      - ``lnk_d_data[0]``
      - ``out_data[6]``
-     - 916
-     - 916
+     - 915
+     - 915
      - 1
    * - 7
      - ``lnk_d_data[1]``
@@ -436,7 +436,7 @@ bit for half a cycle.
 
 .. generated begin: scan_lockups
 
-.. list-table:: Lockup latches, run release_1_2 (build/final13), routed layout
+.. list-table:: Lockup latches, run release_1_3 (build/final14), routed layout
    :header-rows: 1
    :widths: 22 8 35 35
 
@@ -446,54 +446,54 @@ bit for half a cycle.
      - before the flip-flop
    * - ``scan_lockup_0_0``
      - 0
-     - ``u_fifo_a.u_sync_read_pointer.stage2_reg[3]$_DFF_PN0_``
+     - ``u_fifo_a.write_pointer_reg[1]$_DFFE_PN0P_``
      - ``u_spi.miso_reg$_DFF_PN0_``
    * - ``scan_lockup_0_1``
      - 0
      - ``u_spi.miso_reg$_DFF_PN0_``
-     - ``u_spi.req_wdata[6]$_DFFE_PN0P_``
+     - ``u_spi.req_wdata[12]$_DFFE_PN0P_``
    * - ``scan_lockup_0_2``
      - 0
-     - ``u_spi.bit_count[2]$_DFF_PN0_``
+     - ``u_spi.bit_count[0]$_DFF_PN0_``
      - ``u_out_tx.tx_data_reg[0]$_DFF_PN0_``
    * - ``scan_lockup_0_3``
      - 0
      - ``u_out_tx.tx_data_reg[15]$_DFF_PN0_``
-     - ``u_fifo_c.u_sync_write_pointer.stage1_reg[7]$_DFF_PN0_``
+     - ``u_fifo_b.u_sync_drop_count.stage1_reg[0]$_DFF_PN0_``
    * - ``scan_lockup_1_4``
      - 1
      - ``u_link_rx_a.data_capture_reg[7]$_DFF_PN0_``
-     - ``u_cluster.g_slot[0].u_slot.entry_offset[2][2]$_DFFE_PP_``
+     - ``u_fifo_d.queue_data_reg[51]$_DFFE_PP_``
    * - ``scan_lockup_2_5``
      - 2
-     - ``u_fifo_b.u_sync_read_pointer.stage2_reg[3]$_DFF_PN0_``
-     - ``u_merge.g_link[0].u_link.spare_time[9]$_DFF_P_``
+     - ``u_fifo_b.write_pointer_reg[7]$_DFFE_PN0P_``
+     - ``u_fifo_b.read_gray_reg[4]$_DFF_PN0_``
    * - ``scan_lockup_3_6``
      - 3
      - ``u_link_rx_b.data_capture_reg[7]$_DFF_PN0_``
-     - ``u_estimate.event_word_reg[7]$_DFF_PN0_``
+     - ``u_estimate.side_product_reg[1]$_DFF_P_``
    * - ``scan_lockup_4_7``
      - 4
-     - ``u_link_rx_c.word_reg[30]$_DFF_P_``
-     - ``u_cluster.g_slot[2].u_slot.age[9]$_DFFE_PN0P_``
+     - ``u_link_rx_c.word_reg[31]$_DFF_P_``
+     - ``u_cluster.g_slot[3].u_slot.entry_offset[5][0]$_DFFE_PP_``
    * - ``scan_lockup_5_8``
      - 5
      - ``u_rst_lnk_c.stage2_reg$_DFF_PN0_``
-     - ``u_regs.u_class_t.value_reg[8]$_DFF_PN0_``
+     - ``u_regs.term_start$_DFF_PN0_``
    * - ``scan_lockup_6_9``
      - 6
-     - ``u_fifo_d.write_pointer_reg[2]$_DFFE_PN0P_``
-     - ``u_estimate.d_table_reg[61]$_DFF_P_``
+     - ``u_fifo_d.write_pointer_reg[6]$_DFFE_PN0P_``
+     - ``u_regs.g_counter[7].u_counter.high_reg[0]$_DFF_PN0_``
    * - ``scan_lockup_7_10``
      - 7
      - ``u_rst_lnk_d.stage2_reg$_DFF_PN0_``
-     - ``u_regs.rsp_rdata[28]$_DFFE_PN0P_``
+     - ``u_fifo_a.read_pointer_reg[7]$_DFF_PN0_``
 
 .. generated end: scan_lockups
 
 .. generated begin: scan_ports
 
-.. list-table:: Scan margins at the pads in ns, worst port in parentheses, run release_1_2 (build/final13), shift mode
+.. list-table:: Scan margins at the pads in ns, worst port in parentheses, run release_1_3 (build/final14), shift mode
    :header-rows: 1
    :widths: 20 20 20 20 20
 
@@ -503,25 +503,25 @@ bit for half a cycle.
      - setup, fast_1p32V_m40C
      - hold, fast_1p32V_m40C
    * - tester inputs, setup and hold
-     - 4.98 (``scan_en``)
-     - 10.90 (``scan_en``)
-     - 7.54 (``scan_en``)
-     - 13.24 (``scan_en``)
+     - 4.12 (``scan_en``)
+     - 12.60 (``scan_en``)
+     - 6.97 (``scan_en``)
+     - 13.98 (``scan_en``)
    * - ``rst_n``, recovery
-     - 5.16 (``rst_n``)
+     - 2.85 (``rst_n``)
      - not a hold check
-     - 7.40 (``rst_n``)
+     - 6.56 (``rst_n``)
      - not a hold check
    * - scan-out, ``out_data[7:0]``
-     - 15.42 (``out_data[7]``)
-     - 9.33 (``out_data[0]``)
-     - 23.41 (``out_data[7]``)
-     - 3.69 (``out_data[0]``)
+     - 16.88 (``out_data[6]``)
+     - 7.86 (``out_data[0]``)
+     - 24.06 (``out_data[6]``)
+     - 3.08 (``out_data[0]``)
    * - other outputs
-     - 17.49 (``spi_miso``)
-     - 9.13 (``out_data[11]``)
-     - 24.20 (``spi_miso``)
-     - 3.60 (``out_data[11]``)
+     - 18.69 (``spi_miso``)
+     - 7.56 (``out_data[8]``)
+     - 24.75 (``spi_miso``)
+     - 2.94 (``out_data[8]``)
 
 .. generated end: scan_ports
 
@@ -534,7 +534,7 @@ with the supplies fed only at their pads.
 
 .. generated begin: supplies
 
-.. list-table:: Supply currents at the sustained workload (test=workload), run release_1_2 (build/final13), func mode, typ_1p20V_25C
+.. list-table:: Supply currents at the sustained workload (test=workload), run release_1_3 (build/final14), func mode, typ_1p20V_25C
    :header-rows: 1
    :widths: 18 12 12 12 46
 
@@ -545,12 +545,12 @@ with the supplies fed only at their pads.
      - drawn by
    * - ``VDD`` (core)
      - 1.20
-     - 29.70
-     - 24.75
+     - 18.90
+     - 15.75
      - cells and SRAMs
    * - ``IOVDD`` (I/O)
      - 3.30
-     - 13.18
+     - 13.19
      - 4.00
      - 68 signal pads, each output into its load; an upper bound, since part of each pad's internal power is drawn from ``VDD``
    * - ``AVDD`` (monitor)
@@ -559,13 +559,13 @@ with the supplies fed only at their pads.
      - 1.50
      - the monitor's Liberty view, an estimate
 
-The power check gives 61.00 mW in all. Of that, 16.33 mW is switching power that it counts on the two analog pads, which carry only the monitor's supply, so it is left out of the table above.
+The power check gives 50.20 mW in all. Of that, 16.33 mW is switching power that it counts on the two analog pads, which carry only the monitor's supply, so it is left out of the table above.
 
 .. generated end: supplies
 
 .. generated begin: ir_drop
 
-.. list-table:: Static IR drop at the sustained workload, run release_1_2 (build/final13), typical corner
+.. list-table:: Static IR drop at the sustained workload, run release_1_3 (build/final14), typical corner
    :header-rows: 1
    :widths: 10 12 12 16 50
 
@@ -575,15 +575,15 @@ The power check gives 61.00 mW in all. Of that, 16.33 mW is switching power that
      - limit of the check
      - worst point (um)
    * - ``VDD``
-     - 2.68
-     - 0.223
+     - 1.83
+     - 0.152
      - 3%
-     - ``rebuffer4764`` at (538.53, 786.407)
+     - ``clkbuf_13_5_0__00558_`` at (628.277, 832.052)
    * - ``VSS``
-     - 1.92
-     - 0.160
+     - 1.38
+     - 0.115
      - 3%
-     - ``clkbuf_leaf_36__00558_`` at (1053.08, 1061.88)
+     - ``clkbuf_13_4_0__00558_`` at (1267.86, 835.685)
    * - ``AVDD``
      - 0.20
      - 0.017
@@ -604,20 +604,20 @@ Sources
 
 The figures above were read from these files:
 
-- ``build/final13/signoff/full/timing/func/slow_1p08V_125C/effective.sdc``
-- ``build/final13/signoff/full/timing/shift/slow_1p08V_125C/effective.sdc``
-- ``build/final13/signoff/full/timing/func/slow_1p08V_125C/sta.tsv``
-- ``build/final13/signoff/full/timing/func/fast_1p32V_m40C/sta.tsv``
+- ``build/final14/signoff/full/timing/func/slow_1p08V_125C/effective.sdc``
+- ``build/final14/signoff/full/timing/shift/slow_1p08V_125C/effective.sdc``
+- ``build/final14/signoff/full/timing/func/slow_1p08V_125C/sta.tsv``
+- ``build/final14/signoff/full/timing/func/fast_1p32V_m40C/sta.tsv``
 - ``signoff/chervil_ctp.limits.toml``
-- ``build/final13/checks/scan_shift/trace.rpt``
-- ``build/final13/signoff/full/layout/final.def``
-- ``build/final13/signoff/full/report.json``
-- ``build/final13/signoff/full/timing/shift/slow_1p08V_125C/sta.tsv``
-- ``build/final13/signoff/full/timing/shift/fast_1p32V_m40C/sta.tsv``
-- ``build/final13/signoff/full/ir/VDD.log``
-- ``build/final13/signoff/full/ir/AVDD.log``
-- ``build/final13/signoff/full/power/instances.tsv``
-- ``build/final13/signoff/full/power/power.tcl``
+- ``build/final14/checks/scan_shift/trace.rpt``
+- ``build/final14/signoff/full/layout/final.def``
+- ``build/final14/signoff/full/report.json``
+- ``build/final14/signoff/full/timing/shift/slow_1p08V_125C/sta.tsv``
+- ``build/final14/signoff/full/timing/shift/fast_1p32V_m40C/sta.tsv``
+- ``build/final14/signoff/full/ir/VDD.log``
+- ``build/final14/signoff/full/ir/AVDD.log``
+- ``build/final14/signoff/full/power/instances.tsv``
+- ``build/final14/signoff/full/power/power.tcl``
 - ``/opt/pdk/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib``
 
 .. generated end: sources

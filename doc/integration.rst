@@ -14,29 +14,33 @@ from one build and its sign-off run, so they are refreshed with it:
    make pads-doc BUILD=build/NAME
    make board-timing-doc BUILD=build/NAME RUN_NAME=RUN
 
-The figures below are from the closing sign-off of release 1.2, run ``release_1_2``, on the
-layout of ``build/final13``, which ``make signoff`` built from an empty folder: release
-1.1's layout on the 2,445 um outline fixed at RTL freeze, with the functional ECO. Its verdict and the release run are given in the README.
+The figures below are from the closing sign-off of release 1.3, run ``release_1_3``, on the
+layout of ``build/final14``, which ``make signoff`` built from an empty folder by the whole
+flow from the current RTL, on the 2,445 um outline fixed at RTL freeze. Its verdict and the
+release run are given in the README.
 
-Release 1.2
+Release 1.3
 -----------
 
-Release 1.2 changes one rule of the cluster builder, the age order of two windows with the
-same opening time, as a functional ECO on release 1.1's routed layout
-(``runs/release_1_2.rst``). The outline, the pins, the pad ring, the monitor and the place of
-every cell of release 1.1 stay. The ECO removes 49 cells, adds 91 filler cells and routes 104
-nets again. An integrator of release 1.1 takes these views again from release 1.2's build:
+Release 1.3 is a new layout (``runs/release_1_3.rst``). The outline, the pad ring and its
+order, the bond pads, the ports and the monitor's place are release 1.2's; every core cell,
+wire and clock tree is new, and the RTL adds 63 clock gates that change no function. An
+integrator of release 1.2 takes every view again: the GDS, the LEF abstract, both netlists,
+the SPEF of each corner, the three Liberty views and both SDC views, and the pad list and
+board timing sheet (the pad list differs only in the build that it names).
 
-- the GDS, both netlists and the SPEF of each corner;
-- the three Liberty views, whose arcs move by less than 1 ps;
-- the func SDC view, which no longer names the reset pins of the three removed flip-flops.
+The port timing moved with the shorter clock trees (``doc/board_timing.rst``):
 
-In the build of release 1.2's first closing run (``release_1_2_first``, the same layout),
-the LEF abstract and the shift SDC view were the same files as release 1.1's, byte for byte;
-neither build is kept now. The pad list is the same apart from the build that it names. The
-board timing sheet changed in the length of scan chain 2, three flip-flops shorter at 912
-(the ECO took the three removed flags out of it), and in its supply currents, which come from the workload of the new
-bench with other traffic.
+- Link inputs: at slow the setup margin fell from 1.45 to 1.52 ns to 0.79 to 0.93 ns and the
+  hold margin rose from 0.26 to 0.48 ns to 0.57 to 0.84 ns; at fast setup is 1.29 to 1.37 ns
+  and hold 1.12 to 1.27 ns. The window within which the link's data may move is unchanged.
+- Output link: the data's setup margin at the FPGA is 1.39 ns at slow and 1.87 ns at fast
+  (1.46 and 1.88 before), its hold margin 2.24 and 2.74 ns.
+- SPI: the margins move by at most 1 ns of their 100 ns period.
+- Scan chains: 915 to 917 flip-flops each, the same 7,328 flip-flops and 11 lockup latches.
+
+The workload power is 50.2 mW (61.0 before): the supply currents in the board timing sheet
+and the pad list come from it.
 
 Supplies and pads
 -----------------
@@ -75,8 +79,8 @@ reason.
 Power at the sustained workload
 -------------------------------
 
-With all four links at full rate, sign-off puts the chip at 61.0 mW at the typical corner,
-29.5 mW of it in the pads (run ``release_1_2``). The board timing sheet splits that into the currents of the
+With all four links at full rate, sign-off puts the chip at 50.2 mW at the typical corner,
+29.5 mW of it in the pads (run ``release_1_3``). The board timing sheet splits that into the currents of the
 three supplies and gives the static IR drop. The monitor's share rests on its Liberty view,
 so it is an estimate, and the current of the I/O supply is an upper bound.
 
@@ -85,7 +89,7 @@ Monitor
 
 ``u_tpmon`` is a 200 x 160 um macro placed R0 in the northeast corner of the core, with its
 east and north edges on those of the core and its 25 signal pins on its south edge. In the
-layout of run ``release_1_2`` its lower left corner is at (1894.72, 1934.12) um.
+layout of run ``release_1_3`` its lower left corner is at (1894.72, 1934.12) um.
 
 - A keep-out of 25 um round the macro holds no cells and no ``VDD`` or ``VSS`` straps.
   Metal1 to Metal5 are blocked over it, with a Metal2 opening under each signal pin, so
@@ -97,7 +101,7 @@ layout of run ``release_1_2`` its lower left corner is at (1894.72, 1934.12) um.
   to the monitor's TopMetal1 pins and join nothing else. Each has a supply port of its own
   name on its bond pad, as ``VDD`` and ``VSS`` have, which the netlist with supply pins and
   the LEF abstract carry. The analog pad's pad pin reaches
-  the core side, so neither net touches the ring's supply rails. LVS in run ``release_1_2``
+  the core side, so neither net touches the ring's supply rails. LVS in run ``release_1_3``
   shows that they reach only the monitor and their pads, and the project's analog supply
   check bounds the rails at 1.21 and 1.20 ohm, 1.82 and 1.81 mV at 1.5 mA, against the
   chip's share of 12 mV of the 2% limit (``make analog-supply`` on the same layout).
@@ -143,21 +147,21 @@ Known limits and open items
 
    * - item
      - run that shows it
-   * - The design is about 52,500 placed cells (40,229 logic cells at synthesis) at
+   * - The design is about 52,100 placed cells (38,872 logic cells at synthesis) at
        ``EVENT_SLOTS`` = 4, against the plan's estimate of 31,000. This is a corrected
        estimate, not a miss: no legal slot count comes nearer.
-     - ``release_1_2`` (size), ``runs/event_slots.rst``
+     - ``release_1_3`` (size), ``runs/event_slots.rst``
    * - The power check counts switching power on the two analog pads, which carry only the
        monitor's supply. The board timing sheet leaves it out.
-     - ``release_1_2`` (power)
+     - ``release_1_3`` (power)
    * - Antenna rules are not checked on the inputs of ``bondpad_70x70`` and
        ``sg13g2_IOPadOut16mA``, whose LEF gives no gate area.
-     - ``release_1_2`` (antenna)
+     - ``release_1_3`` (antenna)
    * - Paths through ``sg13g2_IOPadAnalog`` are timed from its typical view only, and the
        monitor's timing and power come from hand-written views.
-     - ``release_1_2`` (slack, power)
+     - ``release_1_3`` (slack, power)
    * - The hold margin of ``spi_mosi`` is not reported apart by sign-off.
-     - ``release_1_2`` (board timing sheet)
+     - ``release_1_3`` (board timing sheet)
    * - Neither the board's skew between ``out_clk`` and the output data nor simultaneous
        switching of the 18 outputs on the east I/O supply pairs is checked.
      - not checked
@@ -202,7 +206,7 @@ Hand-off checks
 
 This table lists the check that each view is compared against. Each check exits non-zero on
 a fault or when it cannot run, and each has a failing case that was seen to fail. The status
-is that on ``build/final13`` (run ``release_1_2``).
+is that on ``build/final14`` (run ``release_1_3``).
 
 .. list-table:: Hand-off checks
    :header-rows: 1
@@ -221,7 +225,7 @@ is that on ``build/final13`` (run ``release_1_2``).
    * - Liberty, per corner
      - the port timing of the sign-off reports at the same corner, with the same parasitics
      - ``make handoff-timing``
-     - PASS, 110 figures at 3 corners within 0.01 ns
+     - PASS, 96 figures at 3 corners within 0.01 ns
    * - monitor abstract and Liberty
      - the placed macro in the routed layout and the GDS (size, orientation, pin positions),
        and the monitor pins of the interface specification
