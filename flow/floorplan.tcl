@@ -275,9 +275,18 @@ foreach inst [$block getInsts] {
   if {$unit eq "" && [dict exists $cones $name]} {
     set unit [dict get $cones $name]
   }
-  if {$unit eq "" || [llength [lmap item $unit {expr {$item in $region_units ? [continue] : $item}}]]} {
+
+  # A cell joins the group only when every unit that it serves is one of the group's
+  set outside 0
+  foreach item $unit {
+    if {$item ni $region_units} {
+      set outside 1
+    }
+  }
+  if {$unit eq "" || $outside} {
     continue
   }
+
   set master [$inst getMaster]
   lappend region_cells $inst
   set region_area [expr {$region_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
