@@ -272,4 +272,4 @@ Release 1.3 answers them; the run record of release 1.3 gives the figures.
      - medium
      - The fill was read in as grounded metal and timed (``flow/fill_timing.py``), which bounds what it costs. The README says what sign-off's timing includes.
      - ``python3 flow/fill_timing.py`` on a routed build
-     - measured on release 1.2 (``runs/fill_timing_1_2.rst``); not repeated on release 1.3
+     - measured on release 1.2 (``runs/fill_timing_1_2.rst``) and on release 1.3's layout (``runs/release_1_3.rst``, Fill): with grounded fill every slack stays positive, func hold at slow +0.036 ns and setup +0.303 ns. Floating fill was not measured.
