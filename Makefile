@@ -20,7 +20,7 @@ CHECK_DIR := $(BUILD)/check
 BUILD_REAL := $(realpath $(shell mkdir -p $(BUILD) && echo $(BUILD)))
 EQUIV_DIR := $(BUILD_REAL)/equivalence
 
-.PHONY: all check-tools ci bench bench-sweep forced-rate base synth floorplan place cts route gds picture route-pictures check-floorplan \
+.PHONY: all check-tools ci bench bench-sweep forced-rate base synth floorplan place cts route gds picture unit-picture route-pictures check-floorplan \
   check-floorplan-bad equivalence early signoff scan-trees correlation clean FORCE
 .DELETE_ON_ERROR:
 
@@ -184,6 +184,15 @@ doc/layout_placed.png: $(PLACE_DIR)/$(TOP).def flow/picture.tcl
 	@test $$(stat -c %s $@) -lt 300000 || { echo "$@ is over 300 kB"; exit 1; }
 
 picture: doc/layout_placed.png
+
+# Cells in the colours of their units, macros named; the cone search takes about five minutes.
+doc/layout_units.png: $(PLACE_DIR)/$(TOP).def flow/unit_picture.tcl flow/cones.tcl
+	DEF=$(PLACE_DIR)/$(TOP).def IMAGE=$(abspath $(PLACE_DIR))/units.png $(PICTURE_RUN) flow/unit_picture.tcl \
+	  > $(PLACE_DIR)/unit_picture.log 2>&1 || { tail -20 $(PLACE_DIR)/unit_picture.log; exit 1; }
+	$(PICTURE_SHRINK) $(PLACE_DIR)/units.png $@
+	@test $$(stat -c %s $@) -lt 600000 || { echo "$@ is over 600 kB"; exit 1; }
+
+unit-picture: doc/layout_units.png
 
 # The pictures are reduced to 64 colours to stay small. The ECO routes only its changed nets,
 # so its congestion map is the base's global route.
