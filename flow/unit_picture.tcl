@@ -1,9 +1,7 @@
 source [file dirname [info script]]/setup.tcl
 
-read_lef $tech_lef
-foreach lef $cell_lefs {
-  read_lef $lef
-}
+# The cone search tells registers by their Liberty, so the libraries come first.
+read_libraries
 read_def $::env(DEF)
 set block [ord::get_db_block]
 
