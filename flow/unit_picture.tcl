@@ -1,9 +1,18 @@
 source [file dirname [info script]]/setup.tcl
 
-# The cone search tells registers by their Liberty, so the libraries come first.
 read_libraries
 read_def $::env(DEF)
 set block [ord::get_db_block]
+
+# A DEF read leaves every master marked combinational, and the cone search would then run
+# through the registers to the macros. Flip-flops, latches and clock gates are marked by name.
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    if {[regexp {^sg13g2_(s?df|dl[hl]|s?lgcp)} [$master getName]]} {
+      $master setSequential 1
+    }
+  }
+}
 
 # UNIT COLOURS
 # Synthesis is flat, so a gate is drawn in the colour of the nearest unit whose register or
