@@ -15,10 +15,10 @@ define need
 endef
 
 .PHONY: checks checks-bad scan-shift scan-shift-bad four-state four-state-bad monitor-skew \
-  monitor-skew-bad analog-supply analog-supply-bad utilization utilization-bad
+  monitor-skew-bad analog-supply analog-supply-bad utilization utilization-bad bench-bound bench-bound-bad
 
-checks: scan-shift four-state monitor-skew analog-supply utilization
-checks-bad: scan-shift-bad four-state-bad monitor-skew-bad analog-supply-bad utilization-bad
+checks: scan-shift four-state monitor-skew analog-supply utilization bench-bound
+checks-bad: scan-shift-bad four-state-bad monitor-skew-bad analog-supply-bad utilization-bad bench-bound-bad
 
 # Runs a check on a bad input and passes only when the check ran and judged it a failure.
 define expect_failure
@@ -87,6 +87,37 @@ four-state-bad: tests/cases/bad_inputs.py
 	@mkdir -p $(CHECKS_DIR)/bad
 	$(BAD_INPUTS) missing-reset rtl $(CHECKS_DIR)/bad/rtl
 	$(call expect_failure,four-state,FOUR_STATE_RTL=$(CHECKS_DIR)/bad/rtl FOUR_STATE_DIR=$(CHECKS_DIR)/bad/four_state)
+
+# BOUND CHECKERS
+# Sign-off's bench runs once more with checkers bound into the output FIFO's read side. They
+# time the data register and the alive flag after a reset, which no pin shows in a zero-delay
+# simulation, and sign-off's own bench may not hold them because they reach inside the design.
+# The bad inputs put back the two mutants of sign-off's draw that they answer.
+BOUND_DIR = $(CHECKS_DIR)/bench_bound
+BOUND_RTL ?= rtl
+BOUND_TESTS ?=
+BOUND_MUTANTS = data_gate_clock alive_sync_reset
+
+bench-bound:
+	@rm -rf $(BOUND_DIR) && mkdir -p $(BOUND_DIR)
+	$(call SWEEP_BUILD,ctp_tb,$(BOUND_DIR)/obj) -Imodel -Itb -I$(BOUND_RTL) model/ctp_model_pkg.sv \
+	  tb/ctp_tb_monitor_pkg.sv tb/ctp_tb_pkg.sv views/tpmon/tpmon_model.sv $(addprefix -v ,$(FOUR_STATE_MODELS)) \
+	  $(filter-out %/tpmon.sv,$(sort $(wildcard $(BOUND_RTL)/*.sv))) tb/ctp_tb_bind.sv tb/ctp_tb.sv \
+	  > $(BOUND_DIR)/build.log 2>&1 || { tail -20 $(BOUND_DIR)/build.log; echo "bench_bound: no bench built: FAIL"; exit 1; }
+	python3 tb/sweep.py --bench $(BOUND_DIR)/obj/bench --out $(BOUND_DIR)/runs --seeds 1:1 --jobs 4 \
+	  $(if $(BOUND_TESTS),--tests $(BOUND_TESTS))
+
+# Each mutant alone, in the run that resets the output link at four offsets.
+bench-bound-bad:
+	@mkdir -p $(CHECKS_DIR)/bad
+	@for mutant in $(BOUND_MUTANTS); do \
+	  rm -rf $(CHECKS_DIR)/bad/rtl_$$mutant && cp -r rtl $(CHECKS_DIR)/bad/rtl_$$mutant && \
+	  patch -s -o $(CHECKS_DIR)/bad/rtl_$$mutant/ctp_out_fifo.sv rtl/ctp_out_fifo.sv tests/mutants/$$mutant.patch \
+	  || exit 1; done
+	$(call expect_failure,bench-bound,BOUND_RTL=$(CHECKS_DIR)/bad/rtl_data_gate_clock \
+	  BOUND_DIR=$(CHECKS_DIR)/bad/bench_bound_data_gate_clock BOUND_TESTS=dr08_soft_resets)
+	$(call expect_failure,bench-bound,BOUND_RTL=$(CHECKS_DIR)/bad/rtl_alive_sync_reset \
+	  BOUND_DIR=$(CHECKS_DIR)/bad/bench_bound_alive_sync_reset BOUND_TESTS=dr08_soft_resets)
 
 # MONITOR SKEW
 # SIGNOFF_SPEF names sign-off's parasitics folder where a full run has left one.
