@@ -20,7 +20,7 @@ CHECK_DIR := $(BUILD)/check
 BUILD_REAL := $(realpath $(shell mkdir -p $(BUILD) && echo $(BUILD)))
 EQUIV_DIR := $(BUILD_REAL)/equivalence
 
-.PHONY: all check-tools ci bench bench-sweep forced-rate base synth floorplan place cts route gds picture unit-picture route-pictures check-floorplan \
+.PHONY: all check-tools ci bench bench-sweep bench-counters forced-rate base synth floorplan place cts route gds picture unit-picture route-pictures check-floorplan \
   check-floorplan-bad equivalence early signoff scan-trees correlation clean FORCE
 .DELETE_ON_ERROR:
 
@@ -289,6 +289,21 @@ bench-sweep:
 	  || { tail -20 $(SWEEP_DIR)/build.log; exit 1; }
 	python3 tb/sweep.py --bench $(SWEEP_DIR)/obj/bench --out $(SWEEP_DIR)/runs --seeds $(SWEEP_SEEDS) \
 	  --jobs $(SWEEP_JOBS) $(if $(SWEEP_TESTS),--tests $(SWEEP_TESTS))
+
+# LONG COUNTER RUN
+# The bench's counters_long run, outside sign-off's twelve: every statistics counter past 65,535
+# and DROPPED_A past 262,144, each read, cleared and read again. The bench is built as for the
+# seed sweep.
+COUNTERS_DIR := $(BUILD)/counters
+COUNTERS_SEED ?= 1
+
+bench-counters:
+	@rm -rf $(COUNTERS_DIR) && mkdir -p $(COUNTERS_DIR)
+	$(call SWEEP_BUILD,ctp_tb,$(COUNTERS_DIR)/obj) -Imodel -Itb -Irtl $(SWEEP_FILES) > $(COUNTERS_DIR)/build.log 2>&1 \
+	  || { tail -20 $(COUNTERS_DIR)/build.log; exit 1; }
+	$(COUNTERS_DIR)/obj/bench +test=counters_long +seed=$(COUNTERS_SEED) +period_ns=7.272 > $(COUNTERS_DIR)/run.log 2>&1; \
+	  grep -v '^SIGNOFF' $(COUNTERS_DIR)/run.log | tail -12; \
+	  grep -q '^BENCH PASS' $(COUNTERS_DIR)/run.log && ! grep -q 'BENCH FAIL\|%Error' $(COUNTERS_DIR)/run.log
 
 # FORCED-CLOSE RATE
 # The reference model alone under the sustained workload's traffic, at several slot counts,
