@@ -273,3 +273,45 @@ Release 1.3 answers them; the run record of release 1.3 gives the figures.
      - The fill was read in as grounded metal and timed (``flow/fill_timing.py``), which bounds what it costs. The README says what sign-off's timing includes.
      - ``python3 flow/fill_timing.py`` on a routed build
      - measured on release 1.2 (``runs/fill_timing_1_2.rst``) and on release 1.3's layout (``runs/release_1_3.rst``, Fill): with grounded fill every slack stays positive, func hold at slow +0.036 ns and setup +0.303 ns. Floating fill was not measured.
+
+Review of release 1.3
+---------------------
+
+Release 1.3 was read against its records and its bench was timed again on one machine.
+U-3 stays from the review of release 1.2, where it was left open. V-1 to V-3 come from reading the release's documents and floorplan script.
+Release 1.4 answers them on release 1.3's RTL and layout; the run record of release 1.4 gives the figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 7 25 20 16
+
+   * - case
+     - failing case
+     - severity
+     - fix
+     - test
+     - status
+   * - U-3
+     - The bench's twelve runs took 112 s in release 1.3's closing run, against sign-off's 40 s, and the gate-level and mutants checks repeat them. Six mutants of the draw survived.
+     - medium
+     - Measured (``runs/bench_time_1_4.rst``): about four fifths of the simulated time is SPI at its 10 MHz maximum, and the cost of a simulated microsecond is set by six free-running clocks, 29% higher with the clock gates. The bench writes only the configuration that changed and ends waits that the lost events of a reset kept at their limit. New phases catch the two counter mutants that a run can reach; the rest are listed with their reasons.
+     - sign-off's bench, coverage and mutants checks; ``tb/bench_time.py``; ``make bench-sweep``, ``bench-counters`` and ``bench-bound``
+     - open: 97 s in sign-off's own figure on a quiet machine (release 1.3's bench 92 s the same way), because the new dropped-hit phase takes 2.75 ms; listed in ``signoff/pending`` (row ``target:bench_time``). Four mutants stay listed there with their reasons
+   * - V-1
+     - The T-2 row said that the fill timing was not repeated on release 1.3, while the release record has the table measured on release 1.3's layout.
+     - low
+     - The row names that table and its figures.
+     - reading the row against ``runs/release_1_3.rst``, Fill
+     - fixed in release 1.4
+   * - V-2
+     - The floorplan picked the region's cells with an ``lmap`` and ``continue`` idiom that a reader had to decode.
+     - low
+     - A plain loop with a comment.
+     - the floorplan of build ``final15`` takes the same 4,579 cells (99,273 um2), and its floorplan database, placement and routed DEF equal release 1.3's byte for byte
+     - fixed in release 1.4
+   * - V-3
+     - The committed layout pictures were 480 px, too small to read the floorplan.
+     - low
+     - ``make unit-picture`` draws the placed core at 1,000 px with each cell in its unit's colour and the macros named (``doc/layout_units.png``). The routed picture and the congestion map stay, each with the run that made it.
+     - the picture from build ``final15``
+     - fixed in release 1.4

@@ -861,6 +861,67 @@ Chain 0 passed the MISO register on the falling edge before. The chains stay eig
 With ``scan_mode`` high, every reset comes straight from ``rst_n``, and the soft resets and the ``spi_cs_n`` frame clear are gated off, so shifting through reset synchronizers and control bits never clears a domain.
 Hold between domains in scan capture is repaired by the flow.
 
+Verification plan
+-----------------
+
+The testbench drives the chip at its pins only. Every event on the output link is compared with the reference model, which runs on the same hit stream, and the registers, counters and ``irq`` are read over SPI at 10 MHz.
+Each link clock and ``clk_sys`` comes from its own oscillator (Clocking), and the traffic, the oscillators and the noise follow ``+seed``.
+Sign-off runs the twelve runs below at seed 1 on the RTL and on the gate-level netlists, and ``make bench-sweep`` runs them at seeds 1 to 40.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - run
+     - checks
+   * - ``workload``
+     - the sustained traffic of all 256 sub-pixels on four links at full rate: hit rate, no dropped hit, forced closes within the bound of Throughput, latency maxima, counters and temperature term
+   * - ``dr01_slots``
+     - every slot busy, one and two windows more than the slots, the age limit, and the tie of two windows opened at one time
+   * - ``dr02_skew``
+     - opposite skews in one crystal, a full reorder stage with an early hit, a burst on one link
+   * - ``dr03_windows``
+     - window membership and wrap, and each class with its rise and energy bins
+   * - ``dr05_due``
+     - every slot due on one marker
+   * - ``dr06_spi``
+     - frames after reset, reset values, bursts, back-to-back frames, incomplete words, unknown commands and addresses, pulse bits, table access while idle and while running
+   * - ``dr08_soft_resets``
+     - the output link, link and core pipeline soft resets at several offsets, with the words and events after each
+   * - ``dr09_restart``
+     - run, stop and restart with tables reloaded, a disabled link and a lost link
+   * - ``dr10_monitor``
+     - the monitor handshake in each state, timeouts, late answers, periodic conversions and the temperature term
+   * - ``resets``
+     - ``rst_n`` from a random start, in traffic and with the soft resets held, and the soft resets together
+   * - ``r4_out_full``
+     - every slot open with the output FIFO full, the skid register, drops at the link FIFOs, a scan capture, and ``DROPPED_A`` and ``DROPPED_C`` past 65,535 (read in full, cleared and read again)
+   * - ``reorder_overflow``
+     - reorder overflows, inserts inside a crystal's list, a held merge on a full stage, and ``REORDER_OVERFLOWS`` or ``FORCED_CLOSES`` read at 65,535 and 65,536
+
+In ``r4_out_full`` the links A and C send hits back to back while B and D stay silent, so the merge pops nothing and each of their FIFOs drops one hit per link word.
+65,536 drops take at least 2.6 ms of link time, so that phase is about a quarter of the twelve runs' simulated time.
+The clocks of the silent links and ``clk_sys`` are stopped low during the flood, which only saves simulation time.
+
+Outside sign-off:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - target
+     - checks
+   * - ``make bench-counters``
+     - run ``counters_long`` (19.4 ms simulated): every statistics counter past 65,535 and ``DROPPED_A`` past 262,144, each read, cleared and read again. Aged closes are checked against counts and event reasons, since the model has no slot aging.
+   * - ``make bench-bound``
+     - the twelve runs with checkers bound into the output FIFO: its data register changes only at a rising ``clk_sys`` edge, and the write side's alive flag stays low through two read clock edges after a read-side reset. Neither shows at a pin in a zero-delay simulation.
+   * - ``make bench-sweep``
+     - the twelve runs at seeds 1 to 40
+   * - ``make forced-rate``
+     - the model alone, forced closes per million pulses against the slot count
+
+Four mutants of sign-off's draw are caught by no run of the twelve, each for a reason given in the pending list of sign-off: two that only the bound checkers see, a high counter bit that needs 262,144 drops, and an enable term that no reachable state can tell apart.
+
 Figures and their basis
 -----------------------
 
