@@ -107,12 +107,14 @@ bench-bound:
 	python3 tb/sweep.py --bench $(BOUND_DIR)/obj/bench --out $(BOUND_DIR)/runs --seeds 1:1 --jobs 4 \
 	  $(if $(BOUND_TESTS),--tests $(BOUND_TESTS))
 
-# Each mutant alone, in the run that resets the output link at four offsets.
+# Each mutant alone, in the run that resets the output link at four offsets. The patch is
+# applied from inside the copy, because patch refuses an output path through a symbolic
+# link, as a build folder often is.
 bench-bound-bad:
 	@mkdir -p $(CHECKS_DIR)/bad
 	@for mutant in $(BOUND_MUTANTS); do \
 	  rm -rf $(CHECKS_DIR)/bad/rtl_$$mutant && cp -r rtl $(CHECKS_DIR)/bad/rtl_$$mutant && \
-	  patch -s -o $(CHECKS_DIR)/bad/rtl_$$mutant/ctp_out_fifo.sv rtl/ctp_out_fifo.sv tests/mutants/$$mutant.patch \
+	  (cd $(CHECKS_DIR)/bad/rtl_$$mutant && patch -s -p1 < $(CURDIR)/tests/mutants/$$mutant.patch) \
 	  || exit 1; done
 	$(call expect_failure,bench-bound,BOUND_RTL=$(CHECKS_DIR)/bad/rtl_data_gate_clock \
 	  BOUND_DIR=$(CHECKS_DIR)/bad/bench_bound_data_gate_clock BOUND_TESTS=dr08_soft_resets)
