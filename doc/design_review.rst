@@ -296,7 +296,7 @@ Release 1.4 answers them on release 1.3's RTL and layout; the run record of rele
      - medium
      - Measured (``runs/bench_time_1_4.rst``): about four fifths of the simulated time is SPI at its 10 MHz maximum, and the cost of a simulated microsecond is set by six free-running clocks, 29% higher with the clock gates. The bench writes only the configuration that changed and ends waits that the lost events of a reset kept at their limit. New phases catch the two counter mutants that a run can reach; the rest are listed with their reasons.
      - sign-off's bench, coverage and mutants checks; ``tb/bench_time.py``; ``make bench-sweep``, ``bench-counters`` and ``bench-bound``
-     - open: 97 s in sign-off's own figure on a quiet machine (release 1.3's bench 92 s the same way), because the new dropped-hit phase takes 2.75 ms; listed in ``signoff/pending`` (row ``target:bench_time``). Four mutants stay listed there with their reasons
+     - open: 106 s in the closing run (``release_1_4``) and 97 s in sign-off's own figure on a quiet machine (release 1.3's bench 112 and 92 s), because the new dropped-hit phase takes 2.75 ms; listed in ``signoff/pending`` (row ``target:bench_time``). Four mutants stay listed there with their reasons
    * - V-1
      - The T-2 row said that the fill timing was not repeated on release 1.3, while the release record has the table measured on release 1.3's layout.
      - low

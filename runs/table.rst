@@ -58,6 +58,7 @@ region_1_1 [8]_       2026-12-24  uncommitted  groute    +0.597    0.000     +0.
 region_1_1_routed     2026-12-24  c153e27      droute    +0.534    0.000     +0.080    0         0            1,684,887 (55%)
 gated_1_3 [9]_        2026-12-24  uncommitted  droute    +0.493    0.000     +0.078    0         0            1,660,726 (55%)
 release_1_3           2026-12-24  6ef3d91      droute    +0.493    0.000     +0.078    0         0            1,660,726 (55%)
+release_1_4           2026-12-25  46380d4      droute    +0.493    0.000     +0.078    0         0            1,660,726 (55%)
 ====================  ==========  ===========  ========  ========  ========  ========  ========  ===========  ======================
 
 .. [1] The output link with ideal clocks. The figure without it was 0.000 ns.
@@ -90,7 +91,8 @@ the first closing run of release 1.2, which failed on a testbench fault. ``base_
 and ``release_1_2`` are the base and the ECO of release 1.2's closing run, which passed
 (``runs/release_1_2.rst``). The ``north_strip_*`` rows are the first trials of release 1.3,
 and the ``region_*`` and ``gated_1_3`` rows the trials that led to its flow. ``release_1_3`` is
-the closing run of release 1.3 (``runs/release_1_3.rst``); from ``region_1_1_routed`` on, the
+the closing run of release 1.3 (``runs/release_1_3.rst``), and ``release_1_4`` that of release
+1.4, whose layout is release 1.3's byte for byte (``runs/release_1_4.rst``); from ``region_1_1_routed`` on, the
 routed figures are the flow's own after its second repair, on parasitics read as sign-off
 reads them.
 The ECO routes only its changed nets
