@@ -41,6 +41,8 @@ Runs
 - CI dry run of ``.ci/run`` from a clean clone of 834b0af (build files equal to 46380d4's),
   empty ``HOME`` and a plain ``PATH``, at low priority beside the closing run: EXIT=0 in
   1,521 s. Its mutants check caught 29 of 30 and 17 of 20, with the four survivors below.
+  A second dry run from a clean clone of c83651f, after the recipe fix and the documents, on a
+  quiet machine: EXIT=0 in 1,495 s.
 
 The layout
 ----------
