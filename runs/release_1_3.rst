@@ -11,7 +11,7 @@ Runs
 ----
 
 - Closing run ``release_1_3``: ``make BUILD=build/final14 signoff SIGNOFF_OPTIONS=--record``
-  from an empty build folder in a clean clone of commit 6ef3d91, with ``../shared`` beside it.
+  from an empty build folder in a clean clone of commit 6ef3d91.
   SIGNOFF PASS, 30 passed, frozen, rebuilt, levels and record not applicable; the kit's extra DRC rules ran (drc 3 of 3, 6,780 s). The project's own checks and their failing cases then passed (scan trace and shift, four-state, monitor skew 0.616 ns slow, analog supply 1.82 and 1.81 mV, utilization 54.6%). ``--record`` wrote the 17 figures of ``runs/signoff.csv``.
 - Hand-off: ``make BUILD=build/final14 handoff handoff-check handoff-check-bad monitor-views
   monitor-views-bad`` on the same build. All pass: ports 0 mismatches, Liberty 96 figures within 0.01 ns of sign-off's, the SDC views timed afresh equal to sign-off's 12 slacks, the monitor's views 0 mismatches; each failing case was rejected.

@@ -10,7 +10,7 @@ Runs
 ----
 
 - Closing run ``release_1_4``: ``make BUILD=build/final16 signoff SIGNOFF_OPTIONS=--record``
-  from an empty build folder in a clean clone of commit 46380d4, with ``../shared`` beside it.
+  from an empty build folder in a clean clone of commit 46380d4.
   SIGNOFF PASS, 30 passed, frozen, rebuilt, levels and record not applicable; the kit's extra
   DRC rules ran (drc 3 of 3, 863 rules, 5,184 s). The bench's runs took 106 s in sign-off's
   figure. ``--record`` wrote ``runs/signoff.csv``. The project's own checks then passed: scan
