@@ -6,7 +6,7 @@ RTL_DIR ?= rtl
 RTL := $(filter-out %/tpmon.sv,$(sort $(wildcard $(RTL_DIR)/*.sv)))
 SDC := constraints/func.sdc
 MONITOR := $(wildcard views/tpmon/tpmon.lef views/tpmon/tpmon_*.lib)
-SETUP := flow/setup.tcl $(MONITOR)
+SETUP := flow/setup.tcl constraints/grade_160.sdc $(MONITOR)
 # Empty keeps the RTL's own EVENT_SLOTS.
 EVENT_SLOTS ?=
 export EVENT_SLOTS
@@ -266,12 +266,20 @@ equivalence: $(EQUIV_NETLIST) $(EQUIV_DIR)/inputs/reference.v
 # SIGN-OFF
 SIGNOFF_DIR := $(BUILD)/signoff
 CI_CHECKS ?= lock,design,bench,coverage,mutants
+CI_CHECKS_160 ?= lock,design,bench
 
 early: $(LAYOUT_PLACED)
 	$(SIGNOFF_RUN) signoff/$(TOP).toml --early $(LAYOUT_PLACE_DIR)/$(TOP).def --out $(SIGNOFF_DIR)/early
+	$(SIGNOFF_RUN) signoff/$(TOP)_160.toml --early $(LAYOUT_PLACE_DIR)/$(TOP).def --out $(SIGNOFF_DIR)/early_160
+
+# SPEED GRADES
+# One build is signed off at both grades: signoff/chervil_ctp.toml (137.5 MHz) and
+# signoff/chervil_ctp_160.toml (160 MHz), each with its own limits, design file and grade
+# constraints. Their bench runs clock the core at the grade's period.
 
 bench:
 	$(SIGNOFF_RUN) signoff/$(TOP).toml --only bench --out $(SIGNOFF_DIR)/bench
+	$(SIGNOFF_RUN) signoff/$(TOP)_160.toml --only bench --out $(SIGNOFF_DIR)/bench_160
 
 # SEED SWEEP
 # Every bench run at each seed of SWEEP_SEEDS (first:last), outside sign-off, on the same sources
@@ -325,13 +333,20 @@ forced-rate:
 # renews runs/signoff.csv.
 SIGNOFF_OPTIONS ?=
 
-# The project's own checks follow on the same layout, whatever the verdict, and the target
-# fails if either part does.
+# Both grades run side by side, each in its own folder (full for 137.5 MHz, full_160), and
+# their logs are printed when both have ended. The project's own checks follow on the same
+# layout, whatever the verdicts, and the target fails if any part does.
 signoff: $(SYNTH_DIR)/$(TOP).v $(ROUTE_DIR)/$(TOP).def $(GDS_DIR)/$(TOP).gds $(GDS_DIR)/$(TOP).odb \
   $(ROUTE_DIR)/scan_trees.rpt
-	$(SIGNOFF_RUN) signoff/$(TOP).toml -D build=$(BUILD) $(SIGNOFF_OPTIONS) --out $(SIGNOFF_DIR)/full; \
-	  verdict=$$?; $(MAKE) -k --no-print-directory checks checks-bad; checks=$$?; \
-	  test $$verdict -eq 0 -a $$checks -eq 0
+	@mkdir -p $(SIGNOFF_DIR)
+	$(SIGNOFF_RUN) signoff/$(TOP).toml -D build=$(BUILD) $(SIGNOFF_OPTIONS) --out $(SIGNOFF_DIR)/full \
+	  > $(SIGNOFF_DIR)/full.log 2>&1 & first=$$!; \
+	$(SIGNOFF_RUN) signoff/$(TOP)_160.toml -D build=$(BUILD) $(SIGNOFF_OPTIONS) --out $(SIGNOFF_DIR)/full_160 \
+	  > $(SIGNOFF_DIR)/full_160.log 2>&1 & second=$$!; \
+	wait $$first; verdict=$$?; wait $$second; verdict_160=$$?; \
+	cat $(SIGNOFF_DIR)/full.log $(SIGNOFF_DIR)/full_160.log; \
+	$(MAKE) -k --no-print-directory checks checks-bad; checks=$$?; \
+	test $$verdict -eq 0 -a $$verdict_160 -eq 0 -a $$checks -eq 0
 
 # CORRELATION
 # The flow's timing of the routed layout, extracted as sign-off extracts it, against the
@@ -351,8 +366,10 @@ correlation: $(ROUTE_DIR)/$(TOP).def
 
 # CONTINUOUS INTEGRATION
 # The steps run in this order, and the first failure stops the run.
+# The mutants and coverage run once, at 137.5 MHz, since both grades have one RTL.
 ci:
 	$(SIGNOFF_RUN) signoff/$(TOP).toml --only $(CI_CHECKS) --out $(SIGNOFF_DIR)/ci_bench
+	$(SIGNOFF_RUN) signoff/$(TOP)_160.toml --only $(CI_CHECKS_160) --out $(SIGNOFF_DIR)/ci_bench_160
 	$(MAKE) -j 1 synth $(if $(ECO),route,floorplan place) check-floorplan check-floorplan-bad equivalence early
 	$(MAKE) -j 1 scan-shift scan-shift-bad CHECK_DEF=$(if $(ECO),$(ROUTE_DIR),$(PLACE_DIR))/$(TOP).def
 	$(MAKE) -j 1 four-state four-state-bad

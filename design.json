@@ -115,6 +115,7 @@
   "flow": {
     "config": "Makefile",
     "sdc": [
+      "constraints/grade_160.sdc",
       "constraints/func.sdc"
     ]
   },

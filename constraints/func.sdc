@@ -1,5 +1,11 @@
+# The speed grade's values (clk_core's period and setup uncertainty, the crossing bound) come
+# from its grade file, grade_137.sdc or grade_160.sdc, which is read first.
+if {![info exists ::grade(max_delay)]} {
+    error "constraints: read a grade file (constraints/grade_*.sdc) before this one"
+}
+
 # CLOCKS
-create_clock -name clk_core -period 7.272 [get_ports clk_core]
+create_clock -name clk_core -period $::grade(clk_core_period) [get_ports clk_core]
 create_clock -name lnk_a_clk -period 10.0 [get_ports lnk_a_clk]
 create_clock -name lnk_b_clk -period 10.0 [get_ports lnk_b_clk]
 create_clock -name lnk_c_clk -period 10.0 [get_ports lnk_c_clk]
@@ -12,7 +18,7 @@ create_clock -name spi_sclk -period 100.0 [get_ports spi_sclk]
 create_generated_clock -name out_clk -source [get_ports clk_sys] -master_clock clk_sys \
     -divide_by 1 -invert [get_ports out_clk]
 
-set_clock_uncertainty -setup 0.218 [get_clocks clk_core]
+set_clock_uncertainty -setup $::grade(clk_core_setup_uncertainty) [get_clocks clk_core]
 set_clock_uncertainty -setup 0.3 [get_clocks {lnk_a_clk lnk_b_clk lnk_c_clk lnk_d_clk clk_sys out_clk}]
 set_clock_uncertainty -setup 3.0 [get_clocks spi_sclk]
 set_clock_uncertainty -hold 0.05 [all_clocks]
@@ -68,13 +74,13 @@ set_output_delay -clock spi_sclk -min 0.0 [get_ports spi_miso]
 # rst_n also reaches the scan bypass input of each synchronizer's mux, which case
 # analysis cuts off in this mode.
 set_input_delay -clock clk_core 0.0 [get_ports rst_n]
-set_max_delay 7.0 -ignore_clock_latency -from [get_ports rst_n] -to [all_registers -async_pins]
+set_max_delay $::grade(max_delay) -ignore_clock_latency -from [get_ports rst_n] -to [all_registers -async_pins]
 set_false_path -hold -from [get_ports rst_n]
 
 # irq is a level that the host samples at any time. Its setup check is replaced
 # by a bound on the delay from the status register through the pad.
 set_output_delay -clock clk_core 0.0 [get_ports irq]
-set_max_delay 7.0 -ignore_clock_latency -to [get_ports irq]
+set_max_delay $::grade(max_delay) -ignore_clock_latency -to [get_ports irq]
 
 # CLOCK DOMAIN CROSSINGS
 # The source clocks are asynchronous. Every path between them ends in a
@@ -91,14 +97,14 @@ set crossings {
     spi_sclk  clk_core    clk_core spi_sclk
 }
 foreach {launch capture} $crossings {
-    set_max_delay 7.0 -ignore_clock_latency -from [get_clocks $launch] -to [get_clocks $capture]
+    set_max_delay $::grade(max_delay) -ignore_clock_latency -from [get_clocks $launch] -to [get_clocks $capture]
     set_false_path -hold -from [get_clocks $launch] -to [get_clocks $capture]
 }
 
 # The scan chains join two more pairs of trees, each through a lockup latch into a scan data
 # pin, which counts only while shifting. Those paths get the same bound.
 foreach {launch capture} {lnk_a_clk spi_sclk spi_sclk clk_sys} {
-    set_max_delay 7.0 -ignore_clock_latency -from [get_clocks $launch] -to [get_clocks $capture]
+    set_max_delay $::grade(max_delay) -ignore_clock_latency -from [get_clocks $launch] -to [get_clocks $capture]
     set_false_path -hold -from [get_clocks $launch] -to [get_clocks $capture]
 }
 
@@ -108,14 +114,14 @@ foreach {launch capture} {lnk_a_clk spi_sclk spi_sclk clk_sys} {
 # are bounded like the other crossings and their hold is not timed. The bound
 # starts at the macro pins, which have neither arcs nor a clock.
 # The timer warns that these pins are not valid start points (STA-1554), but it
-# keeps them in both exceptions and times the paths against the 7.0 ns bound.
+# keeps them in both exceptions and times the paths against the grade's crossing bound.
 # The forms that it takes without a warning match no path (-through the pins,
 # -from the cell) or fail sign-off's check that no constraint helps (an input
 # delay on the pins), and without the lines the synchronizer's first stage is
 # timed in no mode.
 set monitor_outputs [get_pins {u_tpmon/ready u_tpmon/temp[*] u_tpmon/ro_count[*]}]
-set_max_delay 7.0 -ignore_clock_latency -from $monitor_outputs
+set_max_delay $::grade(max_delay) -ignore_clock_latency -from $monitor_outputs
 set_false_path -hold -from $monitor_outputs
 
 # The monitor samples start and ack asynchronously.
-set_max_delay 7.0 -ignore_clock_latency -through [get_pins {u_tpmon/start u_tpmon/ack}]
+set_max_delay $::grade(max_delay) -ignore_clock_latency -through [get_pins {u_tpmon/start u_tpmon/ack}]

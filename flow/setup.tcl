@@ -3,6 +3,16 @@ set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set project [file normalize [file dirname [info script]]/..]
 
+# SPEED GRADE
+# The layout is closed at the 160 MHz grade: the mode constraints read its clk_core period, setup
+# uncertainty and crossing bound from constraints/grade_160.sdc. A script that times the layout at
+# another grade names that grade's file in GRADE_SDC.
+if {[info exists ::env(GRADE_SDC)]} {
+  source $::env(GRADE_SDC)
+} else {
+  source $project/constraints/grade_160.sdc
+}
+
 # The technology, cell and pad views are the flow platform's, which sign-off reads too.
 set tech_lef $platform/lef/sg13g2_tech.lef
 set cell_lefs [list \
