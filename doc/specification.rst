@@ -100,7 +100,7 @@ Clocking
      - drives
    * - ``clk_core``
      - pad, north
-     - 137.5 MHz (7.272 ns)
+     - 137.5 MHz (7.272 ns) or 160 MHz (6.25 ns), by speed grade
      - link FIFO read sides, merge, cluster builder, classifier, estimator, output FIFO write side, registers, monitor interface
    * - ``lnk_a_clk`` .. ``lnk_d_clk``
      - forwarded by each front end
@@ -119,13 +119,38 @@ Clocking
      - up to 10 MHz
      - SPI slave
 
+One die is sold in two speed grades of ``clk_core``. Both are signed off on the same layout, which is closed at 160 MHz. Each grade has its own sign-off configuration, and its own design description whose ``clk_core`` period the testbench takes. The constraints are one set of mode files that read the grade's three values from its grade file.
+
+.. list-table:: Speed grades
+   :header-rows: 1
+   :widths: 16 16 20 16 32
+
+   * - grade
+     - ``clk_core`` period
+     - ``clk_core`` setup uncertainty
+     - crossing bound
+     - configuration, grade constraints
+   * - 137.5 MHz
+     - 7.272 ns
+     - 0.218 ns
+     - 7.0 ns
+     - ``signoff/chervil_ctp.toml``, ``constraints/grade_137.sdc``
+   * - 160 MHz
+     - 6.25 ns
+     - 0.188 ns
+     - 6.0 ns
+     - ``signoff/chervil_ctp_160.toml``, ``constraints/grade_160.sdc``
+
+The crossing bound caps every ``set_max_delay`` in both modes: the crossings, ``rst_n`` to the registers' clears, ``irq`` and the monitor's pins.
+Every other clock, and the shift mode's 40 ns ``clk_core``, is the same in both grades.
+
 All source clocks are asynchronous to each other. The five 100 MHz clocks come from separate oscillators, so their phases slide against each other and against ``clk_core``, and the testbench draws each one's period and phase for every run.
 The chip has two modes:
 
 - ``func``: ``scan_mode`` and ``scan_en`` low, every domain on its own clock.
 - ``shift``: ``scan_mode`` high, every domain on ``clk_core`` at 25 MHz (40 ns). ``scan_en`` is a tester input like the others and is left free, so shift (``scan_en`` high) and capture (``scan_en`` low) are timed in the same constraint set. Every pin follows the tester timeplate (see Scan timeplate).
 
-Setup uncertainty is 3% of each period (0.218 ns on ``clk_core``, 0.3 ns on the 100 MHz clocks, 3.0 ns on ``spi_sclk``, 1.2 ns in ``shift``) and hold uncertainty is 50 ps.
+Setup uncertainty is 3% of each period (0.218 ns on ``clk_core`` at 137.5 MHz and 0.188 ns at 160 MHz, 0.3 ns on the 100 MHz clocks, 3.0 ns on ``spi_sclk``, 1.2 ns in ``shift``) and hold uncertainty is 50 ps.
 Timing is signed at slow (1.08 V, 125 C) with 5% OCV, and hold also at fast.
 
 Clock structure:
@@ -172,7 +197,7 @@ The SPI domain has no synchronizer. With ``scan_mode`` high every domain reset c
    * - ``rst_n`` and soft resets
      - reset synchronizers
 
-Every path between asynchronous clocks is bounded by 7.0 ns, below one core period, so the bits of one pointer arrive within one capture cycle of each other. Hold is not timed on these paths.
+Every path between asynchronous clocks is bounded by the grade's crossing bound (7.0 ns at 137.5 MHz, 6.0 ns at 160 MHz), below one core period, so the bits of one pointer arrive within one capture cycle of each other. Hold is not timed on these paths.
 
 Data path
 ---------
@@ -467,8 +492,8 @@ The sustained workload reads it.
 Throughput
 ----------
 
-- Links: four links of one word per four 100 MHz cycles deliver 4 x 25 Mwords/s = 100 Mwords/s. The merge pops one word per core cycle, 137.5 Mpops/s, so it runs at 100 / 137.5 = 73% load when every word is a hit.
-- Cluster builder: one hit per core cycle, the same 137.5 Mhits/s.
+- Links: four links of one word per four 100 MHz cycles deliver 4 x 25 Mwords/s = 100 Mwords/s. The merge pops one word per core cycle, 137.5 Mpops/s at 137.5 MHz and 160 Mpops/s at 160 MHz, so it runs at 73% or 63% load when every word is a hit. A decision loop that took two core cycles would accept only 80 M decisions a second at 160 MHz, and the link FIFOs would then overflow within about 50 us, so every loop of the merge and the cluster builder closes in one cycle.
+- Cluster builder: one hit per core cycle, the same 137.5 or 160 Mhits/s.
 - Estimator: one event per core cycle.
 - Output link: four words per event at 100 MHz give 25 Mevents/s. At 100 Mhits/s the workload must keep its mean hits per event above 100 / 25 = 4, counting every hit of a slot including late hits and hits of windows that close without an event.
 - Reorder stage: it holds the hits whose raw time lies within the skew spread (largest minus smallest skew) behind S, so its mean occupancy is the hit rate times the spread. At 100 Mhits/s a 10 ns spread holds one hit on average, against 8 entries.
@@ -695,7 +720,7 @@ SRAM read and hold
 
 The SRAM Liberty gives a clock-to-output of 5.0 to 5.6 ns at slow and an input hold of 0.85 to 1.0 ns on address and data.
 
-- Read, balanced clocks: 7.272 ns - 0.218 ns uncertainty - 5.6 ns x 1.05 (OCV) = 1.17 ns for the wire and the setup of the capture register.
+- Read, balanced clocks: 7.272 ns - 0.218 ns uncertainty - 5.6 ns x 1.05 (OCV) = 1.17 ns for the wire and the setup of the capture register at 137.5 MHz, and 6.25 - 0.188 - 5.88 = 0.18 ns at 160 MHz. At 160 MHz every read therefore depends on the lead below.
 - Write, balanced clocks: a register launches its data about 0.33 ns after the clock, against a hold of up to 1.0 ns plus 0.05 ns uncertainty, so hold fails by 0.57 to 0.72 ns.
 - With every macro clocked 0.8 ns early, input hold has 0.33 + 0.8 - 1.0 - 0.05 = 0.08 ns to 0.23 ns before OCV on the clock branches, and the read path has 1.17 + 0.8 = 1.97 ns to a register placed at the macro's pins.
 - Macro inputs pay the lead in setup, which leaves about 6.2 ns from a register to a macro input at 0.8 ns, and about 4.9 ns at the largest lead of release 1.3 (2.1 ns). Their setup requirement is small.
@@ -707,7 +732,8 @@ These figures rest on the kit's SRAM Liberty and are checked on every macro pin 
 Register paths
 ~~~~~~~~~~~~~~
 
-A register-to-register path in the core has 7.272 - 0.218 - about 0.45 ns (clock-to-output and setup at slow) = about 6.6 ns.
+A register-to-register path in the core has 7.272 - 0.218 - about 0.45 ns (clock-to-output and setup at slow) = about 6.6 ns at 137.5 MHz.
+At 160 MHz it has 6.25 - 0.188 (uncertainty) - 0.343 (scan flop setup at slow) - about 0.38 (clock-to-output) = about 5.34 ns, which is the budget for every stage of the layout closed at that grade.
 Long paths are split in the RTL, not left to synthesis, which is why the lane sum, the reciprocal and the product each take several stages.
 
 Link input window
@@ -787,7 +813,7 @@ In the first pass ``spi_miso`` and ``out_clk`` launched on the falling edge at 2
 Crossings and monitor skew
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-- Crossing paths are bounded by 7.0 ns, less than the 7.272 ns core period, so every bit of a Gray pointer or a held word is captured within one cycle of the others.
+- Crossing paths are bounded by the grade's crossing bound, 7.0 ns at 137.5 MHz and 6.0 ns at 160 MHz, less than the core period (7.272 or 6.25 ns), so every bit of a Gray pointer or a held word is captured within one cycle of the others.
 - Monitor data is stable 20 ns before ``ready`` rises at the macro. With no data bit arriving more than 5 ns after ``ready`` at the capture registers, the data is settled 15 ns before ``ready`` reaches its synchronizer, and the capture comes at least one core period after that.
 - The data is captured on the edge that raises ``ack``, and the monitor changes it only after it has seen ``ack``, so the capture has no hold exposure.
 
