@@ -30,6 +30,7 @@
     "rtl/ctp_sram_2p_256x32.sv",
     "rtl/ctp_sync.sv",
     "rtl/tpmon.sv",
+    "rtl/ctp_reset_stage.sv",
     "rtl/chervil_ctp.sv"
   ],
   "inc": [],

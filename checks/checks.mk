@@ -15,10 +15,12 @@ define need
 endef
 
 .PHONY: checks checks-bad scan-shift scan-shift-bad four-state four-state-bad monitor-skew \
-  monitor-skew-bad analog-supply analog-supply-bad utilization utilization-bad bench-bound bench-bound-bad
+  monitor-skew-bad analog-supply analog-supply-bad utilization utilization-bad bench-bound bench-bound-bad \
+  reset-depth reset-depth-bad
 
-checks: scan-shift four-state monitor-skew analog-supply utilization bench-bound
-checks-bad: scan-shift-bad four-state-bad monitor-skew-bad analog-supply-bad utilization-bad bench-bound-bad
+checks: scan-shift four-state monitor-skew analog-supply utilization bench-bound reset-depth
+checks-bad: scan-shift-bad four-state-bad monitor-skew-bad analog-supply-bad utilization-bad bench-bound-bad \
+  reset-depth-bad
 
 # Runs a check on a bad input and passes only when the check ran and judged it a failure.
 define expect_failure
@@ -179,3 +181,22 @@ $(CHECKS_DIR)/bad/shrunk_core.def: tests/cases/bad_inputs.py
 
 utilization-bad: $(CHECKS_DIR)/bad/shrunk_core.def
 	$(call expect_failure,utilization,CHECK_DEF=$<)
+
+# RESET DEPTH
+# Reads the synthesized netlist rather than the routed database, since the depth is set by the RTL.
+# The bad input takes the estimator's stage out of its region, so that region is cleared straight
+# from the synchronizer, one register shallower than the others.
+RESET_DEPTH_NETLIST ?= $(BUILD)/synth/$(TOP).v
+
+reset-depth:
+	@mkdir -p $(CHECKS_DIR)
+	$(call need,$(RESET_DEPTH_NETLIST),reset_depth)
+	python3 checks/reset_depth.py $(RESET_DEPTH_NETLIST) --report $(CHECKS_DIR)/reset_depth.tsv
+
+$(CHECKS_DIR)/bad/shallow_region.v: $(BUILD)/synth/$(TOP).v
+	@mkdir -p $(@D)
+	sed 's/\.A0(\\u_rst_core_pipe_estimate\.stage_reg )/.A0(\\u_rst_core_pipe.stage2_reg )/' $< > $@
+	@test $$(grep -c 'A0(\\u_rst_core_pipe\.stage2_reg )' $@) -eq 2 || { echo "reset_depth_bad: no estimator stage to move"; rm -f $@; exit 1; }
+
+reset-depth-bad: $(CHECKS_DIR)/bad/shallow_region.v
+	$(call expect_failure,reset-depth,RESET_DEPTH_NETLIST=$< CHECKS_DIR=$(CHECKS_DIR)/bad)

@@ -559,7 +559,7 @@ Resets
 ------
 
 ``rst_n`` is asynchronous and active low.
-Each clock domain has its own reset synchronizer with asynchronous assertion and a two-stage release.
+Each clock domain has its own reset synchronizer with asynchronous assertion and a two-stage release. In the core a register stage per region follows each synchronizer, so the core leaves reset on the third ``clk_core`` edge.
 The soft reset bits in ``CTRL`` reset their domains while they are 1.
 
 .. list-table:: What each reset does alone
@@ -596,7 +596,7 @@ With ``scan_mode`` high every domain's reset comes from ``rst_n`` alone, and the
      - reason
    * - ``rst_n``
      - 200 ns
-     - The assertion is asynchronous, and release plus the far side's detection of a FIFO's out-of-reset flag take at most 50 ns on a 100 MHz domain. 200 ns covers the reset tree and four times that handshake. ``rst_n`` may rise only while ``spi_cs_n`` is high, because the SPI domain has no synchronizer.
+     - The assertion is asynchronous, and release plus the far side's detection of a FIFO's out-of-reset flag take at most 59.1 ns at 137.5 MHz (55.0 ns at 160 MHz). 200 ns covers the reset tree and more than three times that handshake. ``rst_n`` may rise only while ``spi_cs_n`` is high, because the SPI domain has no synchronizer.
    * - ``CTRL`` soft reset bits
      - 1 us
      - The far side of each FIFO must see the out-of-reset flag low (three of its cycles, at most 30 ns) before the near side leaves reset. 1 us is 100 link cycles. A bit set in one SPI write frame and cleared in another is held for at least one frame, 5.6 us at 10 MHz.

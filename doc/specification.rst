@@ -162,16 +162,7 @@ Clock structure:
 - Every SRAM clock pin is reached ahead of the registers around it. The clock tree script aims at 0.8 ns by design (see SRAM read and hold below); in release 1.3 sign-off measures leads of 0.76 to 2.10 ns at slow, the largest at the output FIFO's write port (``runs/release_1_3.rst``).
 - Clock gates are ``ctp_clock_gate`` wrappers around ``sg13g2_slgcp_1`` with the test enable on ``scan_en``. They gate the slot registers, the pipeline stages on their valid bits, the link word assemblers, the FIFO output registers and the register file.
 
-Each domain has a ``ctp_reset_sync`` (asynchronous assertion, two-stage release).
-The core has two, ``u_rst_core_regs`` (``rst_n`` only) for the registers, the SPI crossing and the monitor interface, and ``u_rst_core_pipe`` (``rst_n`` and the core soft reset) for the data path.
-Each domain's soft reset request is a register of its own in the core domain, clocked by ``clk_core`` and cleared by ``u_rst_core_regs``:
-
-- ``soft_reset_core_reg`` takes ``CTRL.core_reset``.
-- ``soft_reset_link_reg[3:0]`` takes each link's ``CTRL.link_reset`` bit or ``CTRL.core_reset``.
-- ``soft_reset_sys_reg`` takes ``CTRL.out_reset`` or ``CTRL.core_reset``.
-
-A soft reset therefore asserts and releases one ``clk_core`` cycle after the ``CTRL`` write that changes it.
-Each synchronizer's asynchronous input then depends on ``rst_n``, one register and the static ``scan_mode``, so a write that sets one reset bit and clears another cannot glitch it.
+Each domain has a ``ctp_reset_sync`` (asynchronous assertion, two-stage release), and the core resets reach their registers through one register stage per region (see Resets).
 The SPI domain has no synchronizer. With ``scan_mode`` high every domain reset comes straight from ``rst_n``, and the soft reset requests are gated off.
 
 .. list-table:: Clock domain crossings
@@ -198,6 +189,110 @@ The SPI domain has no synchronizer. With ``scan_mode`` high every domain reset c
      - reset synchronizers
 
 Every path between asynchronous clocks is bounded by the grade's crossing bound (7.0 ns at 137.5 MHz, 6.0 ns at 160 MHz), below one core period, so the bits of one pointer arrive within one capture cycle of each other. Hold is not timed on these paths.
+
+Resets
+~~~~~~
+
+The core has two reset synchronizers on ``clk_core``:
+
+- ``u_rst_core_regs`` takes ``rst_n`` only. It clears the register file with its SPI crossing, the monitor interface and the soft reset requests.
+- ``u_rst_core_pipe`` takes ``rst_n`` and the core soft reset. It clears the data path from the link FIFOs' read sides to the output FIFO's write side.
+
+Below each of them, one ``ctp_reset_stage`` drives each region.
+A stage is a flip-flop on ``clk_core`` that the synchronizer's output clears and loads, followed by a scan bypass mux like the synchronizer's.
+A reset therefore still asserts asynchronously, and every register of one reset leaves reset on the same edge, one cycle after the synchronizer.
+Each stage drives a compact group of registers, so no recovery path has to cross the die from the synchronizer.
+Release 1.4 drove 1,035 reset pins from ``u_rst_core_pipe`` through one tree, whose repair buffers in series took 5.9 ns to the estimator's event word and failed recovery at 160 MHz.
+
+.. list-table:: Core reset regions (registers with a reset in the synthesized netlist, ``EVENT_SLOTS`` = 4)
+   :header-rows: 1
+   :widths: 30 50 20
+
+   * - stage
+     - clears
+     - registers
+   * - ``u_rst_core_regs_regs``
+     - ``u_regs``, the soft reset requests
+     - 861
+   * - ``u_rst_core_regs_monitor``
+     - ``u_monitor_if``
+     - 70
+   * - ``u_rst_core_pipe_fifo_a`` .. ``_d``
+     - read side of each link FIFO
+     - 73 each
+   * - ``u_rst_core_pipe_merge``
+     - ``u_merge`` with the reorder stage
+     - 304
+   * - ``u_rst_core_pipe_cluster``
+     - ``u_cluster``, ``u_classify``
+     - 288
+   * - ``u_rst_core_pipe_estimate``
+     - ``u_estimate``
+     - 94
+   * - ``u_rst_core_pipe_out_fifo``
+     - write side of ``u_out_fifo``
+     - 57
+
+The classifier has only its two valid bits on a reset and sits between the cluster builder and the estimator, so it shares the cluster builder's stage.
+Every stage of one reset has a depth of exactly one register, which the project's reset depth check (``make reset-depth``) confirms on the synthesized netlist.
+
+Each domain's soft reset request is a register of its own in the core domain, clocked by ``clk_core`` and cleared through ``u_rst_core_regs``:
+
+- ``soft_reset_core_reg`` takes ``CTRL.core_reset``.
+- ``soft_reset_link_reg[3:0]`` takes each link's ``CTRL.link_reset`` bit or ``CTRL.core_reset``.
+- ``soft_reset_sys_reg`` takes ``CTRL.out_reset`` or ``CTRL.core_reset``.
+
+A soft reset request therefore changes one ``clk_core`` cycle after the ``CTRL`` write that changes it.
+Each synchronizer's asynchronous input then depends on ``rst_n``, one register and the static ``scan_mode``, so a write that sets one reset bit and clears another cannot glitch it.
+
+Reset release
+~~~~~~~~~~~~~
+
+Edge 1 is the first ``clk_core`` edge at which a core synchronizer samples its clear high.
+
+.. list-table:: Core release, in ``clk_core`` edges
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - event
+     - after ``rst_n`` rises
+     - after ``CTRL.core_reset`` clears
+   * - ``CTRL`` register written
+     -
+     - W
+   * - ``soft_reset_core_reg`` falls
+     -
+     - W + 1
+   * - synchronizer stages rise
+     - 1 and 2
+     - W + 2 and W + 3
+   * - region stages rise, registers leave reset
+     - 3
+     - W + 4
+   * - first register update, core out-of-reset flags rise
+     - 4
+     - W + 5
+
+At 137.5 MHz the core flags rise at most 4 x 7.272 = 29.1 ns after ``rst_n``, and at 160 MHz at most 25.0 ns.
+The soft reset count is exact, because ``soft_reset_core_reg`` and the synchronizer share ``clk_core`` and the path between them is timed for recovery.
+The link and system domains still release on the second edge of their own clock and raise their flags on the third, at most 30 ns after ``rst_n`` or after their request falls.
+
+The two core resets need not leave reset together, and after ``rst_n`` they can leave it a cycle apart, since each synchronizer samples ``rst_n`` for itself.
+In the gap each sees only the other's reset values, which are also the values of the first cycles after both have left reset:
+
+- The data path starts with ``CTRL.run`` at 0 and the links enabled. It only leaves idle on a ``CTRL`` write, which comes from an SPI frame at least 2.4 us later, and its link FIFOs stay empty until the link writers have seen the core side's flags.
+- Table requests also need an SPI frame, and the register file refuses them while ``CTRL.core_reset`` is 1.
+- The register file's counters, sticky flags and ``STATUS.idle`` see no pulse and every unit empty until the data path leaves reset.
+
+The register file and the monitor interface share ``u_rst_core_regs``, so their handshake starts from reset on one edge.
+
+The soft core reset releases the data path alone for the same reasons.
+
+Each FIFO side has an out-of-reset flag (``write_alive_reg`` and ``read_alive_reg`` in a link FIFO, ``wr_alive_reg`` and ``rd_alive_reg`` in the output FIFO), cleared with that side's pointers by the same region stage, so a flag and its pointers drop together.
+A flag rises on the first edge after its side leaves reset.
+The other side takes it through a two-stage synchronizer and starts writing or reading on the third edge of its own clock after the rise, while its pointers follow one register later.
+After ``rst_n`` the slowest handshake is a link writer, or the output FIFO's reader, waiting for the core side's flag. It takes 29.1 ns and then 30 ns, 59.1 ns in all at 137.5 MHz (55.0 ns at 160 MHz).
+The core side sees a link or system flag at most 30 ns and three core cycles (21.8 ns) after ``rst_n``, 51.8 ns in all.
 
 Data path
 ---------
@@ -832,10 +927,15 @@ Reset handshakes
 
 The minimum reset lengths in the interface specification follow from these times:
 
-- Assertion is asynchronous in every domain and reaches every flip-flop through the reset tree within a few ns.
-- Release takes two cycles of the domain's own clock (at most 20 ns on a 100 MHz domain).
+- Assertion is asynchronous in every domain. In the core it passes the synchronizer's clear, one region stage's clear and that region's tree, a few ns in all.
+- Release takes two cycles of the domain's own clock in the link and system domains (at most 20 ns) and three in the core (at most 21.8 ns at 137.5 MHz and 18.75 ns at 160 MHz), the third for the region stages.
 - A FIFO side sees the other side's out-of-reset flag change through two synchronizer stages, and its pointer one register later, so three cycles of its own clock (at most 30 ns) after the change.
-- A domain whose clock is stopped enters reset at once but leaves it only after two edges of its clock, and until then the other side of its FIFO stays empty.
+- A domain whose clock is stopped enters reset at once but leaves it only after two edges of its clock (three in the core), and until then the other side of its FIFO stays empty.
+
+The region stages leave both minimum lengths as they were:
+
+- ``rst_n`` clears both sides of every FIFO at once, flag synchronizers included, so no flag has to cross while it is low. A short pulse is stretched in the core, because a cleared synchronizer keeps its region stages low until the third edge after ``rst_n`` rises, so every core register sees at least two ``clk_core`` cycles of reset. The slowest release and flag handshake after ``rst_n`` takes 59.1 ns at 137.5 MHz (see Reset release), against 51.8 ns without the stages. The 200 ns minimum covers the reset tree and more than three such handshakes.
+- With ``CTRL.link_reset`` or ``CTRL.out_reset`` the core is the far side of the FIFO and stays out of reset, so it sees the flag drop within three ``clk_core`` cycles (21.8 ns at 137.5 MHz) as before. ``CTRL.core_reset`` resets both sides of all five FIFOs at once, and the data path leaves reset on the third edge after ``soft_reset_core_reg`` falls. The 1 us minimum (100 link cycles) covers both with a wide margin.
 
 RTL freeze and die outline
 --------------------------

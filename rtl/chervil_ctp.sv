@@ -200,6 +200,16 @@ module chervil_ctp #(
   logic       soft_out_reset;
   logic       rst_n_core_regs;
   logic       rst_n_core_pipe;
+  logic       rst_n_regs;
+  logic       rst_n_monitor;
+  logic       rst_n_fifo_a;
+  logic       rst_n_fifo_b;
+  logic       rst_n_fifo_c;
+  logic       rst_n_fifo_d;
+  logic       rst_n_merge;
+  logic       rst_n_cluster;             // cluster builder and classifier
+  logic       rst_n_estimate;
+  logic       rst_n_out_fifo;
   logic       rst_n_lnk_a;
   logic       rst_n_lnk_b;
   logic       rst_n_lnk_c;
@@ -209,8 +219,8 @@ module chervil_ctp #(
   // SOFT RESET REQUESTS
   // Each domain's request is a flop of its own, so that a CTRL write which sets one
   // reset bit and clears another cannot glitch the clear of a synchronizer.
-  always_ff @(posedge clk_core_pad or negedge rst_n_core_regs) begin
-    if (!rst_n_core_regs) begin
+  always_ff @(posedge clk_core_pad or negedge rst_n_regs) begin
+    if (!rst_n_regs) begin
       soft_reset_core_reg <= 1'b0;
       soft_reset_link_reg <= '0;
       soft_reset_sys_reg <= 1'b0;
@@ -233,6 +243,20 @@ module chervil_ctp #(
   ctp_reset_sync u_rst_lnk_c (.clk(clk_lnk_c), .rst_n_in(rst_n_pad && !soft_link_reset[2]), .rst_n_pad(rst_n_pad), .scan_mode(scan_mode_pad), .rst_n_out(rst_n_lnk_c));
   ctp_reset_sync u_rst_lnk_d (.clk(clk_lnk_d), .rst_n_in(rst_n_pad && !soft_link_reset[3]), .rst_n_pad(rst_n_pad), .scan_mode(scan_mode_pad), .rst_n_out(rst_n_lnk_d));
   ctp_reset_sync u_rst_sys (.clk(clk_sys_tree), .rst_n_in(rst_n_pad && !soft_out_reset), .rst_n_pad(rst_n_pad), .scan_mode(scan_mode_pad), .rst_n_out(rst_n_sys));
+
+  // CORE RESET STAGES
+  // One stage per region, so that each recovery path starts next to the registers it clears.
+  // Every stage of a core reset has the same depth, so its registers still leave reset together.
+  ctp_reset_stage u_rst_core_regs_regs (.clk(clk_core_pad), .rst_n_in(rst_n_core_regs), .rst_n_pad(rst_n_pad), .scan_mode(scan_mode_pad), .rst_n_out(rst_n_regs));
+  ctp_reset_stage u_rst_core_regs_monitor (.clk(clk_core_pad), .rst_n_in(rst_n_core_regs), .rst_n_pad(rst_n_pad), .scan_mode(scan_mode_pad), .rst_n_out(rst_n_monitor));
+  ctp_reset_stage u_rst_core_pipe_fifo_a (.clk(clk_core_pad), .rst_n_in(rst_n_core_pipe), .rst_n_pad(rst_n_pad), .scan_mode(scan_mode_pad), .rst_n_out(rst_n_fifo_a));
+  ctp_reset_stage u_rst_core_pipe_fifo_b (.clk(clk_core_pad), .rst_n_in(rst_n_core_pipe), .rst_n_pad(rst_n_pad), .scan_mode(scan_mode_pad), .rst_n_out(rst_n_fifo_b));
+  ctp_reset_stage u_rst_core_pipe_fifo_c (.clk(clk_core_pad), .rst_n_in(rst_n_core_pipe), .rst_n_pad(rst_n_pad), .scan_mode(scan_mode_pad), .rst_n_out(rst_n_fifo_c));
+  ctp_reset_stage u_rst_core_pipe_fifo_d (.clk(clk_core_pad), .rst_n_in(rst_n_core_pipe), .rst_n_pad(rst_n_pad), .scan_mode(scan_mode_pad), .rst_n_out(rst_n_fifo_d));
+  ctp_reset_stage u_rst_core_pipe_merge (.clk(clk_core_pad), .rst_n_in(rst_n_core_pipe), .rst_n_pad(rst_n_pad), .scan_mode(scan_mode_pad), .rst_n_out(rst_n_merge));
+  ctp_reset_stage u_rst_core_pipe_cluster (.clk(clk_core_pad), .rst_n_in(rst_n_core_pipe), .rst_n_pad(rst_n_pad), .scan_mode(scan_mode_pad), .rst_n_out(rst_n_cluster));
+  ctp_reset_stage u_rst_core_pipe_estimate (.clk(clk_core_pad), .rst_n_in(rst_n_core_pipe), .rst_n_pad(rst_n_pad), .scan_mode(scan_mode_pad), .rst_n_out(rst_n_estimate));
+  ctp_reset_stage u_rst_core_pipe_out_fifo (.clk(clk_core_pad), .rst_n_in(rst_n_core_pipe), .rst_n_pad(rst_n_pad), .scan_mode(scan_mode_pad), .rst_n_out(rst_n_out_fifo));
 
   // LINK RECEIVERS
   logic        lnk_a_wr_en;
@@ -296,7 +320,7 @@ module chervil_ctp #(
     .wr_en       (lnk_a_wr_en),
     .wr_data     (lnk_a_wr_data),
     .clk         (clk_core_pad),
-    .rd_rst_n    (rst_n_core_pipe),
+    .rd_rst_n    (rst_n_fifo_a),
     .rd_valid    (link_valid[0]),
     .rd_data     (link_data[31:0]),
     .rd_ready    (link_ready[0]),
@@ -310,7 +334,7 @@ module chervil_ctp #(
     .wr_en       (lnk_b_wr_en),
     .wr_data     (lnk_b_wr_data),
     .clk         (clk_core_pad),
-    .rd_rst_n    (rst_n_core_pipe),
+    .rd_rst_n    (rst_n_fifo_b),
     .rd_valid    (link_valid[1]),
     .rd_data     (link_data[63:32]),
     .rd_ready    (link_ready[1]),
@@ -324,7 +348,7 @@ module chervil_ctp #(
     .wr_en       (lnk_c_wr_en),
     .wr_data     (lnk_c_wr_data),
     .clk         (clk_core_pad),
-    .rd_rst_n    (rst_n_core_pipe),
+    .rd_rst_n    (rst_n_fifo_c),
     .rd_valid    (link_valid[2]),
     .rd_data     (link_data[95:64]),
     .rd_ready    (link_ready[2]),
@@ -338,7 +362,7 @@ module chervil_ctp #(
     .wr_en       (lnk_d_wr_en),
     .wr_data     (lnk_d_wr_data),
     .clk         (clk_core_pad),
-    .rd_rst_n    (rst_n_core_pipe),
+    .rd_rst_n    (rst_n_fifo_d),
     .rd_valid    (link_valid[3]),
     .rd_data     (link_data[127:96]),
     .rd_ready    (link_ready[3]),
@@ -395,7 +419,7 @@ module chervil_ctp #(
     .REORDER_DEPTH (REORDER_DEPTH)
   ) u_merge (
     .clk              (clk_core_pad),
-    .rst_n            (rst_n_core_pipe),
+    .rst_n            (rst_n_merge),
     .scan_en          (scan_en_pad),
     .link_valid       (link_valid),
     .link_data        (link_data),
@@ -445,7 +469,7 @@ module chervil_ctp #(
     .EVENT_SLOTS (EVENT_SLOTS)
   ) u_cluster (
     .clk            (clk_core_pad),
-    .rst_n          (rst_n_core_pipe),
+    .rst_n          (rst_n_cluster),
     .scan_en        (scan_en_pad),
     .hit_valid      (hit_valid),
     .hit_channel    (hit_channel),
@@ -496,7 +520,7 @@ module chervil_ctp #(
 
   ctp_classify u_classify (
     .clk            (clk_core_pad),
-    .rst_n          (rst_n_core_pipe),
+    .rst_n          (rst_n_cluster),
     .scan_en        (scan_en_pad),
     .cycle_count    (cycle_count),
     .close_valid    (close_valid),
@@ -541,7 +565,7 @@ module chervil_ctp #(
 
   ctp_estimate u_estimate (
     .clk            (clk_core_pad),
-    .rst_n          (rst_n_core_pipe),
+    .rst_n          (rst_n_estimate),
     .scan_en        (scan_en_pad),
     .cycle_count    (cycle_count),
     .cls_valid      (cls_valid),
@@ -581,7 +605,7 @@ module chervil_ctp #(
 
   ctp_out_fifo u_out_fifo (
     .clk      (clk_core_pad),
-    .wr_rst_n (rst_n_core_pipe),
+    .wr_rst_n (rst_n_out_fifo),
     .wr_en    (event_valid),
     .wr_data  (event_word),
     .free     (out_free),
@@ -676,7 +700,7 @@ module chervil_ctp #(
 
   ctp_monitor_if u_monitor_if (
     .clk            (clk_core_pad),
-    .rst_n          (rst_n_core_regs),
+    .rst_n          (rst_n_monitor),
     .scan_en        (scan_en_pad),
     .tpmon_start    (tpmon_start),
     .tpmon_ack      (tpmon_ack),
@@ -696,7 +720,7 @@ module chervil_ctp #(
   // REGISTER FILE
   ctp_regs u_regs (
     .clk                (clk_core_pad),
-    .rst_n              (rst_n_core_regs),
+    .rst_n              (rst_n_regs),
     .scan_en            (scan_en_pad),
     .req_toggle         (req_toggle),
     .req_write          (req_write),

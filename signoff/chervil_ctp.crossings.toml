@@ -59,7 +59,7 @@ scheme = "reset"
 modes = ["func"]
 from = ["rst_n", "soft_reset_link_reg", "soft_reset_sys_reg"]
 to = ["u_rst_*.stage1_reg", "u_rst_*.stage2_reg"]
-reason = "rst_n and the soft reset registers, which follow the CTRL bits link_reset, out_reset and core_reset, reach each domain only through that domain's reset synchronizer, which asserts asynchronously and releases after two edges of the domain clock."
+reason = "rst_n and the soft reset registers, which follow the CTRL bits link_reset, out_reset and core_reset, reach each domain only through that domain's reset synchronizer, which asserts asynchronously and releases after two edges of the domain clock. In the core each synchronizer then clears and loads one clk_core stage per region (u_rst_core_regs_* and u_rst_core_pipe_*). The raw reset does not reach those stages, so they are no crossing, and the core asserts asynchronously and releases on the third edge."
 
 [[crossing]]
 scheme = "other"
