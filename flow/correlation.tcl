@@ -23,13 +23,15 @@ set file [open $out_dir/worst.rpt w]
 foreach {delay corner} {max slow min slow max fast min fast} {
   puts $file "worst $delay $corner [format %.3f [lindex [slack_summary $delay $corner] 0]]"
 }
+# The search returns the worst path of each path group, in the groups' order, and the link
+# inputs fall into four groups (one per link clock), so the worst is taken over all of them.
 proc group_slack {delay corner from to} {
   set args [list -path_delay $delay -corner $corner]
   if {$from ne ""} { lappend args -from [get_ports $from] }
   if {$to ne ""} { lappend args -to [get_ports $to] }
-  set path [lindex [find_timing_paths {*}$args] 0]
-  if {$path eq ""} { return "" }
-  format %.3f [get_property $path slack]
+  set slacks [lmap path [find_timing_paths {*}$args] { get_property $path slack }]
+  if {![llength $slacks]} { return "" }
+  format %.3f [tcl::mathfunc::min {*}$slacks]
 }
 if {$mode eq "func"} {
   set groups {
