@@ -2,6 +2,8 @@
 SYNTH_VERSION := $(shell gatesyn --version 2>&1 | head -1)
 SYNTH_RUN = gatesyn tools/synth.tcl
 SYNTH_REF = gatesyn ref --threads 4
+# Its warning for a constraint line that it could not apply.
+SYNTH_SDC_FAULTS = \[SDC-002\]
 
 # PLACE AND ROUTE
 PNR_VERSION := $(shell laypnr -version 2>&1 | head -1)
