@@ -6,7 +6,9 @@ RTL_DIR ?= rtl
 RTL := $(filter-out %/tpmon.sv,$(sort $(wildcard $(RTL_DIR)/*.sv)))
 SDC := constraints/func.sdc
 MONITOR := $(wildcard views/tpmon/tpmon.lef views/tpmon/tpmon_*.lib)
-SETUP := flow/setup.tcl constraints/grade_160.sdc $(MONITOR)
+# The layout is closed at the 160 MHz grade.
+GRADE_SDC := constraints/grade_160.sdc
+SETUP := flow/setup.tcl $(GRADE_SDC) $(MONITOR)
 # Empty keeps the RTL's own EVENT_SLOTS.
 EVENT_SLOTS ?=
 export EVENT_SLOTS
@@ -36,15 +38,22 @@ define stamp
 endef
 
 # SYNTHESIS
+# Synthesis reads a single constraints file, in which the grade's values must stand ahead of
+# the mode's lines, so it gets a run-time copy of both. A constraint line that it could not
+# apply stops the stage, since it would otherwise build for area alone.
 SYNTH_INPUTS := $(RTL) $(SDC) tools/synth.tcl $(SETUP)
-SYNTH_COMMAND = $(SYNTH_RUN) $(SYNTH_DIR) $(SDC) $(RTL)
+SYNTH_SDC := $(SYNTH_DIR)/constraints.sdc
+SYNTH_COMMAND = $(SYNTH_RUN) $(SYNTH_DIR) $(SYNTH_SDC) $(RTL)
 
 $(SYNTH_DIR)/inputs.sha: FORCE
 	$(call stamp,$(SYNTH_INPUTS),$(SYNTH_COMMAND) $(SYNTH_VERSION) $(EVENT_SLOTS))
 
 $(SYNTH_DIR)/$(TOP).v: $(SYNTH_DIR)/inputs.sha
 	rm -rf $(SYNTH_DIR)/stages
+	cat $(GRADE_SDC) $(SDC) > $(SYNTH_SDC)
 	$(SYNTH_COMMAND) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
+	@if grep -E '$(SYNTH_SDC_FAULTS)' $(SYNTH_DIR)/synth.log; then \
+	  echo "synthesis: constraint lines above were not applied"; rm -f $@; exit 1; fi
 	@grep -E 'cells|registers|area|slack' $(SYNTH_DIR)/synth.log | grep -v '^Warning' | tail -8
 
 synth: $(SYNTH_DIR)/$(TOP).v
