@@ -124,14 +124,21 @@ bench-bound-bad:
 	  BOUND_DIR=$(CHECKS_DIR)/bad/bench_bound_alive_sync_reset BOUND_TESTS=dr08_soft_resets)
 
 # MONITOR SKEW
-# SIGNOFF_SPEF names sign-off's parasitics folder where a full run has left one.
+# The skew is the difference of two arrivals in one session, so neither the grade's period
+# nor its crossing bound enters it, and the 5 ns limit holds at both grades. The check reads
+# the 160 MHz grade file, as the flow does. SIGNOFF_SPEF names the parasitics folder of that
+# grade's sign-off run where one exists.
 MONITOR_DIR = $(CHECKS_DIR)/monitor_skew
-SIGNOFF_SPEF ?= $(wildcard $(BUILD)/signoff/full/parasitics)
+MONITOR_GRADE ?= 160
+MONITOR_RUN = $(BUILD)/signoff/$(if $(filter 137,$(MONITOR_GRADE)),full,full_$(MONITOR_GRADE))
+SIGNOFF_SPEF ?= $(wildcard $(MONITOR_RUN)/parasitics)
 
 monitor-skew:
 	@mkdir -p $(MONITOR_DIR)
 	$(call need,$(CHECK_DEF),monitor_skew)
-	DEF=$(CHECK_DEF) OUT_DIR=$(MONITOR_DIR) SPEF_DIR=$(SIGNOFF_SPEF) $(CHECK_OPENROAD) checks/monitor_skew.tcl \
+	$(call need,constraints/grade_$(MONITOR_GRADE).sdc,monitor_skew)
+	DEF=$(CHECK_DEF) OUT_DIR=$(MONITOR_DIR) SPEF_DIR=$(SIGNOFF_SPEF) GRADE_SDC=constraints/grade_$(MONITOR_GRADE).sdc \
+	  $(CHECK_OPENROAD) checks/monitor_skew.tcl \
 	  > $(MONITOR_DIR)/monitor_skew.log 2>&1; status=$$?; \
 	  grep -E '^monitor_skew:|^Error' $(MONITOR_DIR)/monitor_skew.log; \
 	  grep -q '^monitor_skew: worst.* PASS$$' $(MONITOR_DIR)/monitor_skew.log && exit $$status || exit 1

@@ -95,7 +95,7 @@ foreach corner {slow fast} {
 close $report
 
 set status [expr {$failed ? "FAIL" : "PASS"}]
-puts "monitor_skew: worst data after ready, [join $summary {, }], limit $limit ns, $status"
+puts "monitor_skew: worst data after ready, [join $summary {, }], limit $limit ns, $::grade(name) MHz constraints, $status"
 if {$failed} {
   exit 1
 }

@@ -171,7 +171,8 @@ Hand-off views
 
 ``make handoff BUILD=build/NAME`` writes the views into ``$(BUILD)/handoff`` from the routed
 layout and from the database and GDS that sign-off read. No hand-off target rebuilds the
-layout, so the build must have been routed, streamed and signed off first.
+layout, so the build must have been routed, streamed and signed off first, at both speed
+grades.
 
 .. list-table::
    :header-rows: 1
@@ -186,27 +187,65 @@ layout, so the build must have been routed, streamed and signed off first.
    * - LEF abstract
      - ``chervil_ctp.lef``
      - the routed database
-   * - Liberty, slow, typical and fast
-     - ``chervil_ctp_slow_1p08V_125C.lib``, ``chervil_ctp_typ_1p20V_25C.lib``,
-       ``chervil_ctp_fast_1p32V_m40C.lib``
-     - the routed database, the parasitics of each corner and the func constraints without
-       driving cells
+   * - Liberty, slow, typical and fast, per grade
+     - ``chervil_ctp_<grade>_slow_1p08V_125C.lib``, ``chervil_ctp_<grade>_typ_1p20V_25C.lib``,
+       ``chervil_ctp_<grade>_fast_1p32V_m40C.lib``
+     - the routed database, the parasitics of each corner and the grade's func constraints
+       without driving cells
    * - netlist without and with supply pins
      - ``chervil_ctp.v``, ``chervil_ctp.pg.v``
      - the database that sign-off read
    * - SPEF per corner
      - ``chervil_ctp_<corner>.spef``
      - the database that sign-off read
-   * - SDC with propagated clocks, per mode
-     - ``chervil_ctp_func.sdc``, ``chervil_ctp_shift.sdc``
-     - the constraints of each mode on the routed database
+   * - SDC with propagated clocks, per mode and grade
+     - ``chervil_ctp_func_<grade>.sdc``, ``chervil_ctp_shift_<grade>.sdc``
+     - the grade's constraints of each mode on the routed database
+
+Speed grades
+~~~~~~~~~~~~
+
+One layout is signed off at two grades of the core clock, 137.5 MHz and 160 MHz (the
+specification, Clocking). The grades differ only in the period and setup uncertainty of
+``clk_core`` and in the bound on crossings, asynchronous inputs and the monitor's pins, so
+the layout views serve both. The timing and constraint views are written once for each
+grade, which their names carry as ``137`` or ``160``. An integrator takes the Liberty and SDC
+views of the grade at which the part will run, with the shared views.
+
+.. list-table:: Views by speed grade
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - view
+     - 137.5 MHz
+     - 160 MHz
+   * - GDS, LEF abstract, both netlists, SPEF per corner
+     - shared
+     - shared
+   * - Liberty per corner
+     - ``chervil_ctp_137_<corner>.lib``
+     - ``chervil_ctp_160_<corner>.lib``
+   * - SDC per mode
+     - ``chervil_ctp_func_137.sdc``, ``chervil_ctp_shift_137.sdc``
+     - ``chervil_ctp_func_160.sdc``, ``chervil_ctp_shift_160.sdc``
+   * - sign-off run that the views are checked against
+     - ``$(BUILD)/signoff/full``
+     - ``$(BUILD)/signoff/full_160``
+
+The Liberty views of the two grades have the same port arcs. They differ in the minimum
+period of ``clk_core``, which includes the grade's setup uncertainty. The shift SDC views
+differ only in the bound on the monitor's pins (7.0 and 6.0 ns).
 
 Hand-off checks
 ~~~~~~~~~~~~~~~
 
 This table lists the check that each view is compared against. Each check exits non-zero on
-a fault or when it cannot run, and each has a failing case that was seen to fail. The status
-is that on ``build/final14`` (run ``release_1_3``).
+a fault or when it cannot run, and each has a failing case that was seen to fail. The timing
+and constraints checks run once for each grade, each against the sign-off run of that grade
+(``make handoff-timing-160``, for example), and ``make handoff-check-bad`` also requires the
+137.5 MHz SDC views to fail against the 160 MHz run. These checks compare figures, so they pass
+whether or not the grade's slack is met. The status is that on ``build/final14`` (run
+``release_1_3``), before the second grade.
 
 .. list-table:: Hand-off checks
    :header-rows: 1

@@ -13,6 +13,8 @@ SCAN_INPUTS = ["lnk_a_data[0]", "lnk_a_data[1]", "lnk_b_data[0]", "lnk_b_data[1]
 BOARD_CLOCKS = ["clk_core", "lnk_a_clk", "lnk_b_clk", "lnk_c_clk", "lnk_d_clk", "clk_sys", "spi_sclk"]
 SECTIONS = ["clocks", "link_inputs", "output_link", "spi", "scan_timeplate", "scan_chains", "scan_lockups",
             "scan_ports", "supplies", "ir_drop", "sources"]
+LAYOUT_SECTIONS = ["scan_chains", "scan_lockups"]
+GRADE_MARK = "\x00grade\x00"
 BUFFERS = re.compile(r"^sg13g2_(buf_|dlygate|inv_)")
 
 
@@ -153,10 +155,12 @@ def frequency(period):
 
 # SECTIONS
 class Sheet:
-    def __init__(self, args):
-        self.reports = Reports(args.signoff)
+    def __init__(self, args, grade, signoff, limits):
+        self.reports = Reports(signoff)
         self.build = args.build
         self.run = args.run
+        self.grade = grade
+        self.limits = limits
         self.args = args
         self.warnings = []
         self.corners = self.find_corners()
@@ -176,7 +180,7 @@ class Sheet:
         return corners
 
     def label(self, *parts):
-        return f"run {self.run} ({self.build}), " + ", ".join(parts)
+        return f"run {self.run} ({self.build}), {GRADE_MARK}, " + ", ".join(parts)
 
     def constraints(self, mode, role="slow"):
         key = (mode, role)
@@ -300,11 +304,11 @@ class Sheet:
         return lines
 
     def load(self):
-        limits = tomllib.loads(self.reports.note(self.args.limits).read_text())
+        limits = tomllib.loads(self.reports.note(self.limits).read_text())
         for port in limits.get("timing", {}).get("port", []):
             if "load_ff" in port and port.get("name") == "*":
                 return f"{port['load_ff'] / 1000:g} pF"
-        raise Missing(f"{self.args.limits}: no load_ff for every port")
+        raise Missing(f"{self.limits}: no load_ff for every port")
 
     # SPI
     def spi(self):
@@ -369,7 +373,7 @@ class Sheet:
 
     # SCAN
     def scan_timeplate(self):
-        limits = tomllib.loads(self.reports.note(self.args.limits).read_text())
+        limits = tomllib.loads(self.reports.note(self.limits).read_text())
         plate_period = plate_inputs = plate_outputs = None
         for clock in limits.get("timing", {}).get("clock", []):
             if "shift" in clock.get("modes", []):
@@ -379,7 +383,7 @@ class Sheet:
                 plate_inputs = port.get("input_ns")
                 plate_outputs = port.get("output_ns")
         if plate_period is None or plate_inputs is None or plate_outputs is None:
-            raise Missing(f"{self.args.limits}: no shift-mode clock period and port budgets")
+            raise Missing(f"{self.limits}: no shift-mode clock period and port budgets")
 
         shift, path = self.constraints("shift")
         clock = shift["clocks"].get("clk_core")
@@ -414,8 +418,8 @@ class Sheet:
         same = (period == plate_period and tuple(run_inputs) == tuple(plate_inputs)
                 and tuple(run_outputs) == tuple(plate_outputs))
         if not same:
-            message = (f"run {self.run} was timed with a shift-mode budget other than the timeplate, so its "
-                       "scan margins below are against its own constraints")
+            message = (f"run {self.run} was timed at the {self.grade} MHz grade with a shift-mode budget other than "
+                       "the timeplate, so its scan margins below are against its own constraints")
             self.warnings.append(message)
             lines += ["", f"Note that {message}."]
         return lines
@@ -693,10 +697,79 @@ class Sheet:
         return table(f"Static IR drop at the sustained workload, {self.label('typical corner')}",
                      ["net", "drop (mV)", "drop (%)", "limit of the check", "worst point (um)"], rows, [10, 12, 12, 16, 50])
 
-    def sources(self):
-        lines = ["The figures above were read from these files:", ""]
-        lines += [f"- ``{path}``" for path in self.reports.read]
-        return lines
+    def layout_digest(self):
+        inputs = self.report().get("inputs", {})
+        digests = {value for name, value in inputs.items() if name.endswith("gds/chervil_ctp.odb")}
+        if len(digests) != 1:
+            raise Missing(f"{self.reports.signoff / 'report.json'}: no single layout database among its inputs")
+        return digests.pop()
+
+
+# GRADES
+def read_table(lines):
+    """The text before and after the one table of a block, and the table's title, widths and rows."""
+    starts = [index for index, line in enumerate(lines) if line.startswith(".. list-table:: ")]
+    if len(starts) != 1 or not lines[starts[0] + 2].startswith("   :widths: "):
+        return None
+    start = starts[0]
+    rows = []
+    index = start + 4
+    while index < len(lines) and lines[index].startswith(("   * - ", "     - ")):
+        if lines[index].startswith("   * - "):
+            rows.append([])
+        rows[-1].append(lines[index][7:])
+        index += 1
+    widths = [int(value) for value in lines[start + 2].split()[1:]]
+    return lines[:start], lines[start][len(".. list-table:: "):], widths, rows, lines[index:]
+
+
+def unmark(lines, grade):
+    return [line.replace(GRADE_MARK, grade) for line in lines]
+
+
+def merge_grades(sheets, blocks):
+    """One block for all grades. Rows that differ are given once for each grade, in a table with a
+    grade column. Where the text around the tables differs, each grade keeps its own block."""
+    if all(block == blocks[0] for block in blocks):
+        return unmark(blocks[0], "both grades")
+    tables = [read_table(block) for block in blocks]
+
+    def frame(parsed):
+        before, title, widths, rows, after = parsed
+        return before, title, widths, rows[0], len(rows), after
+
+    if None in tables or any(frame(parsed) != frame(tables[0]) for parsed in tables):
+        lines = []
+        for sheet, block in zip(sheets, blocks):
+            lines += unmark(block, f"{sheet.grade} MHz grade") + [""]
+        return lines[:-1]
+    before, title, widths, rows, after = tables[0]
+    merged = []
+    for index in range(1, len(rows)):
+        versions = [parsed[3][index] for parsed in tables]
+        if all(version == versions[0] for version in versions):
+            merged.append(["both"] + versions[0])
+        else:
+            merged += [[f"{sheet.grade} MHz"] + version for sheet, version in zip(sheets, versions)]
+    lines = before + table(title, ["grade"] + rows[0], merged, [8] + widths) + after
+    return unmark(lines, "both grades")
+
+
+def write_blocks(sheets):
+    digests = {sheet.layout_digest() for sheet in sheets}
+    if len(digests) != 1:
+        raise Missing("the sign-off runs of the grades read different layout databases")
+    blocks = {}
+    for name in SECTIONS[:-1]:
+        if name in LAYOUT_SECTIONS:
+            blocks[name] = unmark(getattr(sheets[0], name)(), "both grades")
+        else:
+            blocks[name] = merge_grades(sheets, [getattr(sheet, name)() for sheet in sheets])
+    read = []
+    for sheet in sheets:
+        read += [path for path in sheet.reports.read if path not in read]
+    blocks["sources"] = ["The figures above were read from these files:", ""] + [f"- ``{path}``" for path in read]
+    return blocks
 
 
 # DOCUMENT
@@ -732,18 +805,18 @@ def fill(document, blocks):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--build", required=True)
-    parser.add_argument("--signoff", required=True)
+    parser.add_argument("--grade", nargs=3, action="append", required=True, metavar=("MHZ", "SIGNOFF", "LIMITS"),
+                        help="a speed grade, its sign-off run and its limits; the first grade's run gives the layout")
     parser.add_argument("--run", required=True)
     parser.add_argument("--scan-trace", required=True)
     parser.add_argument("--layout", required=True)
-    parser.add_argument("--limits", required=True)
     parser.add_argument("--doc", required=True)
     parser.add_argument("--out")
     args = parser.parse_args()
 
     try:
-        sheet = Sheet(args)
-        blocks = {name: getattr(sheet, name)() for name in SECTIONS}
+        sheets = [Sheet(args, grade, signoff, limits) for grade, signoff, limits in args.grade]
+        blocks = write_blocks(sheets)
         document = fill(Path(args.doc).read_text(), blocks)
     except (Missing, OSError) as error:
         print(f"board_timing: {error}", file=sys.stderr)
@@ -754,9 +827,11 @@ def main():
     temporary = out.with_name(out.name + ".new")
     temporary.write_text(document)
     os.replace(temporary, out)
-    for warning in sheet.warnings:
-        print(f"board_timing: note: {warning}")
-    print(f"board_timing: {len(blocks)} tables from run {args.run} written to {out}, PASS")
+    for sheet in sheets:
+        for warning in sheet.warnings:
+            print(f"board_timing: note: {warning}")
+    grades = " and ".join(f"{sheet.grade} MHz" for sheet in sheets)
+    print(f"board_timing: {len(blocks)} tables from run {args.run} at {grades} written to {out}, PASS")
     return 0
 
 

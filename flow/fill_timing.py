@@ -12,6 +12,7 @@ import klayout.db as db
 PROJECT = Path(__file__).resolve().parent.parent
 TOP = "chervil_ctp"
 MODES = {"func": "constraints/func.sdc", "shift": "constraints/shift.sdc"}
+GRADES = {"137": ("full", "137.5"), "160": ("full_160", "160")}
 CORNERS = ["slow_1p08V_125C", "typ_1p20V_25C", "fast_1p32V_m40C"]
 VARIANTS = ["bare", "filled"]
 
@@ -81,8 +82,8 @@ def endpoints(report):
     return slacks
 
 
-def signoff_worst(build, mode, corner):
-    facts = build / "signoff" / "full" / "timing" / mode / corner / "sta.tsv"
+def signoff_worst(build, grade, mode, corner):
+    facts = build / "signoff" / GRADES[grade][0] / "timing" / mode / corner / "sta.tsv"
     if not facts.is_file():
         return None, None
     found = {}
@@ -125,8 +126,11 @@ def main():
     parser = argparse.ArgumentParser(description="Setup and hold with the metal fill in the extraction.")
     parser.add_argument("build", type=Path, help="build folder with gds/filled.gds and gds/chervil_ctp.odb")
     parser.add_argument("--out", type=Path, default=Path("/var/cache/chervil/fill_timing"))
+    parser.add_argument("--grade", choices=sorted(GRADES), default="160",
+                        help="the speed grade whose constraints and sign-off run are compared")
     parser.add_argument("--jobs", type=int, default=4)
     arguments = parser.parse_args()
+    grade = arguments.grade
     build = arguments.build.resolve()
     out = arguments.out.resolve() / build.name
     out.mkdir(parents=True, exist_ok=True)
@@ -148,38 +152,39 @@ def main():
     usage = {name: (seconds, memory) for name, seconds, memory in run_sessions(sessions, 2)}
 
     # TIMING
+    # The mode files need their grade file first, which setup.tcl reads from GRADE_SDC.
     sessions = []
     for variant in VARIANTS:
         for mode, sdc in MODES.items():
             for corner in CORNERS:
-                folder = out / variant / mode / corner
+                folder = out / variant / grade / mode / corner
                 folder.mkdir(parents=True, exist_ok=True)
                 env = {"FILL_STEP": "timing", "OUT_DIR": str(folder), "LAYOUT_DB": str(layout_db),
                        "SPEF": str(out / variant / f"{corner}.spef"), "CORNER": corner,
-                       "SDC": str(PROJECT / sdc)}
+                       "SDC": str(PROJECT / sdc), "GRADE_SDC": str(PROJECT / f"constraints/grade_{grade}.sdc")}
                 sessions.append((f"timing {variant} {mode} {corner}", env, folder / "sta.log"))
     for name, seconds, memory in run_sessions(sessions, arguments.jobs):
         usage[name] = (seconds, memory)
 
     # SUMMARY
-    lines = ["Worst slack (ns)", ""]
+    lines = [f"Worst slack (ns), {GRADES[grade][1]} MHz grade", ""]
     header = f"{'mode':6} {'corner':16} {'check':6} {'sign-off':>9} {'no fill':>9} {'fill':>9} {'change':>9}"
     lines += [header, "-" * len(header)]
     for mode in MODES:
         for corner in CORNERS:
-            bare = worst(out / "bare" / mode / corner / "sta.log")
-            filled = worst(out / "filled" / mode / corner / "sta.log")
-            reference = signoff_worst(build, mode, corner)
+            bare = worst(out / "bare" / grade / mode / corner / "sta.log")
+            filled = worst(out / "filled" / grade / mode / corner / "sta.log")
+            reference = signoff_worst(build, grade, mode, corner)
             for side, check in enumerate(["setup", "hold"]):
                 lines.append(f"{mode:6} {corner:16} {check:6} {cell(reference[side], 9)} {cell(bare[side], 9)} "
                              f"{cell(filled[side], 9)} {cell(filled[side] - bare[side], 9)}")
 
-    lines += ["", "Worst endpoints (ns): slack without fill, with fill, change", ""]
+    lines += ["", f"Worst endpoints (ns), {GRADES[grade][1]} MHz grade: slack without fill, with fill, change", ""]
     for mode in MODES:
         for corner in CORNERS:
             for check in ["setup", "hold"]:
-                bare = endpoints(out / "bare" / mode / corner / f"{check}_ends.rpt")
-                filled = endpoints(out / "filled" / mode / corner / f"{check}_ends.rpt")
+                bare = endpoints(out / "bare" / grade / mode / corner / f"{check}_ends.rpt")
+                filled = endpoints(out / "filled" / grade / mode / corner / f"{check}_ends.rpt")
                 common = sorted(set(bare) & set(filled), key=lambda end: bare[end])[:3]
                 changes = [filled[end] - bare[end] for end in set(bare) & set(filled)]
                 lines.append(f"{mode} {corner} {check}: {len(changes)} endpoints in both lists, change "
@@ -200,7 +205,7 @@ def main():
                                                 for point in (1, 10, 50, 90, 99, 100))]
     shown = []
     for report in ["setup.rpt", "hold.rpt"]:
-        for net in path_nets(out / "bare" / "func" / "slow_1p08V_125C" / report):
+        for net in path_nets(out / "bare" / grade / "func" / "slow_1p08V_125C" / report):
             if net in bare_caps and net not in shown:
                 shown.append(net)
     largest = sorted(nets, key=lambda net: filled_caps[net] - bare_caps[net], reverse=True)[:5]
@@ -214,7 +219,7 @@ def main():
         lines.append(f"    {name:40} {seconds:6.0f} s {memory:5.1f} GB")
     lines.append(f"    {'total':40} {time.time() - started:6.0f} s")
     summary = "\n".join(lines) + "\n"
-    (out / "summary.txt").write_text(summary)
+    (out / f"summary_{grade}.txt").write_text(summary)
     print(summary, end="")
 
 

@@ -9,29 +9,45 @@ HANDOFF_PYTHON = PYTHONDONTWRITEBYTECODE=1 python3
 HANDOFF_ROUTED_DB = $(BUILD)/route/$(TOP).odb
 HANDOFF_SIGNOFF_DB = $(BUILD)/gds/$(TOP).odb
 HANDOFF_LAYOUT_GDS = $(BUILD)/gds/$(TOP).gds
-HANDOFF_SIGNOFF_RUN = $(BUILD)/signoff/full
 HANDOFF_TECH = $(FLOW_HOME)/platforms/ihp-sg13g2
 HANDOFF_MONITOR := views/tpmon/tpmon.lef $(foreach corner,slow typ fast,views/tpmon/tpmon_$(corner).lib)
 
+# SPEED GRADES
+# The layout, its parasitics and netlists serve both grades. The timing and constraint views
+# are written once for each grade from its grade file, and carry the grade in their names
+# (137 for 137.5 MHz, 160). Each grade's views are checked against its own sign-off run.
+HANDOFF_GRADES := 137 160
+HANDOFF_RUN_137 = $(BUILD)/signoff/full
+HANDOFF_RUN_160 = $(BUILD)/signoff/full_160
+
 HANDOFF_GDS = $(HANDOFF_DIR)/$(TOP).gds
 HANDOFF_LEF = $(HANDOFF_DIR)/$(TOP).lef
-HANDOFF_LIBS = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(TOP)_$(corner).lib)
 HANDOFF_SPEFS = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(TOP)_$(corner).spef)
 HANDOFF_NETLISTS = $(HANDOFF_DIR)/$(TOP).v $(HANDOFF_DIR)/$(TOP).pg.v
-HANDOFF_SDCS = $(HANDOFF_DIR)/$(TOP)_func.sdc $(HANDOFF_DIR)/$(TOP)_shift.sdc
+handoff_libs = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(TOP)_$(1)_$(corner).lib)
+handoff_sdcs = $(foreach mode,func shift,$(HANDOFF_DIR)/$(TOP)_$(mode)_$(1).sdc)
+HANDOFF_LIBS = $(foreach grade,$(HANDOFF_GRADES),$(call handoff_libs,$(grade)))
+HANDOFF_SDCS = $(foreach grade,$(HANDOFF_GRADES),$(call handoff_sdcs,$(grade)))
 HANDOFF_VIEWS = $(HANDOFF_GDS) $(HANDOFF_LEF) $(HANDOFF_LIBS) $(HANDOFF_SPEFS) $(HANDOFF_NETLISTS) $(HANDOFF_SDCS)
 
 .PHONY: handoff handoff-check handoff-check-bad handoff-ports handoff-timing handoff-constraints monitor-views \
-  monitor-views-bad
+  monitor-views-bad $(foreach grade,$(HANDOFF_GRADES),handoff-timing-$(grade) handoff-constraints-$(grade))
+
+# Views named before the grades, left by an earlier hand-off in the same folder, are removed
+# so that neither grade's integrator takes them.
+HANDOFF_UNGRADED = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(TOP)_$(corner).lib) \
+  $(HANDOFF_DIR)/$(TOP)_func.sdc $(HANDOFF_DIR)/$(TOP)_shift.sdc
 
 handoff: $(HANDOFF_VIEWS)
+	rm -f $(HANDOFF_UNGRADED)
 	@ls -l $(HANDOFF_VIEWS)
 
 # INPUTS
 # The views follow the content of the layout, the constraints, the monitor's views and
 # these scripts, whatever their dates.
 HANDOFF_INPUTS = $(HANDOFF_ROUTED_DB) $(HANDOFF_SIGNOFF_DB) $(HANDOFF_LAYOUT_GDS) constraints/func.sdc \
-  constraints/shift.sdc flow/setup.tcl $(HANDOFF_MONITOR)
+  constraints/shift.sdc $(foreach grade,$(HANDOFF_GRADES),constraints/grade_$(grade).sdc) flow/setup.tcl \
+  $(HANDOFF_MONITOR)
 
 # The sign-off database and the GDS must have been written from the routed layout.
 $(HANDOFF_WORK)/inputs.sha: FORCE
@@ -52,16 +68,26 @@ $(HANDOFF_SPEFS) &: $(HANDOFF_WORK)/inputs.sha flow/handoff/parasitics.tcl flow/
 	@grep '^parasitics:' $(HANDOFF_WORK)/parasitics.log
 
 # TIMING MODELS
-# One session a corner, each from a run-time copy of the func SDC without driving cells.
-$(HANDOFF_WORK)/func_model.sdc: constraints/func.sdc $(HANDOFF_WORK)/inputs.sha
-	sed '/^[[:space:]]*set_driving_cell[[:space:]]/d' $< > $@
+# One session a grade and corner, each from a run-time copy of the func SDC without driving
+# cells. The copy starts with its grade file, because the mode file stops without one.
+$(HANDOFF_WORK)/func_model_%.sdc: constraints/grade_%.sdc constraints/func.sdc $(HANDOFF_WORK)/inputs.sha
+	cat $< > $@
+	sed '/^[[:space:]]*set_driving_cell[[:space:]]/d' constraints/func.sdc >> $@
 	@! grep -n set_driving_cell $@
 
-$(HANDOFF_DIR)/$(TOP)_%.lib: $(HANDOFF_DIR)/$(TOP)_%.spef $(HANDOFF_WORK)/func_model.sdc flow/handoff/liberty.tcl \
-    flow/handoff/corners.tcl
-	CORNER=$* ROUTED_DB=$(HANDOFF_ROUTED_DB) SDC=$(HANDOFF_WORK)/func_model.sdc SPEF=$< OUT=$@ \
-	  $(PNR_RUN) flow/handoff/liberty.tcl > $(HANDOFF_WORK)/liberty_$*.log 2>&1 \
-	  || { tail -20 $(HANDOFF_WORK)/liberty_$*.log; exit 1; }
+define handoff_liberty
+	GRADE_SDC=constraints/grade_$(1).sdc CORNER=$(2) ROUTED_DB=$(HANDOFF_ROUTED_DB) \
+	  SDC=$(HANDOFF_WORK)/func_model_$(1).sdc SPEF=$< OUT=$@ $(PNR_RUN) flow/handoff/liberty.tcl > $(3) 2>&1 \
+	  || { tail -20 $(3); exit 1; }
+endef
+
+$(call handoff_libs,137): $(HANDOFF_DIR)/$(TOP)_137_%.lib: $(HANDOFF_DIR)/$(TOP)_%.spef \
+    $(HANDOFF_WORK)/func_model_137.sdc flow/handoff/liberty.tcl flow/handoff/corners.tcl
+	$(call handoff_liberty,137,$*,$(HANDOFF_WORK)/liberty_137_$*.log)
+
+$(call handoff_libs,160): $(HANDOFF_DIR)/$(TOP)_160_%.lib: $(HANDOFF_DIR)/$(TOP)_%.spef \
+    $(HANDOFF_WORK)/func_model_160.sdc flow/handoff/liberty.tcl flow/handoff/corners.tcl
+	$(call handoff_liberty,160,$*,$(HANDOFF_WORK)/liberty_160_$*.log)
 
 # NETLISTS
 $(HANDOFF_NETLISTS) &: $(HANDOFF_WORK)/inputs.sha flow/handoff/netlist.tcl
@@ -70,9 +96,11 @@ $(HANDOFF_NETLISTS) &: $(HANDOFF_WORK)/inputs.sha flow/handoff/netlist.tcl
 	@grep '^netlist:' $(HANDOFF_WORK)/netlist.log
 
 # CONSTRAINTS
-$(HANDOFF_SDCS) &: $(HANDOFF_WORK)/inputs.sha flow/handoff/constraints.tcl flow/handoff/corners.tcl
-	ROUTED_DB=$(HANDOFF_ROUTED_DB) OUT_DIR=$(HANDOFF_DIR) $(PNR_RUN) flow/handoff/constraints.tcl \
-	  > $(HANDOFF_WORK)/constraints.log 2>&1 || { tail -20 $(HANDOFF_WORK)/constraints.log; exit 1; }
+# Both modes of one grade come from one session.
+$(HANDOFF_DIR)/$(TOP)_func_%.sdc $(HANDOFF_DIR)/$(TOP)_shift_%.sdc: constraints/grade_%.sdc $(HANDOFF_WORK)/inputs.sha \
+    flow/handoff/constraints.tcl flow/handoff/corners.tcl
+	GRADE_SDC=$< ROUTED_DB=$(HANDOFF_ROUTED_DB) OUT_DIR=$(HANDOFF_DIR) $(PNR_RUN) flow/handoff/constraints.tcl \
+	  > $(HANDOFF_WORK)/constraints_$*.log 2>&1 || { tail -20 $(HANDOFF_WORK)/constraints_$*.log; exit 1; }
 
 # ABSTRACT
 $(HANDOFF_LEF): $(HANDOFF_WORK)/inputs.sha flow/handoff/abstract.tcl
@@ -95,16 +123,19 @@ define handoff_expect_failure
 endef
 
 HANDOFF_PORTS = $(HANDOFF_PYTHON) flow/handoff/check_ports.py --pads flow/pads.tcl
-HANDOFF_TIMING = $(HANDOFF_PYTHON) flow/handoff/check_timing.py --sdc constraints/func.sdc --signoff $(HANDOFF_SIGNOFF_RUN) \
+# The timing check reads the derates and the board load from the grade's copy of the func SDC.
+HANDOFF_TIMING = $(HANDOFF_PYTHON) flow/handoff/check_timing.py \
   $(foreach corner,$(HANDOFF_CORNERS),--spef $(corner)=$(HANDOFF_DIR)/$(TOP)_$(corner).spef)
-HANDOFF_LIB_ARGS = $(foreach corner,$(HANDOFF_CORNERS),--liberty $(corner)=$(HANDOFF_DIR)/$(TOP)_$(corner).lib)
+handoff_lib_args = $(foreach corner,$(HANDOFF_CORNERS),--liberty $(corner)=$(HANDOFF_DIR)/$(TOP)_$(1)_$(corner).lib)
 
 # Each mode and corner is timed in a session of its own on one thread, four at a time.
-HANDOFF_CONSTRAINTS = $(HANDOFF_PYTHON) flow/handoff/check_constraints.py --signoff $(HANDOFF_SIGNOFF_RUN) \
-  --netlist $(HANDOFF_DIR)/$(TOP).v $(foreach corner,$(HANDOFF_CORNERS),--spef $(corner)=$(HANDOFF_DIR)/$(TOP)_$(corner).spef) \
-  --jobs 4
+HANDOFF_CONSTRAINTS = $(HANDOFF_PYTHON) flow/handoff/check_constraints.py --netlist $(HANDOFF_DIR)/$(TOP).v \
+  $(foreach corner,$(HANDOFF_CORNERS),--spef $(corner)=$(HANDOFF_DIR)/$(TOP)_$(corner).spef) --jobs 4
+handoff_sdc_args = $(foreach mode,func shift,--sdc $(mode)=$(HANDOFF_DIR)/$(TOP)_$(mode)_$(1).sdc)
 
 handoff-check: handoff-ports handoff-timing handoff-constraints
+handoff-timing: $(foreach grade,$(HANDOFF_GRADES),handoff-timing-$(grade))
+handoff-constraints: $(foreach grade,$(HANDOFF_GRADES),handoff-constraints-$(grade))
 
 handoff-ports: $(HANDOFF_LEF) $(HANDOFF_LIBS) $(HANDOFF_NETLISTS)
 	@mkdir -p $(HANDOFF_CHECKS)
@@ -112,41 +143,62 @@ handoff-ports: $(HANDOFF_LEF) $(HANDOFF_LIBS) $(HANDOFF_NETLISTS)
 	  $(foreach netlist,$(HANDOFF_NETLISTS),--netlist $(netlist)) > $(HANDOFF_CHECKS)/ports.rpt; \
 	  status=$$?; cat $(HANDOFF_CHECKS)/ports.rpt; exit $$status
 
-handoff-timing: $(HANDOFF_LIBS) $(HANDOFF_SPEFS)
+$(foreach grade,$(HANDOFF_GRADES),handoff-timing-$(grade)): handoff-timing-%: $(HANDOFF_SPEFS) \
+    $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(TOP)_%_$(corner).lib) $(HANDOFF_WORK)/func_model_%.sdc
 	@mkdir -p $(HANDOFF_CHECKS)
-	$(HANDOFF_TIMING) $(HANDOFF_LIB_ARGS) > $(HANDOFF_CHECKS)/timing.rpt; \
-	  status=$$?; cat $(HANDOFF_CHECKS)/timing.rpt; exit $$status
+	$(HANDOFF_TIMING) --grade $* --sdc $(HANDOFF_WORK)/func_model_$*.sdc --signoff $(HANDOFF_RUN_$*) \
+	  $(call handoff_lib_args,$*) > $(HANDOFF_CHECKS)/timing_$*.rpt; \
+	  status=$$?; cat $(HANDOFF_CHECKS)/timing_$*.rpt; exit $$status
 
-handoff-constraints: $(HANDOFF_NETLISTS) $(HANDOFF_SPEFS) $(HANDOFF_SDCS)
+$(foreach grade,$(HANDOFF_GRADES),handoff-constraints-$(grade)): handoff-constraints-%: $(HANDOFF_NETLISTS) $(HANDOFF_SPEFS) \
+    $(HANDOFF_DIR)/$(TOP)_func_%.sdc $(HANDOFF_DIR)/$(TOP)_shift_%.sdc
 	@mkdir -p $(HANDOFF_CHECKS)
-	$(HANDOFF_CONSTRAINTS) --work $(HANDOFF_CHECKS)/constraints $(foreach mode,func shift,--sdc $(mode)=$(HANDOFF_DIR)/$(TOP)_$(mode).sdc) \
-	  > $(HANDOFF_CHECKS)/constraints.rpt; status=$$?; cat $(HANDOFF_CHECKS)/constraints.rpt; exit $$status
+	$(HANDOFF_CONSTRAINTS) --grade $* --signoff $(HANDOFF_RUN_$*) --work $(HANDOFF_CHECKS)/constraints_$* \
+	  $(call handoff_sdc_args,$*) > $(HANDOFF_CHECKS)/constraints_$*.rpt; \
+	  status=$$?; cat $(HANDOFF_CHECKS)/constraints_$*.rpt; exit $$status
 
-# The ports check must reject an abstract with two link pins swapped, the timing check a slow
-# model timed on the nominal parasitics, and the constraints check a func SDC whose clk_core
-# runs 0.2 ns short.
+# BAD INPUTS
+# The ports check must reject an abstract with two link pins swapped. At each grade, the
+# timing check must reject a slow model timed on the nominal parasitics, and the constraints
+# check a func SDC whose clk_core runs 0.2 ns short. The constraints check must also reject
+# the 137.5 MHz SDC views against the 160 MHz sign-off run.
 $(HANDOFF_CHECKS)/bad/swapped_pins.lef: $(HANDOFF_LEF) flow/handoff/faults.py
 	@mkdir -p $(@D)
 	$(HANDOFF_PYTHON) flow/handoff/faults.py swap-pins $< $@ 'lnk_a_data[0]' 'lnk_a_data[1]'
 
-$(HANDOFF_CHECKS)/bad/$(TOP)_slow_1p08V_125C.lib: $(HANDOFF_DIR)/$(TOP)_typ_1p20V_25C.spef $(HANDOFF_WORK)/func_model.sdc \
-    flow/handoff/liberty.tcl
+$(HANDOFF_CHECKS)/bad/$(TOP)_%_slow_1p08V_125C.lib: $(HANDOFF_DIR)/$(TOP)_typ_1p20V_25C.spef \
+    $(HANDOFF_WORK)/func_model_%.sdc flow/handoff/liberty.tcl
 	@mkdir -p $(@D)
-	CORNER=slow_1p08V_125C ROUTED_DB=$(HANDOFF_ROUTED_DB) SDC=$(HANDOFF_WORK)/func_model.sdc SPEF=$< OUT=$@ \
-	  $(PNR_RUN) flow/handoff/liberty.tcl > $(@D)/liberty_nominal.log 2>&1 || { tail -20 $(@D)/liberty_nominal.log; exit 1; }
+	$(call handoff_liberty,$*,slow_1p08V_125C,$(@D)/liberty_nominal_$*.log)
 
-$(HANDOFF_CHECKS)/bad/$(TOP)_func.sdc: $(HANDOFF_DIR)/$(TOP)_func.sdc flow/handoff/faults.py
+$(HANDOFF_CHECKS)/bad/$(TOP)_func_%.sdc: $(HANDOFF_DIR)/$(TOP)_func_%.sdc flow/handoff/faults.py
 	@mkdir -p $(@D)
 	$(HANDOFF_PYTHON) flow/handoff/faults.py short-period $< $@ clk_core 0.2
 
-handoff-check-bad: $(HANDOFF_CHECKS)/bad/swapped_pins.lef $(HANDOFF_CHECKS)/bad/$(TOP)_slow_1p08V_125C.lib \
-    $(HANDOFF_CHECKS)/bad/$(TOP)_func.sdc $(HANDOFF_LIBS) $(HANDOFF_NETLISTS) $(HANDOFF_SPEFS) $(HANDOFF_SDCS)
+HANDOFF_BAD_CHECKS = handoff-ports-bad $(foreach grade,$(HANDOFF_GRADES),handoff-timing-$(grade)-bad \
+  handoff-constraints-$(grade)-bad) handoff-constraints-grade-bad
+.PHONY: $(HANDOFF_BAD_CHECKS)
+
+handoff-check-bad: $(HANDOFF_BAD_CHECKS)
+
+handoff-ports-bad: $(HANDOFF_CHECKS)/bad/swapped_pins.lef $(HANDOFF_LIBS) $(HANDOFF_NETLISTS)
 	$(call handoff_expect_failure,handoff-ports-bad,$(HANDOFF_PORTS) --lef $< \
 	  $(foreach lib,$(HANDOFF_LIBS),--liberty $(lib)) $(foreach netlist,$(HANDOFF_NETLISTS),--netlist $(netlist)))
-	$(call handoff_expect_failure,handoff-timing-bad,$(HANDOFF_TIMING) \
-	  --liberty slow_1p08V_125C=$(HANDOFF_CHECKS)/bad/$(TOP)_slow_1p08V_125C.lib)
-	$(call handoff_expect_failure,handoff-constraints-bad,$(HANDOFF_CONSTRAINTS) --work $(HANDOFF_CHECKS)/bad/constraints \
-	  --sdc func=$(HANDOFF_CHECKS)/bad/$(TOP)_func.sdc --sdc shift=$(HANDOFF_DIR)/$(TOP)_shift.sdc)
+
+$(foreach grade,$(HANDOFF_GRADES),handoff-timing-$(grade)-bad): handoff-timing-%-bad: \
+    $(HANDOFF_CHECKS)/bad/$(TOP)_%_slow_1p08V_125C.lib $(HANDOFF_SPEFS) $(HANDOFF_WORK)/func_model_%.sdc
+	$(call handoff_expect_failure,handoff-timing-$*-bad,$(HANDOFF_TIMING) --grade $* \
+	  --sdc $(HANDOFF_WORK)/func_model_$*.sdc --signoff $(HANDOFF_RUN_$*) --liberty slow_1p08V_125C=$<)
+
+$(foreach grade,$(HANDOFF_GRADES),handoff-constraints-$(grade)-bad): handoff-constraints-%-bad: \
+    $(HANDOFF_CHECKS)/bad/$(TOP)_func_%.sdc $(HANDOFF_DIR)/$(TOP)_shift_%.sdc $(HANDOFF_NETLISTS) $(HANDOFF_SPEFS)
+	$(call handoff_expect_failure,handoff-constraints-$*-bad,$(HANDOFF_CONSTRAINTS) --grade $* \
+	  --signoff $(HANDOFF_RUN_$*) --work $(HANDOFF_CHECKS)/bad/constraints_$* --sdc func=$< \
+	  --sdc shift=$(HANDOFF_DIR)/$(TOP)_shift_$*.sdc)
+
+handoff-constraints-grade-bad: $(call handoff_sdcs,137) $(HANDOFF_NETLISTS) $(HANDOFF_SPEFS)
+	$(call handoff_expect_failure,handoff-constraints-grade-bad,$(HANDOFF_CONSTRAINTS) --grade 160 \
+	  --signoff $(HANDOFF_RUN_160) --work $(HANDOFF_CHECKS)/bad/constraints_grade $(call handoff_sdc_args,137))
 
 # MONITOR VIEWS
 # The monitor's abstract against the placed and routed macro in the routed DEF and the

@@ -10,6 +10,7 @@ import subprocess
 import sys
 
 IDLE_SHARE = 0.05
+GRADES = {"137": ("full", "137.5"), "160": ("full_160", "160")}
 VOLTAGE = 1.2
 SCRIPT = os.path.join(os.path.dirname(os.path.abspath(__file__)), "power_breakdown.tcl")
 
@@ -105,14 +106,26 @@ def mw(watts):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--build", default=os.environ.get("BUILD"))
-    parser.add_argument("--signoff", default=os.environ.get("SIGNOFF"))
+    parser.add_argument("--grade", choices=sorted(GRADES), default="160", help="the speed grade of the sign-off run")
+    parser.add_argument("--signoff", default=os.environ.get("SIGNOFF"), help="default: the grade's run in the build")
     parser.add_argument("--out", default=os.environ.get("OUT"))
     parser.add_argument("--tables-only", action="store_true", help="reuse the timer's files in --out")
     args = parser.parse_args()
     build = os.path.abspath(args.build)
-    signoff = os.path.abspath(args.signoff or os.path.join(build, "signoff/full"))
+    signoff = os.path.abspath(args.signoff or os.path.join(build, "signoff", GRADES[args.grade][0]))
     out = os.path.abspath(args.out)
     os.makedirs(out, exist_ok=True)
+
+    # The power was simulated at the run's clock period, so the run must be of the grade named.
+    # A run that lists no grade file predates the grades and was timed at 137.5 MHz.
+    script = os.path.join(signoff, "timing/func/slow_1p08V_125C/sta.tcl")
+    named = [re.search(r"grade_(\d+)\.sdc$", sdc) for sdc in signoff_setting(script, "sdc")]
+    run_grade = ([match.group(1) for match in named if match] or ["137"])[0]
+    if run_grade != args.grade:
+        sys.exit("power_breakdown: %s was run at grade %s, not %s" % (signoff, run_grade, args.grade))
+
+    def graded(title):
+        return "%s, %s MHz grade" % (title, GRADES[args.grade][1])
     if not args.tables_only:
         run_timer(signoff, out)
 
@@ -189,7 +202,8 @@ def main():
     rows.append(["core (total less pads)", "", "", "", "", mw(total - pads)])
     rows.append(["total", "", "", "", "", mw(total)])
     rows.append(["sign-off total", "", "", "", "", "%.3f" % report["power_mw"]])
-    text = [rst_table("Power by group (mW)", ["group", "cells", "internal", "switching", "leakage", "total"], rows)]
+    text = [rst_table(graded("Power by group (mW)"), ["group", "cells", "internal", "switching", "leakage", "total"],
+                      rows)]
 
     # UNITS
     # A cell that synthesis or the layout named afresh belongs to the units its outputs feed, shared
@@ -238,7 +252,7 @@ def main():
     for unit in sorted(units, key=lambda u: -sum(units[u].values())):
         values = units[unit]
         rows.append([unit] + [mw(values[c]) for c in columns] + [mw(sum(values.values()))])
-    text.append(rst_table("Core power by unit (mW)", ["unit"] + columns + ["total"], rows))
+    text.append(rst_table(graded("Core power by unit (mW)"), ["unit"] + columns + ["total"], rows))
 
     # CLOCK TREES
     def trace(inst, pin, clock):
@@ -299,11 +313,12 @@ def main():
             for pin, value in sorted(latency[(clock, corner)].items()):
                 if cells[pin.rsplit("/", 1)[0]].startswith("RM_"):
                     lead_rows.append([pin, clock, corner, "%.3f" % value, "%.3f" % (mean - value)])
-    text.append(rst_table("Clock trees from the pad (ns, um)",
+    text.append(rst_table(graded("Clock trees from the pad (ns, um)"),
                           ["clock", "corner", "sinks", "min", "mean", "max", "skew", "buffer levels",
                            "tree cells", "wire"], tree_rows))
-    text.append(rst_table("Clock tree cells", ["clock", "cells"], buffer_rows))
-    text.append(rst_table("SRAM clock pins (ns)", ["pin", "clock", "corner", "latency", "lead"], lead_rows))
+    text.append(rst_table(graded("Clock tree cells"), ["clock", "cells"], buffer_rows))
+    text.append(rst_table(graded("SRAM clock pins (ns)"), ["pin", "clock", "corner", "latency", "lead"],
+                          lead_rows))
 
     # CLOCK GATES
     rows = []
@@ -312,8 +327,8 @@ def main():
         clock = " ".join(sorted(set().union(*(c for p, _, c in inputs[gate] if p == "CLK"))))
         rows.append([gate, named_unit(gate), clock, len(behind[gate]), "%.4f" % probability,
                      "%.3g" % toggles, "%.4f" % (power[gate][4] * 1e3)])
-    text.append(rst_table("Clock gates", ["gate", "unit", "clock", "registers", "enable probability",
-                                          "enable toggles/s", "mW"], rows))
+    text.append(rst_table(graded("Clock gates"), ["gate", "unit", "clock", "registers", "enable probability",
+                                                  "enable toggles/s", "mW"], rows))
 
     # REGISTERS THAT HOLD
     # A register's clock pin costs its internal power, nearly all of it clock when Q stands still,
@@ -343,8 +358,8 @@ def main():
             for unit, values in sorted(per_unit.items(), key=lambda item: -item[1][3])]
     sums = [sum(values[i] for values in per_unit.values()) for i in range(6)]
     rows.append(["all", sums[0], sums[1], sums[2], mw(sums[3]), sums[4], mw(sums[5])])
-    text.append(rst_table("Registers clocked while holding (Q toggles in under %d%% of their clock cycles)"
-                          % (IDLE_SHARE * 100),
+    text.append(rst_table(graded("Registers clocked while holding (Q toggles in under %d%% of their clock cycles)"
+                                 % (IDLE_SHARE * 100)),
                           ["unit", "registers", "ungated", "holding", "holding mW", "holding ungated",
                            "holding ungated mW"], rows))
 
@@ -361,12 +376,12 @@ def main():
             read = activity.get("%s.%s_REN" % (inst, port), (0, 0.0))[1]
             rows.append([inst, port, "%.1f" % (rate / 1e6), "%.4f" % enable, "%.3f" % (enable * rate / 1e6),
                          "%.4f" % write, "%.4f" % read, mw(power[inst][1]) if port == "A" else ""])
-    text.append(rst_table("SRAM enables (rates in M/s)", ["macro", "port", "clock MHz", "MEN probability",
-                                                          "accesses", "WEN probability", "REN probability",
-                                                          "internal mW"], rows))
+    text.append(rst_table(graded("SRAM enables (rates in M/s)"), ["macro", "port", "clock MHz", "MEN probability",
+                                                                  "accesses", "WEN probability", "REN probability",
+                                                                  "internal mW"], rows))
     words = [[port, "%.2f" % (activity[port][0] / 2e6)] for port in sorted(activity)
              if re.fullmatch(r"lnk_[a-d]_frame|out_frame", port)]
-    text.append(rst_table("Words and events at the pads (M/s, rising edges of the frame bits)",
+    text.append(rst_table(graded("Words and events at the pads (M/s, rising edges of the frame bits)"),
                           ["port", "rate"], words))
 
     open(os.path.join(out, "power_breakdown.rst"), "w").write("\n".join(text))

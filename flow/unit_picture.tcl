@@ -62,6 +62,31 @@ foreach inst [$block getInsts] {
   gui::add_label $x $y $label center white 14
 }
 
+# KEY
+# Each colour's units by name, in that colour, in the lower left corner. The viewer draws
+# highlight groups 0 to 7 in these fixed colours. The picture reaches below the core into the
+# pad ring, whose pads are hidden, so that the key stands on black in two columns.
+set group_colours {#00ff00 #ffff00 #00ffff #ff00ff #ff0000 #008000 #800080 #0000ff}
+set key {}
+dict for {unit group} $colour_of {
+  dict lappend key $group [regsub {_[a-d]$} $unit {_*}]
+}
+
+lassign [ord::get_die_area] x0 y0 x1 y1
+set pads 320.0
+set width 1000
+set um_per_pixel [expr {($x1 - $x0 - 2 * $pads) / $width}]
+set pitch [expr {24 * $um_per_pixel}]
+set rows [expr {([dict size $key] + 1) / 2}]
+set band [expr {($rows + 1) * $pitch}]
+set index 0
+dict for {group units} $key {
+  set x [expr {$x0 + $pads + (12 + 420 * ($index / $rows)) * $um_per_pixel}]
+  set y [expr {$y0 + $pads - ($index % $rows + 1) * $pitch}]
+  gui::add_label $x $y [join [lsort -unique $units] {, }] "left center" [lindex $group_colours $group] 14
+  incr index
+}
+
 # VIEW
 # As in the plain pictures, one image is thrown away before the view is fitted.
 save_image [file rootname $::env(IMAGE)].tmp.png
@@ -71,9 +96,9 @@ foreach layer {Metal1 Via1 Metal2 Via2 Metal3 Via3 Metal4 Via4 Metal5 TopVia1 To
 }
 gui::set_display_controls "Misc/Scale bar" visible false
 gui::set_display_controls "Misc/Instances/Names" visible false
+gui::set_display_controls "Instances/Pads/*" visible false
+gui::set_display_controls "Instances/Physical/Cover" visible false
 
-lassign [ord::get_die_area] x0 y0 x1 y1
-set pads 320.0
-save_image -area [list [expr {$x0 + $pads}] [expr {$y0 + $pads}] [expr {$x1 - $pads}] [expr {$y1 - $pads}]] \
-  -width 1000 $::env(IMAGE)
+save_image -area [list [expr {$x0 + $pads}] [expr {$y0 + $pads - $band}] [expr {$x1 - $pads}] [expr {$y1 - $pads}]] \
+  -width $width $::env(IMAGE)
 file delete [file rootname $::env(IMAGE)].tmp.png

@@ -71,7 +71,8 @@ def time_session(mode, corner, netlist, spef, sdc, log, timeout):
 
 def main():
     parser = argparse.ArgumentParser(description="Worst slack with the hand-off SDC views against the sign-off figures")
-    parser.add_argument("--signoff", required=True, help="the whole sign-off run of the build")
+    parser.add_argument("--grade", required=True, help="the speed grade of the SDC views and the run, 137 or 160")
+    parser.add_argument("--signoff", required=True, help="the sign-off run of the build at that grade")
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--spef", action="append", default=[], help="CORNER=FILE")
     parser.add_argument("--sdc", action="append", default=[], help="MODE=FILE, the written SDC of the mode")
@@ -93,7 +94,7 @@ def main():
         if not reference:
             raise CheckError(f"{args.signoff}/report.json holds no slack figures")
     except CheckError as error:
-        print(f"handoff_constraints: cannot run: {error}, FAIL")
+        print(f"handoff_constraints: cannot run at grade {args.grade}: {error}, FAIL")
         return 1
 
     # SESSIONS
@@ -140,11 +141,13 @@ def main():
         print(f"missing: {problem}")
     seconds = time.monotonic() - started
     if missing:
-        print(f"handoff_constraints: cannot run: {len(missing)} figures or sessions missing, FAIL")
+        print(f"handoff_constraints: cannot run at grade {args.grade}: {len(missing)} figures or sessions missing, "
+              "FAIL")
         return 1
     verdict = "FAIL" if misses else "PASS"
-    print(f"handoff_constraints: {len(sessions)} sessions of {len(sdcs)} modes at {len(spefs)} corners, "
-          f"worst difference {worst:.6f} ns, {misses} of {compared} slacks beyond {TOLERANCE} ns, {seconds:.0f} s, {verdict}")
+    print(f"handoff_constraints: {len(sessions)} sessions of {len(sdcs)} modes at {len(spefs)} corners of grade "
+          f"{args.grade}, worst difference {worst:.6f} ns, {misses} of {compared} slacks beyond {TOLERANCE} ns, "
+          f"{seconds:.0f} s, {verdict}")
     return 1 if misses else 0
 
 

@@ -175,7 +175,8 @@ def compare_corner(corner, library, reports, derates, load):
 def main():
     parser = argparse.ArgumentParser(description="Port timing of the hand-off Liberty against the sign-off reports")
     parser.add_argument("--sdc", required=True)
-    parser.add_argument("--signoff", required=True, help="the whole sign-off run of the build")
+    parser.add_argument("--grade", required=True, help="the speed grade of the views and the run, 137 or 160")
+    parser.add_argument("--signoff", required=True, help="the sign-off run of the build at that grade")
     parser.add_argument("--liberty", action="append", default=[], help="CORNER=FILE")
     parser.add_argument("--spef", action="append", default=[], help="CORNER=FILE, the parasitics of the view")
     args = parser.parse_args()
@@ -203,7 +204,7 @@ def main():
                 raise ViewError(f"the {corner} reports hold no port path of inputs and outputs to compare")
             results += found
     except ViewError as error:
-        print(f"handoff_timing: cannot run: {error}, FAIL")
+        print(f"handoff_timing: cannot run at grade {args.grade}: {error}, FAIL")
         return 1
 
     print(f"{'corner':16} {'figure':10} {'side':5} {'port':15} {'edge':4} {'from':12} {'sign-off':>9} {'model':>9} {'diff':>8}")
@@ -219,7 +220,8 @@ def main():
         print(f"mismatch: {misfit}")
     worst = max(abs(model - value) for *_, value, model in results)
     verdict = "FAIL" if misses or misfits else "PASS"
-    print(f"handoff_timing: {len(results)} figures at {len(args.liberty)} corners, worst difference {worst:.4f} ns, "
+    print(f"handoff_timing: {len(results)} figures at {len(args.liberty)} corners of grade {args.grade}, "
+          f"worst difference {worst:.4f} ns, "
           f"{misses} beyond {TOLERANCE} ns, parasitics as in sign-off at {len(args.liberty) - len(misfits)} "
           f"corners, {verdict}")
     return 1 if misses or misfits else 0
