@@ -127,3 +127,12 @@ foreach lib [$::db getLibs] {
   }
 }
 write_verilog -remove_cells $physical_cells $out_dir/$top.v
+
+# PLACEMENT GATE
+# The database is written first, so that a placement that misses can still be read.
+set gate [expr {-$placement_gate_share * [get_property [get_clocks clk_core] period]}]
+lassign [slack_summary max slow] placed_setup
+puts [format "placement: setup %.3f ns at slow against the gate of %.3f ns" $placed_setup $gate]
+if {$placed_setup < $gate} {
+  error "placement misses setup by more than [expr {round($placement_gate_share * 100)}]% of the clk_core period, no clock tree"
+}

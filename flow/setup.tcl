@@ -77,9 +77,22 @@ set signal_layers Metal2-Metal5
 set placement_density 0.5
 set route_adjustments {Metal2 0.4 Metal3 0.3 Metal4 0.05 Metal5 0.1}
 
-# Detailed routing starts only from a global route whose worst setup slack is above this.
-set route_setup_floor -0.36
-# After routing, setup at slow is repaired up to this margin, the release's target.
+# Placement must come within 5% of the clk_core period at slow (ideal clocks, scan flops, OCV
+# and uncertainty) before the clock tree is built. The tree's repair and the routed repairs
+# recovered less than that in every run that closed, and the first 160 MHz trial, which placed
+# at -1.8 ns, could not be closed by them.
+set placement_gate_share 0.05
+
+# Detailed routing starts only from a global route whose worst setup slack at slow is at or
+# above this floor. With this script the slack fell by 0.11 ns (release 1.4) and 0.26 ns (the
+# 160 MHz trial s160) from global route to the first timing on sign-off's parasitics after
+# detailed route, and the repairs after it gained 0.13 ns and 0.27 ns (0.78 ns in a tree trial
+# that started at -0.40 ns). The run table's earlier losses of up to 1.04 ns came before the
+# link capture taps and the routed repairs on extracted wires. A global route that holds the
+# largest loss less the least gain, 0.26 - 0.13 = 0.13 ns, therefore ends at zero or above.
+set route_setup_floor 0.13
+# After routing, setup at slow is repaired up to this margin, the release's target. It covers
+# the flow's extraction, which reads 0 to 0.11 ns more pessimistic than sign-off's, twice over.
 set routed_setup_margin 0.5
 
 # CLOCK TREES
