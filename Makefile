@@ -359,7 +359,7 @@ signoff: $(SYNTH_DIR)/$(TOP).v $(ROUTE_DIR)/$(TOP).def $(GDS_DIR)/$(TOP).gds $(G
 
 # CORRELATION
 # The flow's timing of the routed layout, extracted as sign-off extracts it, against the
-# figures of sign-off's last whole run on the same build.
+# figures of sign-off's last whole run on the same build at the flow's grade (160 MHz).
 CORRELATION_DIR := $(BUILD)/correlation
 
 correlation: $(ROUTE_DIR)/$(TOP).def
@@ -368,7 +368,7 @@ correlation: $(ROUTE_DIR)/$(TOP).def
 	  MODE=$$mode ROUTE_DB=$(ROUTE_DIR)/$(TOP).odb OUT_DIR=$(CORRELATION_DIR)/$$mode PNR_HOOKS=$(PNR_HOOKS) \
 	    $(PNR_RUN) flow/correlation.tcl > $(CORRELATION_DIR)/$$mode/correlation.log 2>&1 \
 	    || { tail -20 $(CORRELATION_DIR)/$$mode/correlation.log; exit 1; }; \
-	  python3 flow/correlation.py --mode $$mode --flow $(CORRELATION_DIR)/$$mode --signoff $(SIGNOFF_DIR)/full \
+	  python3 flow/correlation.py --mode $$mode --flow $(CORRELATION_DIR)/$$mode --signoff $(SIGNOFF_DIR)/full_160 \
 	    > $(CORRELATION_DIR)/$$mode/correlation.rst || exit 1; \
 	  echo "$$mode mode:"; cat $(CORRELATION_DIR)/$$mode/correlation.rst; \
 	done
