@@ -160,6 +160,8 @@ Clock structure:
 - ``out_clk`` comes from ``u_out_clk_gate``, an ``sg13g2_nor2_1`` of the system tree's clock and ``scan_mode``, and is driven through its own output pad. In ``func`` the gate inverts the system clock, so the receiver samples each word in its middle. In scan mode it holds ``out_clk`` low.
 - The capture registers of each link sit next to their pads on a short local branch of that link's tree.
 - Every SRAM clock pin is reached ahead of the registers around it. The clock tree script aims at 0.8 ns by design (see SRAM read and hold below); in release 1.3 sign-off measures leads of 0.76 to 2.10 ns at slow, the largest at the output FIFO's write port (``runs/release_1_3.rst``).
+- Each SRAM clock pin hangs on its own ``sg13g2_buf_8``, which stands beside the driver of the tree tap that it leaves and drives the long wire to the macro itself. Until release 1.4 the buffer stood beside the macro, so the tap, often a small cell, drove that wire and clocked every register below it up to 0.6 ns late, which set most of ``clk_core``'s skew.
+- ``clk_core``'s skew, the spread of its registers' arrivals at slow from ``flow/clock_report.tcl``, must stay at or below 0.443 ns (release 1.2's figure).
 - Clock gates are ``ctp_clock_gate`` wrappers around ``sg13g2_slgcp_1`` with the test enable on ``scan_en``. They gate the slot registers, the pipeline stages on their valid bits, the link word assemblers, the FIFO output registers and the register file.
 
 Each domain has a ``ctp_reset_sync`` (asynchronous assertion, two-stage release), and the core resets reach their registers through one register stage per region (see Resets).

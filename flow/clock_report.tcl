@@ -72,3 +72,48 @@ foreach line $macro_lines {
   puts $clock_file $line
 }
 close $clock_file
+
+# CLOCK GATES
+# The registers below clock gates are counted by the number of tree cells between the gate and
+# their clock pin.
+proc gate_tree_depths {net depth} {
+  set depths {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]} {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend depths {*}[gate_tree_depths [$output getNet] [expr {$depth + 1}]]
+        }
+      }
+    } else {
+      lappend depths $depth
+    }
+  }
+  return $depths
+}
+
+set gate_count 0
+set gated_registers [dict create]
+foreach inst [[ord::get_db_block] getInsts] {
+  set output [$inst findITerm GCLK]
+  if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+    continue
+  }
+  incr gate_count
+  foreach depth [gate_tree_depths [$output getNet] 0] {
+    dict incr gated_registers $depth
+  }
+}
+set clock_file [open $out_dir/clocks.rpt a]
+puts $clock_file ""
+puts $clock_file [format "%-12s %9s" "gate levels" registers]
+foreach depth [lsort -integer [dict keys $gated_registers]] {
+  puts $clock_file [format "%-12d %9d" $depth [dict get $gated_registers $depth]]
+}
+close $clock_file
+puts "clock: $gate_count clock gates, registers by levels below their gate:\
+  [join [lmap depth [lsort -integer [dict keys $gated_registers]] {format %d:%d $depth [dict get $gated_registers $depth]}] {, }]"

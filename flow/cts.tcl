@@ -152,14 +152,17 @@ proc fanout {net} {
   expr {[llength [$net getITerms]] - 1}
 }
 
-# A new clock buffer beside the given pins, fed from a tap net.
-proc hang {tap iterms name {master sg13g2_buf_8}} {
+# A new clock buffer fed from a tap net, beside the given pins unless placed elsewhere.
+proc hang {tap iterms name {master sg13g2_buf_8} {location {}}} {
   set x 0.0
   set y 0.0
   foreach iterm $iterms {
     lassign [iterm_location $iterm] px py
     set x [expr {$x + $px / [llength $iterms]}]
     set y [expr {$y + $py / [llength $iterms]}]
+  }
+  if {$location ne ""} {
+    lassign $location x y
   }
   set buffer [odb::dbInst_create $::block [$::db findMaster $master] $name]
   set net [odb::dbNet_create $::block ${name}_clk]
@@ -204,15 +207,18 @@ proc pick_tap {nets target x y reach {per_micron 0.001}} {
     # The wire to the new buffer costs about 1 ps a micron unless told, and a near tap is preferred.
     set cost [expr {abs($arrival + $per_micron * $distance - $target) + 0.0002 * $distance}]
     if {$best eq "" || $cost < [lindex $best 0]} {
-      set best [list $cost $net $arrival $distance]
+      set best [list $cost $net $arrival $distance [list $dx $dy]]
     }
   }
   return $best
 }
 
 # SRAM CLOCKS
-# Each macro clock pin hangs on a new buffer beside it, fed from the tap of its own tree that
-# brings it about 0.8 ns ahead of the mean of the registers that share its clock.
+# Each macro clock pin hangs on a new buffer, fed from the tap of its own tree that brings it
+# about 0.8 ns ahead of the mean of the registers that share its clock. The buffer stands beside
+# the tap's driver and drives the long wire to the macro itself. Beside the macro it left that
+# wire on the tap, often a small cell, which then clocked every register below it up to 0.6 ns
+# late.
 set macro_lead 0.8
 set buffer_delay 0.12
 set hung_macros {}
@@ -229,9 +235,9 @@ foreach item $macro_clock_pins {
   if {$tap eq ""} {
     error "cts: no tap for [iterm_name $iterm]"
   }
-  lassign $tap cost tap_net arrival distance
+  lassign $tap cost tap_net arrival distance tap_location
   set name [string map {. _ / _ \[ _ \] _ \\ {}} [iterm_name $iterm]]
-  set buffer [hang $tap_net [list $iterm] sram_clock_$name]
+  set buffer [hang $tap_net [list $iterm] sram_clock_$name sg13g2_buf_8 $tap_location]
   lappend hung_macros [list $iterm $buffer $root $arrival]
   puts [format "cts: %s on %s, tap at %.3f ns for %.3f ns, %.0f um away" [iterm_name $iterm] \
     [$tap_net getName] $arrival $target $distance]
@@ -296,10 +302,12 @@ foreach item $hung_macros {
   if {$tap eq ""} {
     continue
   }
-  lassign $tap cost tap_net tap_arrival distance
+  lassign $tap cost tap_net tap_arrival distance tap_location
   set input [$buffer findITerm A]
   $input disconnect
   $input connect $tap_net
+  lassign $tap_location x y
+  $buffer setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
   puts [format "cts: %s led by %.3f ns, moved to %s at %.3f ns" [iterm_name $iterm] $lead \
     [$tap_net getName] $tap_arrival]
 }
