@@ -315,3 +315,75 @@ Release 1.4 answers them on release 1.3's RTL and layout; the run record of rele
      - ``make unit-picture`` draws the placed core at 1,000 px with each cell in its unit's colour and the macros named (``doc/layout_units.png``). The routed picture and the congestion map stay, each with the run that made it.
      - the picture from build ``final15``
      - fixed in release 1.4
+
+Review of the 160 MHz grade's plan
+----------------------------------
+
+The plan for a 160 MHz grade of the same die was read against the 160 MHz timing of release 1.4's layout (``runs/grade_160_baseline.rst``) before the release's changes.
+G-1 to G-5 come from that reading, V-4 and V-5 from the review of release 1.3's layout, and C-1 and C-2 from release 1.3's correlation table, where they were left unexplained.
+Release 1.5 answers them; its trials record and run record give the figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 7 25 20 16
+
+   * - case
+     - failing case
+     - severity
+     - fix
+     - test
+     - status
+   * - G-1
+     - A register added to close a path inside a single-cycle loop (the merge's selection and refill, the reorder stage, a cluster slot's match and open, the output FIFO's credit) halves that loop's rate: 80 M decisions a second against 100 M link words, so the link FIFOs overflow within about 50 us. A register on the beat stream into the cluster builder moved every event by a cycle and failed ``dr08_soft_resets`` at 160 MHz.
+     - high
+     - No loop gets a register. Every failing path was marked as loop or feed-forward first (``runs/grade_160_baseline.rst``). With the clock in synthesis every loop placed at +0.22 ns or better, so none needed precomputation, and no pipeline stage was added anywhere.
+     - the locked bench at 6.25 ns: ``workload`` (rate and drops), ``dr01_slots``, ``dr03_windows``, ``dr05_due`` (back-to-back hits of one crystal), ``dr02_skew`` and ``reorder_overflow`` (reorder stage), ``r4_out_full`` (credit)
+     - closed: 99.9 Mhits/s, no hit dropped at 160 MHz
+   * - G-2
+     - Splitting each of the reciprocal's four 3-bit quotient stages in two gives 17 cycles from window close to the FIFO write, over the 16 of ``LAT_CLOSE_MAX``, and each stage added to the reciprocal adds a cycle.
+     - medium
+     - The estimator was budgeted stage by stage at 6.25 ns before any change. With the clock in synthesis every stage fits the 5.34 ns register-to-register budget, so the reciprocal keeps four stages and the latency stays at 13 cycles, 3 spare.
+     - the locked bench's latency figure (``bench_latency_max_cycles``) at both grades
+     - closed: 13 cycles at both grades
+   * - G-3
+     - A layout placed far from its period went on through the trees and routing, which cannot recover it: the first 160 MHz trial placed at -1.815 ns and stopped only at global route, at -1.848 ns.
+     - medium
+     - ``flow/place.tcl`` stops after writing its database when setup at slow misses by more than 5% of the ``clk_core`` period (0.31 ns at 160 MHz). Detailed routing starts only from a global route at or above +0.13 ns, derived in ``flow/setup.tcl`` from the runs' losses and repairs.
+     - the placement of the first trial's floorplan, which the gate stops (``runs/release_1_5_trials.rst``)
+     - closed
+   * - G-4
+     - Two reset synchronizers that each sample ``rst_n`` can release a cycle apart when ``rst_n`` rises inside one's setup window and outside the other's, so a region fed by its own synchronizer could leave reset a cycle before its neighbour.
+     - high
+     - Each core reset keeps one synchronizer, and its regions hang one stage below it, all at equal depth. The two core resets may leave reset a cycle apart, and the specification (Reset release) shows why that is safe.
+     - ``make reset-depth`` on the synthesized netlist, and its failing case with one region cleared from the synchronizer; the bench's ``resets``, ``dr08_soft_resets`` and ``dr09_restart``
+     - closed
+   * - G-5
+     - Sign-off passes the design file's first clock period to every bench run, so a grade that shared release 1.4's design file would run its bench, gate-level, mutant and power runs at 137.5 MHz and sign off nothing at 160 MHz.
+     - high
+     - The 160 MHz configuration has its own design file, ``design_160.json``, equal to ``design.json`` but for ``clk_core``'s period and target.
+     - each bench log of the 160 MHz configuration prints ``core period 6.250 ns``; CI runs that configuration's lock, design and bench checks
+     - closed
+   * - V-4
+     - Below the estimator's clock gates the trees had 8 to 12 levels of small cells, and the worst paths' capture clocks arrived up to 0.44 ns before their launch clocks. ``clk_core``'s skew was 0.753 ns at slow against release 1.2's 0.443 ns.
+     - high
+     - The main cause was the SRAM clock buffers, which stood beside their macros and left the long wire on a small tap, so every register below that tap was late. They now stand beside their taps. Cloning the gates by place was tried and rejected, since it cost 4.1 mW.
+     - ``flow/clock_report.tcl`` on the routed layout with sign-off's parasitics, at both corners
+     - fixed in skew and in nominal arrivals (``runs/release_1_5_trials.rst``); the registers stay up to 11 cells below their gates
+   * - V-5
+     - ``u_rst_core_pipe.stage2_reg`` reached the far registers through a mux and about 32 buffers in series (5.52 ns), and recovery failed at 160 MHz (-0.202 ns at ``u_estimate.event_word_reg[58]``).
+     - high
+     - One ``ctp_reset_stage`` per region below each core synchronizer (specification, Resets).
+     - sign-off's slack check (recovery and removal, every mode and corner) at both grades; ``make reset-depth``
+     - fixed
+   * - C-1
+     - The flow read the link inputs 0.14 to 0.16 ns more optimistic than sign-off.
+     - low
+     - The correlation script took the first path group's worst (link A's), not the worst over the four link clocks. It now takes the worst of all (``runs/correlation_pairs.rst``).
+     - ``make correlation``
+     - fixed: the pair agrees within 25 ps
+   * - C-2
+     - The flow read the output link 76 ps more pessimistic than sign-off.
+     - low
+     - 58 ps are the clock reconvergence credit, which the two timers give differently on the generated ``out_clk`` (0.114 against 0.172 ns), and 18 ps are extraction. Stated, not changed, since it errs on the safe side.
+     - ``make correlation``
+     - stated (``runs/correlation_pairs.rst``)

@@ -460,6 +460,49 @@ An event uses the term held in the cycle in which it enters the estimator, two c
 The reciprocal is formed in parallel with the lanes: the leading one and the first quotient bit in the weighting stage, then four stages of three quotient bits each.
 The estimator never stalls.
 
+The stages were budgeted at 160 MHz against the 5.34 ns register-to-register budget (see Register paths) before any change to them, on the release's RTL synthesized at 6.25 ns and placed by the flow.
+Every stage fits, so the estimator keeps its stages and its 13 cycles from close to write.
+The reciprocal had to be judged first, since each stage added to it adds a cycle: splitting each 3-bit quotient stage would give 17 cycles, over the 16 of ``LAT_CLOSE_MAX``, and two quotient bits a stage would give six stages and 15 cycles.
+A six-stage variant was built and passed the bench at both grades with 15 cycles, but it is not needed.
+
+.. list-table:: Estimator stages at 6.25 ns, slow corner, after placement (cells on the worst path)
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - stage
+     - cells
+     - slack (ns)
+   * - fetch
+     - 21
+     - +0.34
+   * - table (macro read, 5.44 ns)
+     - 3
+     - +0.05
+   * - correction
+     - 25
+     - +0.21
+   * - weighting (lane product)
+     - 26
+     - +0.28
+   * - sum 1 (half sums)
+     - 22
+     - +0.55
+   * - sum 2 (P)
+     - 22
+     - +0.66
+   * - divide, four stages
+     - 32 to 34
+     - +0.13 to +0.46
+   * - partial products
+     - 25
+     - +0.29
+   * - product
+     - 29
+     - +0.47
+   * - event word
+     - 31
+     - +0.28
+
 Output FIFO and transmitter
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
