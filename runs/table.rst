@@ -59,6 +59,11 @@ region_1_1_routed     2026-12-24  c153e27      droute    +0.534    0.000     +0.
 gated_1_3 [9]_        2026-12-24  uncommitted  droute    +0.493    0.000     +0.078    0         0            1,660,726 (55%)
 release_1_3           2026-12-24  6ef3d91      droute    +0.493    0.000     +0.078    0         0            1,660,726 (55%)
 release_1_4           2026-12-25  46380d4      droute    +0.493    0.000     +0.078    0         0            1,660,726 (55%)
+t160 [10]_            2026-12-25  2bfad11      place     -1.815    -240.9    -0.271    --        --           1,629,940 (54%)
+t160_groute [10]_     2026-12-25  2bfad11      groute    -1.848    -222.3    +0.042    1         --           --
+s160 [10]_            2026-12-25  uncommitted  droute    +0.468    0.000     +0.077    0         0            -- [6]_
+gate_clones [10]_     2026-12-25  uncommitted  droute    +0.472    0.000     +0.077    0         0            1,683,947 (55%)
+sram_buffers [10]_    2026-12-25  uncommitted  droute    +0.420    0.000     +0.080    0         0            1,661,367 (55%)
 ====================  ==========  ===========  ========  ========  ========  ========  ========  ===========  ======================
 
 .. [1] The output link with ideal clocks. The figure without it was 0.000 ns.
@@ -80,6 +85,11 @@ release_1_4           2026-12-25  46380d4      droute    +0.493    0.000     +0.
 .. [9] The release flow on a snapshot of the gated RTL, one commit before its last two
    changes, which moved a declaration and rewrote one if chain; ``release_1_3`` gave the
    same figures.
+.. [10] At the 160 MHz grade (6.25 ns, 0.188 ns setup uncertainty), in
+   ``runs/release_1_5_trials.rst``. ``t160`` is release 1.4's RTL on a netlist that synthesis
+   built without its clock. ``s160`` is release 1.4's RTL with the core reset stages, and
+   ``gate_clones`` and ``sram_buffers`` are its clock tree trials; ``sram_buffers`` is the
+   release flow.
 
 The ``outline_*`` rows are the floorplan experiments on the fixed outline, judged by region
 of the congestion map in the record of that name (``runs/outline_floorplan.rst``). The
