@@ -59,18 +59,34 @@ small cells.
 
 Three trees were built on ``s160``'s placement and routed:
 
-=================================  ==========  ==========  ==========  ===========  =========
-tree                               flow skew   sign-off    sign-off    sign-off     clock
-                                   slow/fast   setup       power       clock skew   gates
-                                   (ns)        160 MHz     (mW)        (ns) [1]_
-=================================  ==========  ==========  ==========  ===========  =========
-release 1.4's script (``s160``)    0.670/0.213 +0.512      52.29       0.854        127
-gates cloned by place, repeaters   0.397/0.129 +0.550      56.50       0.861        598
-300 um apart, SRAM buffers at
-their taps (``va``)
-SRAM buffers at their taps         0.406/0.132 +0.483      52.41       0.709        127
-(``vb``)
-=================================  ==========  ==========  ==========  ===========  =========
+.. list-table::
+   :header-rows: 1
+   :widths: 34 14 12 12 16 12
+
+   * - tree
+     - flow skew, slow/fast (ns)
+     - sign-off setup, 160 MHz (ns)
+     - sign-off power (mW)
+     - sign-off clock skew (ns) [1]_
+     - clock gates
+   * - release 1.4's script (``s160``)
+     - 0.670/0.213
+     - +0.512
+     - 52.29
+     - 0.854
+     - 127
+   * - gates cloned by place, repeaters 300 um apart, SRAM buffers at their taps (``gate_clones``)
+     - 0.397/0.129
+     - +0.550
+     - 56.50
+     - 0.861
+     - 598
+   * - SRAM buffers at their taps (``sram_buffers``)
+     - 0.406/0.132
+     - +0.483
+     - 52.41
+     - 0.709
+     - 127
 
 .. [1] Sign-off's own figure, over every clock pin of ``clk_core`` including the SRAMs, whose
    lead is on purpose. The target is the project's figure over the registers.
@@ -82,7 +98,7 @@ clock power from 8.44 to 12.55 mW, and the core to 26.9 mW, over the grade's 24.
 against the power that release 1.3's gates recovered. On the release 1.4 trial placement it
 also raised global route overflow from 1 to 38 markers. It is not taken.
 
-The SRAM buffer change alone is taken (commit fe76fdd). On ``vb`` with sign-off's parasitics,
+The SRAM buffer change alone is taken (commit fe76fdd). On ``sram_buffers`` with sign-off's parasitics,
 ``clk_core``'s skew over its registers is 0.391 ns at slow and 0.132 ns at fast. Of the worst
 100 ``clk_core`` setup paths, none has its capture clock more than 0.2 ns before its launch
 clock in nominal arrivals (largest 0.143 ns). With the timer's 5% derates on both clocks, less
@@ -99,7 +115,7 @@ changes). On the netlist without its clock it took every loop from as low as -1.
 -0.25 ns or better at placement. With the clock in synthesis, release 1.4's RTL already placed
 every loop at +0.22 to +0.63 ns, and the variant at +0.48 to +1.63 ns, for 1,639 more cells and
 146 more registers. Since the release RTL closes with margin (sign-off +0.483 ns at 160 MHz on
-``vb``), the variant is not taken. Its locked bench runs matched release 1.4's line for line at
+``sram_buffers``), the variant is not taken. Its locked bench runs matched release 1.4's line for line at
 both grades.
 
 That work also tried a register on the whole beat stream into the cluster builder. It passed
