@@ -28,11 +28,12 @@ within it keeps every margin on this sheet. ``out_clk`` is generated inside the 
 
 .. generated begin: clocks
 
-.. list-table:: Clocks as constrained, run release_1_3 (build/final14), both modes
+.. list-table:: Clocks as constrained, run release_1_5 (build/final17), both grades, both modes
    :header-rows: 1
-   :widths: 12 7 20 11 10 12 14 14
+   :widths: 8 12 7 20 11 10 12 14 14
 
-   * - clock
+   * - grade
+     - clock
      - mode
      - pad
      - frequency
@@ -40,7 +41,8 @@ within it keeps every margin on this sheet. ``out_clk`` is generated inside the 
      - duty cycle
      - setup uncertainty (ns)
      - hold uncertainty (ns)
-   * - ``clk_core``
+   * - 137.5 MHz
+     - ``clk_core``
      - func
      - ``clk_core``
      - 137.5 MHz
@@ -48,7 +50,17 @@ within it keeps every margin on this sheet. ``out_clk`` is generated inside the 
      - 50%
      - 0.218
      - 0.05
-   * - ``lnk_a_clk``
+   * - 160 MHz
+     - ``clk_core``
+     - func
+     - ``clk_core``
+     - 160 MHz
+     - 6.25
+     - 50%
+     - 0.188
+     - 0.05
+   * - both
+     - ``lnk_a_clk``
      - func
      - ``lnk_a_clk``
      - 100 MHz
@@ -56,7 +68,8 @@ within it keeps every margin on this sheet. ``out_clk`` is generated inside the 
      - 50%
      - 0.3
      - 0.05
-   * - ``lnk_b_clk``
+   * - both
+     - ``lnk_b_clk``
      - func
      - ``lnk_b_clk``
      - 100 MHz
@@ -64,7 +77,8 @@ within it keeps every margin on this sheet. ``out_clk`` is generated inside the 
      - 50%
      - 0.3
      - 0.05
-   * - ``lnk_c_clk``
+   * - both
+     - ``lnk_c_clk``
      - func
      - ``lnk_c_clk``
      - 100 MHz
@@ -72,7 +86,8 @@ within it keeps every margin on this sheet. ``out_clk`` is generated inside the 
      - 50%
      - 0.3
      - 0.05
-   * - ``lnk_d_clk``
+   * - both
+     - ``lnk_d_clk``
      - func
      - ``lnk_d_clk``
      - 100 MHz
@@ -80,7 +95,8 @@ within it keeps every margin on this sheet. ``out_clk`` is generated inside the 
      - 50%
      - 0.3
      - 0.05
-   * - ``clk_sys``
+   * - both
+     - ``clk_sys``
      - func
      - ``clk_sys``
      - 100 MHz
@@ -88,7 +104,8 @@ within it keeps every margin on this sheet. ``out_clk`` is generated inside the 
      - 50%
      - 0.3
      - 0.05
-   * - ``spi_sclk``
+   * - both
+     - ``spi_sclk``
      - func
      - ``spi_sclk``
      - 10 MHz
@@ -96,7 +113,8 @@ within it keeps every margin on this sheet. ``out_clk`` is generated inside the 
      - 50%
      - 3
      - 0.05
-   * - ``out_clk``
+   * - both
+     - ``out_clk``
      - func
      - ``clk_sys`` inverted, out at ``out_clk``
      - 100 MHz
@@ -104,7 +122,8 @@ within it keeps every margin on this sheet. ``out_clk`` is generated inside the 
      - that of ``clk_sys``
      - 0.3
      - 0.05
-   * - ``clk_core``
+   * - both
+     - ``clk_core``
      - shift
      - ``clk_core``
      - 25 MHz
@@ -127,7 +146,7 @@ link's clock and its data.
 
 The constraints of this run give every link input a window from 2 ns before to 1.5 ns after the rising edge of its clock at the pads (input delay 8 ns max and 1.5 ns min, period 10 ns).
 
-.. list-table:: Link inputs at the pads, run release_1_3 (build/final14), func mode
+.. list-table:: Link inputs at the pads, run release_1_5 (build/final17), both grades, func mode
    :header-rows: 1
    :widths: 6 16 11 11 13 13 30
 
@@ -140,60 +159,60 @@ The constraints of this run give every link input a window from 2 ns before to 1
      - worst ports (setup, hold)
    * - A
      - slow_1p08V_125C
-     - 0.93
-     - 0.84
-     - 1.07
-     - 0.66
-     - ``lnk_a_data[3]``, ``lnk_a_data[0]``
+     - 0.89
+     - 0.78
+     - 1.11
+     - 0.72
+     - ``lnk_a_data[1]``, ``lnk_a_data[0]``
    * - A
      - fast_1p32V_m40C
      - 1.34
-     - 1.27
+     - 1.22
      - 0.66
-     - 0.23
-     - ``lnk_a_data[3]``, ``lnk_a_data[0]``
+     - 0.28
+     - ``lnk_a_data[1]``, ``lnk_a_frame``
    * - B
      - slow_1p08V_125C
-     - 0.92
-     - 0.76
-     - 1.08
-     - 0.74
-     - ``lnk_b_frame``, ``lnk_b_data[0]``
+     - 0.91
+     - 0.83
+     - 1.09
+     - 0.67
+     - ``lnk_b_data[0]``, ``lnk_b_data[1]``
    * - B
      - fast_1p32V_m40C
      - 1.35
-     - 1.20
+     - 1.24
      - 0.65
+     - 0.26
+     - ``lnk_b_data[0]``, ``lnk_b_data[1]``
+   * - C
+     - slow_1p08V_125C
+     - 0.91
+     - 0.78
+     - 1.09
+     - 0.72
+     - ``lnk_c_data[1]``, ``lnk_c_data[1]``
+   * - C
+     - fast_1p32V_m40C
+     - 1.36
+     - 1.19
+     - 0.64
+     - 0.31
+     - ``lnk_c_data[7]``, ``lnk_c_data[1]``
+   * - D
+     - slow_1p08V_125C
+     - 0.89
+     - 0.81
+     - 1.11
+     - 0.69
+     - ``lnk_d_data[1]``, ``lnk_d_data[2]``
+   * - D
+     - fast_1p32V_m40C
+     - 1.36
+     - 1.20
+     - 0.64
      - 0.30
-     - ``lnk_b_frame``, ``lnk_b_data[0]``
-   * - C
-     - slow_1p08V_125C
-     - 0.79
-     - 0.62
-     - 1.21
-     - 0.88
-     - ``lnk_c_data[1]``, ``lnk_c_data[2]``
-   * - C
-     - fast_1p32V_m40C
-     - 1.29
-     - 1.17
-     - 0.71
-     - 0.33
-     - ``lnk_c_data[1]``, ``lnk_c_data[2]``
-   * - D
-     - slow_1p08V_125C
-     - 0.93
-     - 0.57
-     - 1.07
-     - 0.93
-     - ``lnk_d_data[1]``, ``lnk_d_data[6]``
-   * - D
-     - fast_1p32V_m40C
-     - 1.37
-     - 1.12
-     - 0.63
-     - 0.38
-     - ``lnk_d_data[1]``, ``lnk_d_data[6]``
+     - ``lnk_d_data[1]``, ``lnk_d_data[1]``
 
 .. generated end: link_inputs
 
@@ -209,7 +228,7 @@ pins, before the board adds its own skew between the lines.
 
 The FPGA needs 2.5 ns of setup and 1.5 ns of hold against the rising edge of ``out_clk`` at the pins, with 10 pF on every output (output delay 2.5 ns max and -1.5 ns min).
 
-.. list-table:: Output link at the pins, run release_1_3 (build/final14), func mode
+.. list-table:: Output link at the pins, run release_1_5 (build/final17), both grades, func mode
    :header-rows: 1
    :widths: 16 20 20 14 14 14
 
@@ -220,17 +239,17 @@ The FPGA needs 2.5 ns of setup and 1.5 ns of hold against the rising edge of ``o
      - valid after out_clk (ns)
      - valid window (ns)
    * - slow_1p08V_125C
-     - 1.39 (``out_data[15]``)
-     - 2.24 (``out_data[5]``)
-     - 3.89
-     - 3.74
-     - 7.63
+     - 1.45 (``out_data[15]``)
+     - 2.20 (``out_data[12]``)
+     - 3.95
+     - 3.70
+     - 7.65
    * - fast_1p32V_m40C
-     - 1.87 (``out_data[15]``)
-     - 2.74 (``out_data[5]``)
-     - 4.37
-     - 4.24
-     - 8.61
+     - 1.86 (``out_data[15]``)
+     - 2.73 (``out_data[3]``)
+     - 4.36
+     - 4.23
+     - 8.59
 
 .. generated end: output_link
 
@@ -247,7 +266,7 @@ is not stated. The host changes it half a period after the edge that samples it.
 
 SPI is mode 0 up to 10 MHz (period 100 ns). The constraints of this run let the host change ``spi_mosi`` and ``spi_cs_n`` from 0 to 15 ns after the falling edge of ``spi_sclk`` at the pad, and the host samples ``spi_miso`` on the rising edge with 15 ns of setup and 0 ns of hold. Every figure includes the constraints' clock uncertainty (3 ns setup, 0.05 ns hold).
 
-.. list-table:: SPI at the pads, run release_1_3 (build/final14), func mode
+.. list-table:: SPI at the pads, run release_1_5 (build/final17), both grades, func mode
    :header-rows: 1
    :widths: 50 25 25
 
@@ -255,29 +274,29 @@ SPI is mode 0 up to 10 MHz (period 100 ns). The constraints of this run let the 
      - slow_1p08V_125C
      - fast_1p32V_m40C
    * - ``spi_mosi`` setup margin
-     - 28.53
-     - 30.66
+     - 28.58
+     - 30.69
    * - ``spi_mosi`` latest change after the falling edge
-     - 43.53
-     - 45.66
+     - 43.58
+     - 45.69
    * - ``spi_cs_n`` recovery margin (its fall before the next clock edge)
-     - 28.32
-     - 30.50
+     - 28.27
+     - 30.53
    * - ``spi_cs_n`` removal margin (its fall after the clock edge before it)
-     - 2.06
-     - 0.80
+     - 1.59
+     - 0.58
    * - ``spi_miso`` setup margin at the host
-     - 22.41
-     - 28.15
+     - 22.54
+     - 28.20
    * - ``spi_miso`` valid after the falling edge, at most
-     - 9.59
-     - 3.85
+     - 9.46
+     - 3.80
    * - ``spi_miso`` hold margin at the host
-     - 57.86
-     - 52.94
+     - 57.65
+     - 52.87
    * - ``spi_miso`` held after the falling edge, at least
-     - 7.91
-     - 2.99
+     - 7.70
+     - 2.92
 
 .. generated end: spi
 
@@ -343,7 +362,7 @@ not use (the link clocks, ``clk_sys`` and the SPI pins) are driven on the same t
 
 .. generated begin: scan_timeplate
 
-.. list-table:: Tester timeplate, and the constraints of run release_1_3 (build/final14), shift mode
+.. list-table:: Tester timeplate, and the constraints of run release_1_5 (build/final17), both grades, shift mode
    :header-rows: 1
    :widths: 46 27 27
 
@@ -370,7 +389,7 @@ not use (the link clocks, ``clk_sys`` and the SPI pins) are driven on the same t
 
 .. generated begin: scan_chains
 
-.. list-table:: Scan chains, run release_1_3 (build/final14), routed layout
+.. list-table:: Scan chains, run release_1_5 (build/final17), both grades, routed layout
    :header-rows: 1
    :widths: 10 20 20 16 16 18
 
@@ -383,44 +402,44 @@ not use (the link clocks, ``clk_sys`` and the SPI pins) are driven on the same t
    * - 0
      - ``lnk_a_data[0]``
      - ``out_data[0]``
-     - 915
-     - 915
+     - 916
+     - 916
      - 4
    * - 1
      - ``lnk_a_data[1]``
      - ``out_data[1]``
-     - 917
-     - 917
+     - 919
+     - 919
      - 1
    * - 2
      - ``lnk_b_data[0]``
      - ``out_data[2]``
-     - 915
-     - 915
+     - 916
+     - 916
      - 1
    * - 3
      - ``lnk_b_data[1]``
      - ``out_data[3]``
-     - 917
-     - 917
+     - 918
+     - 918
      - 1
    * - 4
      - ``lnk_c_data[0]``
      - ``out_data[4]``
-     - 915
-     - 915
+     - 916
+     - 916
      - 1
    * - 5
      - ``lnk_c_data[1]``
      - ``out_data[5]``
-     - 917
-     - 917
+     - 919
+     - 919
      - 1
    * - 6
      - ``lnk_d_data[0]``
      - ``out_data[6]``
-     - 915
-     - 915
+     - 917
+     - 917
      - 1
    * - 7
      - ``lnk_d_data[1]``
@@ -436,7 +455,7 @@ bit for half a cycle.
 
 .. generated begin: scan_lockups
 
-.. list-table:: Lockup latches, run release_1_3 (build/final14), routed layout
+.. list-table:: Lockup latches, run release_1_5 (build/final17), both grades, routed layout
    :header-rows: 1
    :widths: 22 8 35 35
 
@@ -446,54 +465,54 @@ bit for half a cycle.
      - before the flip-flop
    * - ``scan_lockup_0_0``
      - 0
-     - ``u_fifo_a.write_pointer_reg[1]$_DFFE_PN0P_``
+     - ``u_link_rx_a.word_reg[15]$_DFF_P_``
      - ``u_spi.miso_reg$_DFF_PN0_``
    * - ``scan_lockup_0_1``
      - 0
      - ``u_spi.miso_reg$_DFF_PN0_``
-     - ``u_spi.req_wdata[12]$_DFFE_PN0P_``
+     - ``u_spi.req_addr[15]$_DFFE_PN0P_``
    * - ``scan_lockup_0_2``
      - 0
-     - ``u_spi.bit_count[0]$_DFF_PN0_``
+     - ``u_spi.bit_count[1]$_DFF_PN0_``
      - ``u_out_tx.tx_data_reg[0]$_DFF_PN0_``
    * - ``scan_lockup_0_3``
      - 0
      - ``u_out_tx.tx_data_reg[15]$_DFF_PN0_``
-     - ``u_fifo_b.u_sync_drop_count.stage1_reg[0]$_DFF_PN0_``
+     - ``u_fifo_b.fetch_data_reg[0]$_DFF_P_``
    * - ``scan_lockup_1_4``
      - 1
      - ``u_link_rx_a.data_capture_reg[7]$_DFF_PN0_``
-     - ``u_fifo_d.queue_data_reg[51]$_DFFE_PP_``
+     - ``u_fifo_d.queue_data_reg[12]$_DFFE_PP_``
    * - ``scan_lockup_2_5``
      - 2
-     - ``u_fifo_b.write_pointer_reg[7]$_DFFE_PN0P_``
-     - ``u_fifo_b.read_gray_reg[4]$_DFF_PN0_``
+     - ``u_fifo_b.read_pointer_seen_reg[1]$_DFF_PN0_``
+     - ``u_cluster.skid_tot[5]$_DFFE_PN0P_``
    * - ``scan_lockup_3_6``
      - 3
-     - ``u_link_rx_b.data_capture_reg[7]$_DFF_PN0_``
-     - ``u_estimate.side_product_reg[1]$_DFF_P_``
+     - ``u_rst_lnk_b.stage2_reg$_DFF_PN0_``
+     - ``u_estimate.time_recip_reg[5]$_DFF_P_``
    * - ``scan_lockup_4_7``
      - 4
      - ``u_link_rx_c.word_reg[31]$_DFF_P_``
-     - ``u_cluster.g_slot[3].u_slot.entry_offset[5][0]$_DFFE_PP_``
+     - ``u_estimate.side_product_reg[2]$_DFF_P_``
    * - ``scan_lockup_5_8``
      - 5
      - ``u_rst_lnk_c.stage2_reg$_DFF_PN0_``
-     - ``u_regs.term_start$_DFF_PN0_``
+     - ``u_cluster.g_slot[3].u_slot.entry_offset[7][1]$_DFFE_PP_``
    * - ``scan_lockup_6_9``
      - 6
-     - ``u_fifo_d.write_pointer_reg[6]$_DFFE_PN0P_``
-     - ``u_regs.g_counter[7].u_counter.high_reg[0]$_DFF_PN0_``
+     - ``u_fifo_d.write_pointer_reg[1]$_DFFE_PN0P_``
+     - ``u_classify.d1_reg[49]$_DFF_P_``
    * - ``scan_lockup_7_10``
      - 7
      - ``u_rst_lnk_d.stage2_reg$_DFF_PN0_``
-     - ``u_fifo_a.read_pointer_reg[7]$_DFF_PN0_``
+     - ``u_regs.g_counter[8].u_counter.high_reg[9]$_DFF_PN0_``
 
 .. generated end: scan_lockups
 
 .. generated begin: scan_ports
 
-.. list-table:: Scan margins at the pads in ns, worst port in parentheses, run release_1_3 (build/final14), shift mode
+.. list-table:: Scan margins at the pads in ns, worst port in parentheses, run release_1_5 (build/final17), both grades, shift mode
    :header-rows: 1
    :widths: 20 20 20 20 20
 
@@ -503,25 +522,25 @@ bit for half a cycle.
      - setup, fast_1p32V_m40C
      - hold, fast_1p32V_m40C
    * - tester inputs, setup and hold
-     - 4.12 (``scan_en``)
-     - 12.60 (``scan_en``)
-     - 6.97 (``scan_en``)
-     - 13.98 (``scan_en``)
+     - 4.47 (``scan_en``)
+     - 12.84 (``scan_en``)
+     - 7.20 (``scan_en``)
+     - 14.04 (``scan_en``)
    * - ``rst_n``, recovery
-     - 2.85 (``rst_n``)
+     - 3.22 (``rst_n``)
      - not a hold check
-     - 6.56 (``rst_n``)
+     - 6.74 (``rst_n``)
      - not a hold check
    * - scan-out, ``out_data[7:0]``
-     - 16.88 (``out_data[6]``)
-     - 7.86 (``out_data[0]``)
-     - 24.06 (``out_data[6]``)
-     - 3.08 (``out_data[0]``)
+     - 18.47 (``out_data[6]``)
+     - 7.67 (``out_data[2]``)
+     - 24.55 (``out_data[6]``)
+     - 2.96 (``out_data[2]``)
    * - other outputs
-     - 18.69 (``spi_miso``)
-     - 7.56 (``out_data[8]``)
-     - 24.75 (``spi_miso``)
-     - 2.94 (``out_data[8]``)
+     - 19.26 (``spi_miso``)
+     - 7.20 (``irq``)
+     - 24.94 (``spi_miso``)
+     - 2.78 (``irq``)
 
 .. generated end: scan_ports
 
@@ -534,7 +553,7 @@ with the supplies fed only at their pads.
 
 .. generated begin: supplies
 
-.. list-table:: Supply currents at the sustained workload (test=workload), run release_1_3 (build/final14), func mode, typ_1p20V_25C
+.. list-table:: Supply currents at the sustained workload (test=workload), run release_1_5 (build/final17), 137.5 MHz grade, func mode, typ_1p20V_25C
    :header-rows: 1
    :widths: 18 12 12 12 46
 
@@ -545,13 +564,13 @@ with the supplies fed only at their pads.
      - drawn by
    * - ``VDD`` (core)
      - 1.20
-     - 18.90
-     - 15.75
+     - 19.60
+     - 16.33
      - cells and SRAMs
    * - ``IOVDD`` (I/O)
      - 3.30
-     - 13.19
-     - 4.00
+     - 13.22
+     - 4.01
      - 68 signal pads, each output into its load; an upper bound, since part of each pad's internal power is drawn from ``VDD``
    * - ``AVDD`` (monitor)
      - 1.20
@@ -559,37 +578,81 @@ with the supplies fed only at their pads.
      - 1.50
      - the monitor's Liberty view, an estimate
 
-The power check gives 50.20 mW in all. Of that, 16.33 mW is switching power that it counts on the two analog pads, which carry only the monitor's supply, so it is left out of the table above.
+The power check gives 50.94 mW in all. Of that, 16.33 mW is switching power that it counts on the two analog pads, which carry only the monitor's supply, so it is left out of the table above.
+
+.. list-table:: Supply currents at the sustained workload (test=workload), run release_1_5 (build/final17), 160 MHz grade, func mode, typ_1p20V_25C
+   :header-rows: 1
+   :widths: 18 12 12 12 46
+
+   * - supply
+     - voltage (V)
+     - power (mW)
+     - current (mA)
+     - drawn by
+   * - ``VDD`` (core)
+     - 1.20
+     - 21.10
+     - 17.58
+     - cells and SRAMs
+   * - ``IOVDD`` (I/O)
+     - 3.30
+     - 13.22
+     - 4.01
+     - 68 signal pads, each output into its load; an upper bound, since part of each pad's internal power is drawn from ``VDD``
+   * - ``AVDD`` (monitor)
+     - 1.20
+     - 1.80
+     - 1.50
+     - the monitor's Liberty view, an estimate
+
+The power check gives 52.40 mW in all. Of that, 16.33 mW is switching power that it counts on the two analog pads, which carry only the monitor's supply, so it is left out of the table above.
 
 .. generated end: supplies
 
 .. generated begin: ir_drop
 
-.. list-table:: Static IR drop at the sustained workload, run release_1_3 (build/final14), typical corner
+.. list-table:: Static IR drop at the sustained workload, run release_1_5 (build/final17), both grades, typical corner
    :header-rows: 1
-   :widths: 10 12 12 16 50
+   :widths: 8 10 12 12 16 50
 
-   * - net
+   * - grade
+     - net
      - drop (mV)
      - drop (%)
      - limit of the check
      - worst point (um)
-   * - ``VDD``
-     - 1.83
-     - 0.152
+   * - 137.5 MHz
+     - ``VDD``
+     - 2.34
+     - 0.195
      - 3%
-     - ``clkbuf_13_5_0__00558_`` at (628.277, 832.052)
-   * - ``VSS``
-     - 1.38
-     - 0.115
+     - ``rebuffer5168`` at (538.631, 778.957)
+   * - 160 MHz
+     - ``VDD``
+     - 2.58
+     - 0.215
      - 3%
-     - ``clkbuf_13_4_0__00558_`` at (1267.86, 835.685)
-   * - ``AVDD``
+     - ``rebuffer5168`` at (538.631, 778.957)
+   * - 137.5 MHz
+     - ``VSS``
+     - 1.45
+     - 0.121
+     - 3%
+     - ``clkbuf_12_3__f__00558_`` at (553.324, 774.523)
+   * - 160 MHz
+     - ``VSS``
+     - 1.60
+     - 0.133
+     - 3%
+     - ``clkbuf_14_9__f__00558_`` at (1688.12, 1341.6)
+   * - both
+     - ``AVDD``
      - 0.20
      - 0.017
      - 3%
      - ``u_tpmon`` at (2024.72, 2086.62)
-   * - ``AVSS``
+   * - both
+     - ``AVSS``
      - 0.20
      - 0.017
      - 3%
@@ -604,20 +667,32 @@ Sources
 
 The figures above were read from these files:
 
-- ``build/final14/signoff/full/timing/func/slow_1p08V_125C/effective.sdc``
-- ``build/final14/signoff/full/timing/shift/slow_1p08V_125C/effective.sdc``
-- ``build/final14/signoff/full/timing/func/slow_1p08V_125C/sta.tsv``
-- ``build/final14/signoff/full/timing/func/fast_1p32V_m40C/sta.tsv``
+- ``build/final17/signoff/full/report.json``
+- ``build/final17/signoff/full/timing/func/slow_1p08V_125C/effective.sdc``
+- ``build/final17/signoff/full/timing/shift/slow_1p08V_125C/effective.sdc``
+- ``build/final17/signoff/full/timing/func/slow_1p08V_125C/sta.tsv``
+- ``build/final17/signoff/full/timing/func/fast_1p32V_m40C/sta.tsv``
 - ``signoff/chervil_ctp.limits.toml``
-- ``build/final14/checks/scan_shift/trace.rpt``
-- ``build/final14/signoff/full/layout/final.def``
-- ``build/final14/signoff/full/report.json``
-- ``build/final14/signoff/full/timing/shift/slow_1p08V_125C/sta.tsv``
-- ``build/final14/signoff/full/timing/shift/fast_1p32V_m40C/sta.tsv``
-- ``build/final14/signoff/full/ir/VDD.log``
-- ``build/final14/signoff/full/ir/AVDD.log``
-- ``build/final14/signoff/full/power/instances.tsv``
-- ``build/final14/signoff/full/power/power.tcl``
+- ``build/final17/checks/scan_shift/trace.rpt``
+- ``build/final17/signoff/full/layout/final.def``
+- ``build/final17/signoff/full/timing/shift/slow_1p08V_125C/sta.tsv``
+- ``build/final17/signoff/full/timing/shift/fast_1p32V_m40C/sta.tsv``
+- ``build/final17/signoff/full/ir/VDD.log``
+- ``build/final17/signoff/full/ir/AVDD.log``
+- ``build/final17/signoff/full/power/instances.tsv``
+- ``build/final17/signoff/full/power/power.tcl``
 - ``/opt/pdk/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib``
+- ``build/final17/signoff/full_160/report.json``
+- ``build/final17/signoff/full_160/timing/func/slow_1p08V_125C/effective.sdc``
+- ``build/final17/signoff/full_160/timing/shift/slow_1p08V_125C/effective.sdc``
+- ``build/final17/signoff/full_160/timing/func/slow_1p08V_125C/sta.tsv``
+- ``build/final17/signoff/full_160/timing/func/fast_1p32V_m40C/sta.tsv``
+- ``signoff/chervil_ctp_160.limits.toml``
+- ``build/final17/signoff/full_160/timing/shift/slow_1p08V_125C/sta.tsv``
+- ``build/final17/signoff/full_160/timing/shift/fast_1p32V_m40C/sta.tsv``
+- ``build/final17/signoff/full_160/ir/VDD.log``
+- ``build/final17/signoff/full_160/ir/AVDD.log``
+- ``build/final17/signoff/full_160/power/instances.tsv``
+- ``build/final17/signoff/full_160/power/power.tcl``
 
 .. generated end: sources

@@ -14,33 +14,25 @@ from one build and its sign-off run, so they are refreshed with it:
    make pads-doc BUILD=build/NAME
    make board-timing-doc BUILD=build/NAME RUN_NAME=RUN
 
-The figures below are from the closing sign-off of release 1.3, run ``release_1_3``, on the
-layout of ``build/final14``, which ``make signoff`` built from an empty folder by the whole
-flow from the current RTL, on the 2,445 um outline fixed at RTL freeze. Its verdict and the
-release run are given in the README.
+The figures below are from the closing sign-off of release 1.5, run ``release_1_5``, on the
+layout of ``build/final17``, which ``make signoff`` built from an empty folder by the whole
+flow from the current RTL, on the 2,445 um outline fixed at RTL freeze, and signed off under
+both grades' configurations. Its verdicts and the release runs are given in the README.
 
-Release 1.3
+Release 1.5
 -----------
 
-Release 1.3 is a new layout (``runs/release_1_3.rst``). The outline, the pad ring and its
-order, the bond pads, the ports and the monitor's place are release 1.2's; every core cell,
-wire and clock tree is new, and the RTL adds 63 clock gates that change no function. An
-integrator of release 1.2 takes every view again: the GDS, the LEF abstract, both netlists,
-the SPEF of each corner, the three Liberty views and both SDC views, and the pad list and
-board timing sheet (the pad list differs only in the build that it names).
+Release 1.5 is a new layout of the same die, closed at the 160 MHz grade and signed off at
+both grades (``runs/release_1_5.rst``). The outline, the pad ring and its order, the bond
+pads, the ports and the monitor's place are those of release 1.4; every core cell, wire and
+clock tree is new, and the RTL adds one reset stage for each region of the two core resets,
+so the core leaves reset one ``clk_core`` cycle later (the interface specification, Resets).
+An integrator of release 1.4 takes every view again, and takes the Liberty and SDC views of
+the grade at which the part will run (Speed grades, below). The pad list and the board timing
+sheet are written from this run; the sheet gives each grade where a figure differs.
 
-The port timing moved with the shorter clock trees (``doc/board_timing.rst``):
-
-- Link inputs: at slow the setup margin fell from 1.45 to 1.52 ns to 0.79 to 0.93 ns and the
-  hold margin rose from 0.26 to 0.48 ns to 0.57 to 0.84 ns; at fast setup is 1.29 to 1.37 ns
-  and hold 1.12 to 1.27 ns. The window within which the link's data may move is unchanged.
-- Output link: the data's setup margin at the FPGA is 1.39 ns at slow and 1.87 ns at fast
-  (1.46 and 1.88 before), its hold margin 2.24 and 2.74 ns.
-- SPI: the margins move by at most 1 ns of their 100 ns period.
-- Scan chains: 915 to 917 flip-flops each, the same 7,328 flip-flops and 11 lockup latches.
-
-The workload power is 50.2 mW (61.0 before): the supply currents in the board timing sheet
-and the pad list come from it.
+The workload power is 50.9 mW at 137.5 MHz and 52.4 mW at 160 MHz (50.2 mW in release 1.4);
+the supply currents in the board timing sheet and the pad list come from it.
 
 Supplies and pads
 -----------------
@@ -79,8 +71,8 @@ reason.
 Power at the sustained workload
 -------------------------------
 
-With all four links at full rate, sign-off puts the chip at 50.2 mW at the typical corner,
-29.5 mW of it in the pads (run ``release_1_3``). The board timing sheet splits that into the currents of the
+With all four links at full rate, sign-off puts the chip at 50.9 mW at 137.5 MHz and 52.4 mW
+at 160 MHz at the typical corner, 29.6 mW of it in the pads (run ``release_1_5``). The board timing sheet splits that into the currents of the
 three supplies and gives the static IR drop. The monitor's share rests on its Liberty view,
 so it is an estimate, and the current of the I/O supply is an upper bound.
 
@@ -89,7 +81,7 @@ Monitor
 
 ``u_tpmon`` is a 200 x 160 um macro placed R0 in the northeast corner of the core, with its
 east and north edges on those of the core and its 25 signal pins on its south edge. In the
-layout of run ``release_1_3`` its lower left corner is at (1894.72, 1934.12) um.
+layout of run ``release_1_5`` its lower left corner is at (1894.72, 1934.12) um.
 
 - A keep-out of 25 um round the macro holds no cells and no ``VDD`` or ``VSS`` straps.
   Metal1 to Metal5 are blocked over it, with a Metal2 opening under each signal pin, so
@@ -101,7 +93,7 @@ layout of run ``release_1_3`` its lower left corner is at (1894.72, 1934.12) um.
   to the monitor's TopMetal1 pins and join nothing else. Each has a supply port of its own
   name on its bond pad, as ``VDD`` and ``VSS`` have, which the netlist with supply pins and
   the LEF abstract carry. The analog pad's pad pin reaches
-  the core side, so neither net touches the ring's supply rails. LVS in run ``release_1_3``
+  the core side, so neither net touches the ring's supply rails. LVS in run ``release_1_5``
   shows that they reach only the monitor and their pads, and the project's analog supply
   check bounds the rails at 1.21 and 1.20 ohm, 1.82 and 1.81 mV at 1.5 mA, against the
   chip's share of 12 mV of the 2% limit (``make analog-supply`` on the same layout).
@@ -147,21 +139,21 @@ Known limits and open items
 
    * - item
      - run that shows it
-   * - The design is about 52,100 placed cells (38,872 logic cells at synthesis) at
+   * - The design is about 51,700 placed cells (39,708 logic cells at synthesis) at
        ``EVENT_SLOTS`` = 4, against the plan's estimate of 31,000. This is a corrected
        estimate, not a miss: no legal slot count comes nearer.
-     - ``release_1_3`` (size), ``runs/event_slots.rst``
+     - ``release_1_5`` (size), ``runs/event_slots.rst``
    * - The power check counts switching power on the two analog pads, which carry only the
        monitor's supply. The board timing sheet leaves it out.
-     - ``release_1_3`` (power)
+     - ``release_1_5`` (power)
    * - Antenna rules are not checked on the inputs of ``bondpad_70x70`` and
        ``sg13g2_IOPadOut16mA``, whose LEF gives no gate area.
-     - ``release_1_3`` (antenna)
+     - ``release_1_5`` (antenna)
    * - Paths through ``sg13g2_IOPadAnalog`` are timed from its typical view only, and the
        monitor's timing and power come from hand-written views.
-     - ``release_1_3`` (slack, power)
+     - ``release_1_5`` (slack, power)
    * - The hold margin of ``spi_mosi`` is not reported apart by sign-off.
-     - ``release_1_3`` (board timing sheet)
+     - ``release_1_5`` (board timing sheet)
    * - Neither the board's skew between ``out_clk`` and the output data nor simultaneous
        switching of the 18 outputs on the east I/O supply pairs is checked.
      - not checked
@@ -244,8 +236,8 @@ a fault or when it cannot run, and each has a failing case that was seen to fail
 and constraints checks run once for each grade, each against the sign-off run of that grade
 (``make handoff-timing-160``, for example), and ``make handoff-check-bad`` also requires the
 137.5 MHz SDC views to fail against the 160 MHz run. These checks compare figures, so they pass
-whether or not the grade's slack is met. The status is that on ``build/final14`` (run
-``release_1_3``), before the second grade.
+whether or not the grade's slack is met. The status is that on ``build/final17`` (run
+``release_1_5``).
 
 .. list-table:: Hand-off checks
    :header-rows: 1
@@ -264,7 +256,9 @@ whether or not the grade's slack is met. The status is that on ``build/final14``
    * - Liberty, per corner
      - the port timing of the sign-off reports at the same corner, with the same parasitics
      - ``make handoff-timing``
-     - PASS, 96 figures at 3 corners within 0.01 ns
+     - FAIL at each grade: 99 of 101 figures within 0.01 ns; the rising maximum arc from
+       ``clk_sys`` to ``out_data[6]`` is 10.5 ps (slow) and 11.3 ps (typical) shorter in the
+       view than in sign-off, cause not found (README, open items)
    * - monitor abstract and Liberty
      - the placed macro in the routed layout and the GDS (size, orientation, pin positions),
        and the monitor pins of the interface specification
@@ -282,4 +276,7 @@ whether or not the grade's slack is met. The status is that on ``build/final14``
      - the worst setup and hold slack of sign-off at each corner, timed in a fresh session
        from the written SDC, the hand-off netlist and the SPEF of the corner
      - ``make handoff-constraints``
-     - PASS, 12 slacks at 2 modes and 3 corners, worst difference 0.000 ns
+     - PASS at each grade, 12 slacks at 2 modes and 3 corners, worst difference 0.000 ns.
+       Its failing case at 137.5 MHz (``clk_core`` 0.2 ns short) passed, because the check
+       compares only the worst slack of each mode and corner, and at that grade the worst
+       path is not on ``clk_core`` (README, open items)
