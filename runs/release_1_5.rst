@@ -30,13 +30,20 @@ Runs
 - Hand-off: ``make BUILD=build/final17 handoff`` wrote 17 views, both grades' timing and
   constraint views among them. ``make -k handoff-check handoff-check-bad monitor-views
   monitor-views-bad``: ports 0 mismatches; constraints within 0.000001 ns at both grades;
-  timing **failed** at both grades on 2 of 101 figures, the rising maximum arc from
+  monitor views 0 mismatches; every failing case rejected but one (below); timing **failed**
+  at both grades on 2 of 101 figures, the rising maximum arc from
   ``clk_sys`` to ``out_data[6]`` at slow (8.1526 ns in sign-off against 8.1421 ns in the view,
   -10.5 ps) and typical (-11.3 ps), against the check's 10 ps tolerance. Every other figure is
   within 5.7 ps. The cause is not found: the view's load axis explains 2 ps of it (the routed
   layout timed at 7, 10 and 12 pF on that port is linear within 2 ps) and its slew axis under
   1 ps (0.24 to 0.48 ns at ``clk_sys``, linear within 0.3 ps). Release 1.4's worst was 9.2 ps.
   The check stays as it is and the miss is listed in the README.
+  The constraints check's failing case at 137.5 MHz, the func SDC view with ``clk_core`` cut
+  by 0.2 ns, **passed**: the check compares the worst setup and hold slack of each mode and
+  corner, and at 137.5 MHz the worst func setup path is a link input (``lnk_a_data[1]``,
+  +0.887 ns), while ``clk_core``'s paths keep about 1.5 ns, so the cut moves no compared
+  figure. In release 1.4 ``clk_core`` set the worst slack and the case failed. At 160 MHz the
+  same case fails (0.200 ns). Listed in the README as a weakness of the check.
 - Release runs: ``signoff run signoff/NAME.toml -D build=build/final17 --release --out
   build/final17/signoff/release_NAME`` for each configuration, side by side.
 - Fill (T-2): ``python3 flow/fill_timing.py build/final17 --grade 160``; see below.
