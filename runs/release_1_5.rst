@@ -26,7 +26,8 @@ Runs
 - The project's checks after it: scan trace and shift (7,338 flops, 0 mismatches), four-state
   (22 outputs, none unknown), monitor skew 0.409 ns slow and 0.140 ns fast (160 MHz
   constraints), analog supply 1.82 and 1.81 mV, utilization 54.7%, ``bench-bound`` and the new
-  ``reset-depth``; every failing case was rejected. (The make target's result is below.)
+  ``reset-depth``; every failing case was rejected. ``make signoff`` ended with exit 0 after
+  163 minutes.
 - Hand-off: ``make BUILD=build/final17 handoff`` wrote 17 views, both grades' timing and
   constraint views among them. ``make -k handoff-check handoff-check-bad monitor-views
   monitor-views-bad``: ports 0 mismatches; constraints within 0.000001 ns at both grades;
