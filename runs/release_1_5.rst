@@ -48,8 +48,9 @@ Runs
 - Release runs: ``signoff run signoff/NAME.toml -D build=build/final17 --release --out
   build/final17/signoff/release_NAME`` for each configuration, side by side.
 - Fill (T-2): ``python3 flow/fill_timing.py build/final17 --grade 160``; see below.
-- CI dry run of ``.ci/run`` from a clean clone of bfb8335, empty ``HOME`` and a plain
-  ``PATH``, at low priority beside the closing run: EXIT=0 in 1,794 s.
+- CI dry runs of ``.ci/run`` from clean clones, empty ``HOME`` and a plain ``PATH``, at low
+  priority: bfb8335 beside the closing run, EXIT=0 in 1,794 s; 209c45c (documents after it)
+  beside the release runs, EXIT=0 in 2,185 s.
 
 Release 1.5 against release 1.4
 -------------------------------
