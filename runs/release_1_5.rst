@@ -46,7 +46,10 @@ Runs
   figure. In release 1.4 ``clk_core`` set the worst slack and the case failed. At 160 MHz the
   same case fails (0.200 ns). Listed in the README as a weakness of the check.
 - Release runs: ``signoff run signoff/NAME.toml -D build=build/final17 --release --out
-  build/final17/signoff/release_NAME`` for each configuration, side by side.
+  build/final17/signoff/release_NAME`` for each configuration, side by side: SIGNOFF PASS,
+  31 passed (record 19 of 19), at 137.5 MHz and at 160 MHz, frozen, rebuilt and levels not
+  applicable, without the extra DRC rules as the command does at this size. Their bench
+  figures were 123 s and 139 s.
 - Fill (T-2): ``python3 flow/fill_timing.py build/final17 --grade 160``; see below.
 - CI dry runs of ``.ci/run`` from clean clones, empty ``HOME`` and a plain ``PATH``, at low
   priority: bfb8335 beside the closing run, EXIT=0 in 1,794 s; 209c45c (documents after it)

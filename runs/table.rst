@@ -64,6 +64,7 @@ t160_groute [10]_     2026-12-25  2bfad11      groute    -1.848    -222.3    +0.
 s160 [10]_            2026-12-25  uncommitted  droute    +0.468    0.000     +0.077    0         0            -- [6]_
 gate_clones [10]_     2026-12-25  uncommitted  droute    +0.472    0.000     +0.077    0         0            1,683,947 (55%)
 sram_buffers [10]_    2026-12-25  uncommitted  droute    +0.420    0.000     +0.080    0         0            1,661,367 (55%)
+release_1_5 [10]_     2026-12-25  bfb8335      droute    +0.420    0.000     +0.080    0         0            1,661,367 (55%)
 ====================  ==========  ===========  ========  ========  ========  ========  ========  ===========  ======================
 
 .. [1] The output link with ideal clocks. The figure without it was 0.000 ns.
@@ -89,7 +90,8 @@ sram_buffers [10]_    2026-12-25  uncommitted  droute    +0.420    0.000     +0.
    ``runs/release_1_5_trials.rst``. ``t160`` is release 1.4's RTL on a netlist that synthesis
    built without its clock. ``s160`` is release 1.4's RTL with the core reset stages, and
    ``gate_clones`` and ``sram_buffers`` are its clock tree trials; ``sram_buffers`` is the
-   release flow.
+   release flow, and ``release_1_5`` its closing run (``runs/release_1_5.rst``), whose routed
+   DEF equals ``sram_buffers``' byte for byte.
 
 The ``outline_*`` rows are the floorplan experiments on the fixed outline, judged by region
 of the congestion map in the record of that name (``runs/outline_floorplan.rst``). The
