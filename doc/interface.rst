@@ -45,7 +45,7 @@ Pad instances are named ``u_pad_<port>``, with bus bits as ``u_pad_out_data_3``.
      - IOPadIn
      - north
      -
-     - 137.5 MHz (25 MHz in ``shift``)
+     - 137.5 or 160 MHz by speed grade (25 MHz in ``shift``)
    * - ``clk_sys``
      - in
      - IOPadIn
@@ -75,7 +75,7 @@ Pad instances are named ``u_pad_<port>``, with bus bits as ``u_pad_out_data_3``.
      - IOPadIn
      - north
      - asynchronous
-     - 7.0 ns from the pad to every first reset stage
+     - the grade's crossing bound (7.0 ns at 137.5 MHz, 6.0 ns at 160 MHz) from the pad to every first reset stage
    * - ``scan_en``, ``scan_mode``
      - in
      - IOPadIn
@@ -87,7 +87,7 @@ Pad instances are named ``u_pad_<port>``, with bus bits as ``u_pad_out_data_3``.
      - IOPadOut16mA
      - north
      - level
-     - 7.0 ns from the status register through the pad
+     - the grade's crossing bound (7.0 ns at 137.5 MHz, 6.0 ns at 160 MHz) from the status register through the pad
    * - ``out_clk``
      - out
      - IOPadOut16mA
@@ -102,7 +102,7 @@ Pad instances are named ``u_pad_<port>``, with bus bits as ``u_pad_out_data_3``.
      - output delay 2.5 ns max, -1.5 ns min (FPGA setup 2.5 ns, hold 1.5 ns), 10 pF
 
 Every output drives 10 pF.
-In ``shift`` every input has 10 ns (max) and 0 ns (min) and every output 10 ns (max) and 0 ns (min) against ``clk_core`` at 40 ns.
+In ``shift`` every input has 30 ns (max) and 15 ns (min) and every output 10 ns (max) and 0 ns (min) against ``clk_core`` at 40 ns.
 Scan chains 0 to 7 enter on ``lnk_a_data[0]``, ``lnk_a_data[1]``, ``lnk_b_data[0]``, ``lnk_b_data[1]``, ``lnk_c_data[0]``, ``lnk_c_data[1]``, ``lnk_d_data[0]``, ``lnk_d_data[1]`` and leave on ``out_data[0]`` to ``out_data[7]``.
 
 .. list-table:: Supply pads
@@ -223,9 +223,11 @@ A frame begins when ``spi_cs_n`` falls.
    * - read, from 33
      - 32-bit data words from the address, which increments after each word
 
+The address wraps from 0xFFFF to 0x0000.
+
 Read details:
 
-- ``spi_miso`` is 0 during the command, address and dummy clocks, and while ``spi_cs_n`` is high.
+- ``spi_miso`` is 0 except while a read frame shifts out data words.
 - Bit 31 of the first word is driven after the falling edge that follows the 32nd rising edge, and the master samples it on the 33rd rising edge.
 - The chip requests the first word at the end of the address and each following word when the current one starts to shift, so the core has eight SCLK cycles for the first word and 32 for each later one. At 10 MHz that is far more than the core needs. A word whose reply has not arrived in time reads 0, which happens only while ``rst_n`` is low or ``clk_core`` is stopped.
 - A read frame requests one word beyond the last one that it shifts out, and that reply is discarded.
@@ -307,7 +309,7 @@ Registers are reset by ``rst_n`` only, never by the soft resets.
      - ``MON_TIMEOUT``
      - RW
      - 0xFFFF
-     - [15:0] core cycles a conversion may take
+     - [15:0] core cycles a conversion may take. 0 times out every conversion in its first cycle.
    * - 0x000B
      - ``MIN_SKEW``
      - RW
@@ -372,7 +374,7 @@ Registers are reset by ``rst_n`` only, never by the soft resets.
      - ``AGED_CLOSES``
      - R
      - 0
-     - slots closed by ``SLOT_AGE_LIMIT`` before they were due
+     - slots closed by ``SLOT_AGE_LIMIT`` before they were due, with or without an event
    * - 0x0022
      - ``REORDER_OVERFLOWS``
      - R
@@ -475,7 +477,7 @@ A write to ``CTRL`` sets every RW field, so a command is written together with t
      - ``link_lost`` (a to d)
      - R
      - 0
-     - link dropped from the merge by ``LINK_TIMEOUT``, held until the next rise of ``run``
+     - link dropped from the merge by ``LINK_TIMEOUT``, held until the next run start (a rise of ``run``, or the end of ``CTRL.core_reset`` with ``run`` at 1)
    * - 5
      - ``table_refused``
      - W1C
@@ -632,7 +634,7 @@ Outcome of meeting requests
    * - read frame ending next to a table while not idle
      - the request for the word after the last one shifted out is refused and sets ``STATUS.table_refused``
    * - several slots due in one cycle
-     - one closes per cycle, oldest opening time first, ties to the lower slot index
+     - one closes per cycle, oldest opening time first, ties to the window that opened first
    * - forced close against a new hit
      - the hit's own close takes the cycle: the oldest slot closes and the hit opens in it in the same cycle. Due slots wait.
    * - hit of a crystal whose slot is past its due time

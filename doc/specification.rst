@@ -332,7 +332,7 @@ Selection:
 
 - The merge pops only when every eligible link has a head, so the merged stream is in raw-time order.
 - It pops the head with the smallest extended time. Ties go to the lower link (A before B before C before D).
-- A link that has had no head for ``LINK_TIMEOUT`` core cycles while running is lost. It leaves the merge and sets ``STATUS.link_lost`` until the next run start. ``LINK_TIMEOUT`` = 0 turns this off.
+- A link that has had no head for ``LINK_TIMEOUT`` core cycles while running is lost. It leaves the merge and sets ``STATUS.link_lost`` until the next run start (a rise of ``run``, or the end of ``CTRL.core_reset`` with ``run`` at 1). ``LINK_TIMEOUT`` = 0 turns this off.
 - The raw stream time S is the extended time of the last popped word, hit or marker. Hits are counted per link at the pop.
 - While the stream time stands still, a word at time S on one link waits for as long as a lower link keeps sending words at S, since each of them wins the tie. It is popped once that link's time moves on.
 
@@ -340,7 +340,7 @@ Skew and reorder:
 
 - A popped hit's channel addresses the skew table, and the corrected time is c = raw extended time + skew (sign-extended, 20-bit wrap). Markers get no skew.
 - The reorder stage holds up to ``REORDER_DEPTH`` hits sorted by c, stable for equal c. It releases its earliest hit once c <= S + ``MIN_SKEW``, because no later word can then be earlier. One hit enters and one leaves per cycle, and a new hit earlier than a leaving one leaves in its place.
-- A hit that arrives when the stage is full forces the earliest entry out at once, due or not, and counts a reorder overflow.
+- A hit that arrives when the stage is full forces the earliest entry out at once, due or not, and counts a reorder overflow. This counts also when the new hit is itself the earliest and leaves at once.
 - ``MIN_SKEW`` must not exceed the smallest skew in the table. A larger value releases hits early, and they reach the cluster builder out of order. A smaller one delays every release by the difference and changes nothing else.
 
 The cluster time T is the released hit's c in a cycle with a release and S + ``MIN_SKEW`` otherwise, so markers move T forward.
@@ -391,7 +391,7 @@ Closes in each cycle, evaluated against T before the cycle's hit is applied:
 - Window end: a slot whose window has ended (T - o >= 320) with n_w < ``MIN_PHOTONS`` is freed at once, without an event and without waiting for ``HOLDOFF``. Any number of slots can be freed in one cycle. ``MIN_PHOTONS`` counts only the hits inside the window.
 - Due: a slot with T - o >= 320 + ``HOLDOFF`` is due.
 - Age: a slot open for more than ``SLOT_AGE_LIMIT`` core cycles closes like a due slot, with reason age. 0 turns this off.
-- Run stop: once the merge has drained with ``run`` low, every slot closes with reason run stop.
+- Run stop: once the merge has drained with ``run`` low, every slot closes with reason run stop. A slot that the drain makes due closes with reason due.
 
 At most one slot closes per cycle.
 The hit's own close (a forced close or a hit after the due time) takes the cycle first.
@@ -403,7 +403,7 @@ The cluster builder keeps the count of events in flight between its closes and t
 A close that gives no event needs no entry.
 
 A window closes in the cycle in which it leaves the cluster builder (``close_valid``).
-While the output FIFO has room, a slot waits at most ``EVENT_SLOTS`` - 1 cycles from due to closing, and the largest wait is kept in ``LAT_DUE_MAX``.
+While the output FIFO has room, a slot waits from due to closing at most ``EVENT_SLOTS`` - 1 cycles plus one for each cycle that a hit's own close takes first, and the largest wait is kept in ``LAT_DUE_MAX``.
 
 Classifier
 ~~~~~~~~~~
