@@ -238,10 +238,18 @@ $(CHECK_DIR)/flipped.def: $(LAYOUT_PLACED) flow/check_floorplan.py
 	@mkdir -p $(@D)
 	python3 flow/check_floorplan.py --flip-macro u_fifo_c --write $@ $(LAYOUT_PLACE_DIR)/$(TOP).def
 
-check-floorplan-bad: $(CHECK_DIR)/flipped.def
-	@if python3 flow/check_floorplan.py $<; then \
+# It must also reject an analog supply stack lowered 1 um into the monitor keep-out.
+$(CHECK_DIR)/avdd_lowered.def: $(LAYOUT_PLACED) flow/check_floorplan.py
+	@mkdir -p $(@D)
+	python3 flow/check_floorplan.py --lower-net AVDD 1.0 --write $@ $(LAYOUT_PLACE_DIR)/$(TOP).def
+
+check-floorplan-bad: $(CHECK_DIR)/flipped.def $(CHECK_DIR)/avdd_lowered.def
+	@if python3 flow/check_floorplan.py $(CHECK_DIR)/flipped.def; then \
 	  echo "check-floorplan-bad: the check passed a flipped macro"; exit 1; \
 	else echo "check-floorplan-bad: the check rejected the flipped macro, as it must"; fi
+	@if python3 flow/check_floorplan.py $(CHECK_DIR)/avdd_lowered.def; then \
+	  echo "check-floorplan-bad: the check passed AVDD in the monitor keep-out"; exit 1; \
+	else echo "check-floorplan-bad: the check rejected AVDD in the monitor keep-out, as it must"; fi
 
 # EQUIVALENCE
 # Both sides are compared in functional mode. The libraries are those of synthesis, with

@@ -15,6 +15,8 @@ KEEP_OUT_UM = 25.0
 MONITOR_SIGNAL_PINS = 25
 UTILIZATION_MAX = 0.60
 SIGNAL_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
+# Layers that a supply may use inside the monitor keep-out.
+KEEP_OUT_TOP_LAYERS = {"TopMetal1", "TopVia2", "TopMetal2"}
 
 # Macro instances (either separator) and the edge that their pins must face.
 MACROS = {
@@ -75,6 +77,11 @@ def read_def(path):
         for m in re.finditer(r"- PLACEMENT.*?RECT \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)",
                              section("BLOCKAGES"))]
 
+    vias = {}
+    for match in re.finditer(r"^\s*- (\S+)(.*?);", section("VIAS"), re.S | re.M):
+        name, body = match.groups()
+        vias[name] = via_boxes(body, units)
+
     special = {}
     net = None
     for line in section("SPECIALNETS").splitlines():
@@ -89,6 +96,16 @@ def read_def(path):
         layer, width, shape, x0, y0, x1, y1, via = wire.groups()
         width = float(width) / units
         x0, y0 = float(x0) / units, float(y0) / units
+        if x1 is None and via is None and y0 is not None and re.search(r"\) (\S+)\s*;?\s*$", line):
+            via = re.search(r"\) (\S+)\s*;?\s*$", line).group(1)
+        if x1 is None and via is not None and via != ";":
+            if via not in vias:
+                special.setdefault(net, []).append((None, via, [x0, y0, x0, y0]))
+                continue
+            for via_layer, (bx0, by0, bx1, by1) in vias[via]:
+                special.setdefault(net, []).append(
+                    (via_layer, shape, [x0 + bx0, y0 + by0, x0 + bx1, y0 + by1]))
+            continue
         if x1 is not None:
             x1 = x0 if x1 == "*" else float(x1) / units
             y1 = y0 if y1 == "*" else float(y1) / units
@@ -109,6 +126,26 @@ def read_def(path):
         if place and "+ SPECIAL" not in body:
             pins[name] = (float(place.group(1)) / units, float(place.group(2)) / units)
     return die, components, blockages, placement_blockages, special, routed_layers, pins
+
+
+def via_boxes(body, units):
+    """Shapes of one via of the DEF's VIAS section, by layer, relative to its origin."""
+    rects = re.findall(r"\+ RECT (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", body)
+    if rects:
+        return [(layer, [float(v) / units for v in box]) for layer, *box in rects]
+    rule = re.search(r"\+ CUTSIZE (\d+) (\d+)\s+\+ LAYERS (\S+) (\S+) (\S+)\s+\+ CUTSPACING (\d+) (\d+)"
+                     r"\s+\+ ENCLOSURE (\d+) (\d+) (\d+) (\d+)(?:\s+\+ ROWCOL (\d+) (\d+))?\s*$", body)
+    if not rule:
+        return None
+    cut_x, cut_y, bottom, cut, top, space_x, space_y, bot_x, bot_y, top_x, top_y, rows, cols = rule.groups()
+    rows, cols = int(rows or 1), int(cols or 1)
+    half_x = (cols * int(cut_x) + (cols - 1) * int(space_x)) / 2 / units
+    half_y = (rows * int(cut_y) + (rows - 1) * int(space_y)) / 2 / units
+    boxes = [(cut, [-half_x, -half_y, half_x, half_y])]
+    for layer, ex, ey in ((bottom, bot_x, bot_y), (top, top_x, top_y)):
+        ex, ey = int(ex) / units, int(ey) / units
+        boxes.append((layer, [-half_x - ex, -half_y - ey, half_x + ex, half_y + ey]))
+    return boxes
 
 
 def lef_sizes():
@@ -175,8 +212,17 @@ def check(path):
                 fail(problems, f"cell {name} lies in the monitor keep-out")
         for net in ("VDD", "VSS"):
             for layer, shape, box in special.get(net, []):
-                if shape != "RING" and overlaps(box, keep):
+                if layer is not None and shape != "RING" and overlaps(box, keep):
                     fail(problems, f"{net} {shape.lower()} on {layer} enters the monitor keep-out")
+                    break
+        for net, shapes in special.items():
+            for layer, shape, box in shapes:
+                if layer is None:
+                    fail(problems, f"{net} uses via {shape}, which the check cannot size")
+                elif layer not in KEEP_OUT_TOP_LAYERS and overlaps(box, keep):
+                    fail(problems, f"{net} shape on {layer} enters the monitor keep-out "
+                                   f"({box[1]:.2f} to {box[3]:.2f} um high, keep-out from "
+                                   f"{keep[1]:.2f} to {keep[3]:.2f})")
                     break
         covered = {layer for layer, box in blockages
                    if box[0] <= keep[0] + 0.01 and box[2] >= keep[2] - 0.01 and overlaps(box, keep)}
@@ -243,14 +289,36 @@ def flip(path, macro, out):
     Path(out).write_text(text)
 
 
+def lower_net(path, net, distance_um, out):
+    """Moves every special wire and via of one net down, for the check's failing case."""
+    text = Path(path).read_text()
+    units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    step = int(round(distance_um * units))
+    match = re.search(rf"^\s*- {re.escape(net)} \(.*?;\s*$", text, re.S | re.M)
+    if not match:
+        sys.exit(f"check-floorplan: no special net {net}")
+
+    def lower(point):
+        x, y = point.group(1), point.group(2)
+        y = y if y == "*" else str(int(y) - step)
+        return f"( {x} {y} )"
+
+    body = re.sub(r"\( (-?\d+|\*) (-?\d+|\*) \)", lower, match.group(0))
+    Path(out).write_text(text[:match.start()] + body + text[match.end():])
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("def_file")
     parser.add_argument("--flip-macro")
+    parser.add_argument("--lower-net", nargs=2, metavar=("NET", "UM"))
     parser.add_argument("--write")
     args = parser.parse_args()
     if args.flip_macro:
         flip(args.def_file, args.flip_macro, args.write)
+        return 0
+    if args.lower_net:
+        lower_net(args.def_file, args.lower_net[0], float(args.lower_net[1]), args.write)
         return 0
     problems = check(args.def_file)
     for problem in problems:

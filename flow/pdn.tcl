@@ -108,6 +108,8 @@ draw_pad_stubs 1 60.0 0.0
 # MONITOR SUPPLY
 # AVDD and AVSS each leave the core-side pin of their analog pad on Metal3, climb a via stack
 # to TopMetal1 in the gap between pad and core ring, and run down TopMetal1 under the ring.
+# The pad pins lie inside the keep-out's width, so each stack starts 0.5 um above the
+# keep-out's top edge, where no shape below TopMetal1 may enter.
 # Above the monitor the wire turns onto the pin, so that below the macro's top edge it is no
 # wider than the pin and keeps clear of the TopMetal1 obstruction round it.
 proc iterm_box {inst_name pin layer_name} {
@@ -139,7 +141,7 @@ foreach {net pad} {AVDD u_pad_avdd AVSS u_pad_avss} {
 
   set sx0 [expr {$px0 + [dbu 1.0]}]
   set sx1 [expr {$px1 - [dbu 1.0]}]
-  set stack_y0 [expr {$ring_top + [dbu 3.0]}]
+  set stack_y0 [expr {max($ring_top + [dbu 3.0], [dbu [expr {$keep_y1 + 0.5}]])}]
   set stack_y1 [expr {$py0 - [dbu 0.5]}]
   set stack [list $sx0 $stack_y0 $sx1 $stack_y1]
   draw $swire Metal3 [list $sx0 $stack_y0 $sx1 $py1]
