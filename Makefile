@@ -22,7 +22,7 @@ CHECK_DIR := $(BUILD)/check
 BUILD_REAL := $(realpath $(shell mkdir -p $(BUILD) && echo $(BUILD)))
 EQUIV_DIR := $(BUILD_REAL)/equivalence
 
-.PHONY: all check-tools ci bench bench-sweep bench-counters forced-rate base synth floorplan place cts route gds picture unit-picture route-pictures check-floorplan \
+.PHONY: all check-tools ci bench bench-sweep bench-counters bench-gaps forced-rate base synth floorplan place cts route gds picture unit-picture route-pictures check-floorplan \
   check-floorplan-bad equivalence early signoff scan-trees correlation clean FORCE
 .DELETE_ON_ERROR:
 
@@ -329,6 +329,27 @@ bench-counters:
 	$(COUNTERS_DIR)/obj/bench +test=counters_long +seed=$(COUNTERS_SEED) +period_ns=7.272 > $(COUNTERS_DIR)/run.log 2>&1; \
 	  grep -v '^SIGNOFF' $(COUNTERS_DIR)/run.log | tail -12; \
 	  grep -q '^BENCH PASS' $(COUNTERS_DIR)/run.log && ! grep -q 'BENCH FAIL\|%Error' $(COUNTERS_DIR)/run.log
+
+# GAPS IN A LINK'S WORDS
+# The three gap runs outside sign-off, with the chip built at each of GAPS_SLOTS event slots and
+# run at both grades' core periods (the period of design.json and of design_160.json).
+GAPS_DIR := $(BUILD)/gaps
+GAPS_SLOTS ?= 4 16
+GAPS_SEED ?= 1
+GAPS_TESTS := gap_link_reset,gap_hold_drops,gap_join
+
+bench-gaps:
+	@rm -rf $(GAPS_DIR) && mkdir -p $(GAPS_DIR)
+	@for slots in $(GAPS_SLOTS); do \
+	  $(call SWEEP_BUILD,ctp_tb,$(GAPS_DIR)/obj_$$slots) -DBENCH_EVENT_SLOTS=$$slots -Imodel -Itb -Irtl $(SWEEP_FILES) \
+	    > $(GAPS_DIR)/build_$$slots.log 2>&1 || { tail -20 $(GAPS_DIR)/build_$$slots.log; exit 1; }; \
+	done
+	@status=0; for slots in $(GAPS_SLOTS); do for design in design.json design_160.json; do \
+	  echo "EVENT_SLOTS $$slots, $$design"; \
+	  python3 tb/sweep.py --bench $(GAPS_DIR)/obj_$$slots/bench --design $$design --tests $(GAPS_TESTS) \
+	    --seeds $(GAPS_SEED):$(GAPS_SEED) --jobs 3 --out $(GAPS_DIR)/runs_$${slots}_$$(basename $$design .json) \
+	    || status=1; \
+	done; done; exit $$status
 
 # FORCED-CLOSE RATE
 # The reference model alone under the sustained workload's traffic, at several slot counts,

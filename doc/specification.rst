@@ -1037,7 +1037,7 @@ Verification plan
 
 The testbench drives the chip at its pins only. Every event on the output link is compared with the reference model, which runs on the same hit stream, and the registers, counters and ``irq`` are read over SPI at 10 MHz.
 Each link clock and ``clk_sys`` comes from its own oscillator (Clocking), and the traffic, the oscillators and the noise follow ``+seed``.
-Sign-off runs the twelve runs below at seed 1 on the RTL and on the gate-level netlists, and ``make bench-sweep`` runs them at seeds 1 to 40.
+Sign-off runs the fifteen runs below at seed 1 on the RTL and on the gate-level netlists, and ``make bench-sweep`` runs them at seeds 1 to 40.
 
 .. list-table::
    :header-rows: 1
@@ -1069,6 +1069,12 @@ Sign-off runs the twelve runs below at seed 1 on the RTL and on the gate-level n
      - every slot open with the output FIFO full, the skid register, drops at the link FIFOs, a scan capture, and ``DROPPED_A`` and ``DROPPED_C`` past 65,535 (read in full, cleared and read again)
    * - ``reorder_overflow``
      - reorder overflows, inserts inside a crystal's list, a held merge on a full stage, and ``REORDER_OVERFLOWS`` or ``FORCED_CLOSES`` read at 65,535 and 65,536
+   * - ``gap_link_reset``
+     - link C in reset for about 7.4 us while running, a hit of link A late in the reset ahead of a later hit of link C after it, and traffic on every link across the reset: events in opening-time order, no dropped hit
+   * - ``gap_hold_drops``
+     - output link resets of 12.6, 14.0, 16.3 and 40 us under single photons at about 97 Mhits/s, with link A's front end 1 us behind: the link FIFOs drop hits, and every event that leaves is a sent hit's and leaves ahead of each window opened after the next hit of its crystal
+   * - ``gap_join``
+     - link D enabled while A to C run, its front end 3 us behind: its first hit leaves ahead of every window opened after the join, and the stream after it stays in order
 
 In ``r4_out_full`` the links A and C send hits back to back while B and D stay silent, so the merge pops nothing and each of their FIFOs drops one hit per link word.
 65,536 drops take at least 2.6 ms of link time, so that phase is about a quarter of the twelve runs' simulated time.
@@ -1087,7 +1093,9 @@ Outside sign-off:
    * - ``make bench-bound``
      - the twelve runs with checkers bound into the output FIFO: its data register changes only at a rising ``clk_sys`` edge, and the write side's alive flag stays low through two read clock edges after a read-side reset. Neither shows at a pin in a zero-delay simulation.
    * - ``make bench-sweep``
-     - the twelve runs at seeds 1 to 40
+     - the sign-off runs at seeds 1 to 40
+   * - ``make bench-gaps``
+     - the three gap runs with the chip built at 4 and 16 event slots, each at both grades' core periods
    * - ``make forced-rate``
      - the model alone, forced closes per million pulses against the slot count
 
