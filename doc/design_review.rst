@@ -387,3 +387,51 @@ Release 1.5 answers them; its trials record and run record give the figures.
      - 58 ps are the clock reconvergence credit, which the two timers give differently on the generated ``out_clk`` (0.114 against 0.172 ns), and 18 ps are extraction. Stated, not changed, since it errs on the safe side.
      - ``make correlation``
      - stated (``runs/correlation_pairs.rst``)
+
+Review of release 1.5
+---------------------
+
+Release 1.5 was read against the specification with cases that the chip itself can make: gaps in a link's written words, and the layout's supply shapes against the monitor keep-out.
+E-1 to E-4 come from that reading, and D-1 from reading the interface and the specification side by side.
+Release 1.6 answers them; its run record gives the figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 7 25 20 16
+
+   * - case
+     - failing case
+     - severity
+     - fix
+     - test
+     - status
+   * - E-1
+     - A link reset of 7.4 us while running: the link's first word after the reset followed its last word before by more than 2^18 u, its wrap count stepped once where two steps were due, and its hits overtook hits of other links up to 4 us older.
+     - high
+     - The receiver keeps the link's wrap count through a link reset and writes it into every marker. The writer puts a marker in front of the first hit after any gap, and the merge follows the count on every word it reads (specification, Link receiver and link FIFO; Merge, Extended time).
+     - ``gap_link_reset``
+     - fixed
+   * - E-2
+     - A merge hold of 12 to 17 us (output link reset) with the link FIFOs dropping: the gap left by the dropped words exceeded 2^18 u, and a link's later words were merged 4.096 us early. A longer hold leaves a gap of any length, beyond any fixed width of extended time.
+     - high
+     - The same count across dropped words. The merge steps its passed time in 2^17 u markers across a gap within an epoch, and a stall of 4,096 cycles steps every receiver's epoch, so that words written after the stall rank after every earlier word whatever its length (specification, Merge, Long stalls).
+     - ``gap_hold_drops``
+     - fixed
+   * - E-3
+     - A link enabled while running with its front end 3 us behind: its first word was placed within 2^17 u of the last popped time, 1.1 us ahead instead of 3 us behind, and every later word ranked 4.096 us late.
+     - high
+     - A joining link's first word is placed in the 2^18 u that end 48 ns after the last popped time. Its words older than that time are merged at once (interface, CTRL).
+     - ``gap_join``
+     - fixed
+   * - E-4
+     - The AVDD and AVSS via stacks started 1 um inside the monitor keep-out on Metal3 to Metal5 and their cuts. The floorplan check compared only VDD and VSS with the keep-out.
+     - medium
+     - The stacks start 0.5 um above the keep-out (``flow/pdn.tcl``). The check tests every supply net's wires and vias below TopMetal1.
+     - ``make check-floorplan`` and its failing case with AVDD lowered 1 um (``make check-floorplan-bad``)
+     - fixed
+   * - D-1
+     - Ten statements of the interface and the specification disagreed with the design or the constraints, or were missing: the shift-mode input budget, the grade rows of ``clk_core``, ``rst_n`` and ``irq``, the close tie rule, the due wait bound, the overflow count of a hit that leaves at once, ``spi_miso`` outside read data, the address wrap, the run start that clears ``link_lost``, ``MON_TIMEOUT`` at 0, ``AGED_CLOSES`` without events, and the reason of slots that the run-stop drain makes due.
+     - medium
+     - Each statement corrected or added where it belongs.
+     - reading only
+     - fixed

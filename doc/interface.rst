@@ -143,6 +143,8 @@ Link word
    * - 5:0
      - time over threshold (ToT). 0 marks a time marker, not a hit.
 
+The chip ignores bits 31:24 of a marker.
+
 Framing and rules
 ~~~~~~~~~~~~~~~~~
 
@@ -153,7 +155,7 @@ Framing and rules
 - The front end keeps its backlog (the time of its oldest unsent word behind its newest sent one) below 4 us.
 - At run start every link's first word lies within 2 us of the first words of the other links.
 
-A word that finds its link FIFO full is dropped. A dropped hit is counted in ``DROPPED_X`` and sets ``STATUS.dropped_hit``, and a dropped marker is not counted.
+A word that finds its link FIFO full is dropped. After a word that was not written, the chip writes a marker of its own in front of the next hit, so that hit is dropped unless two entries are free. A dropped hit is counted in ``DROPPED_X`` and sets ``STATUS.dropped_hit``, and a dropped marker is not counted.
 
 Output link
 -----------
@@ -429,7 +431,7 @@ A table entry address is {crystal, class, energy bin}.
      - ``link_reset`` (a to d)
      - RW
      - 0
-     - soft reset of one link domain while 1
+     - soft reset of one link's FIFO write side while 1
    * - 5
      - ``out_reset``
      - RW
@@ -457,7 +459,7 @@ A table entry address is {crystal, class, energy bin}.
      - clear counters and latency registers
 
 A write to ``CTRL`` sets every RW field, so a command is written together with the current ``run``, reset and enable values.
-``link_enable`` takes effect at once and is meant to be changed while idle. A link disabled while running leaves the merge and its FIFO is drained, and a link enabled while running joins at the last popped time and holds the merge until its first word arrives.
+``link_enable`` takes effect at once and is meant to be changed while idle. A link disabled while running leaves the merge and its FIFO is drained. A link enabled while running joins at the last popped time and holds the merge until its first word arrives. Its first word read after the enable is placed in the 4.048 us before and 48 ns after the last popped time at that read, since its front end may run up to 4 us behind. The joining link's words that are older than the last popped time are merged at once, ahead of every later word, and the stream time steps back to them.
 
 .. list-table:: STATUS (0x0002)
    :header-rows: 1
@@ -575,13 +577,13 @@ The soft reset bits in ``CTRL`` reset their domains while they are 1.
      - every domain, every register (to its reset value), the SPI toggles and held data, the monitor interface. Table contents are kept.
      - no link word is written, SPI frames are ignored, ``spi_miso``, ``irq``, ``out_frame`` and ``out_data`` are 0
    * - ``CTRL.link_reset[X]``
-     - link X's receiver and FIFO write side. The read side of FIFO X empties and stays empty until both sides are out of reset.
+     - link X's FIFO write side. The receiver keeps assembling words and following their time. The read side of FIFO X empties and stays empty until both sides are out of reset.
      - link X's words are not written and not counted. While ``run`` is high and link X is enabled, the merge waits for link X's head, and ``LINK_TIMEOUT`` may mark it lost.
    * - ``CTRL.out_reset``
      - the transmitter and the output FIFO read side. The write side clears its pointer and reports no free entry until both sides are out of reset.
      - ``out_frame`` and ``out_data`` are 0, so an event on the link is cut. Queued events are lost. Events that reach the FIFO meanwhile are discarded but counted in ``EVENTS``. Windows that need an event wait, and the merge may be held.
    * - ``CTRL.core_reset``
-     - link FIFO read sides, merge, reorder stage, cluster builder, classifier, estimator, output FIFO write side, and through them every link domain and the output link domain. All five FIFOs are emptied.
+     - link FIFO read sides, merge, reorder stage, cluster builder, classifier, estimator, output FIFO write side, and through them every link FIFO's write side and the output link domain. All five FIFOs are emptied. The link receivers keep running.
      - registers, counters, SPI and the monitor interface keep their state. Table accesses are refused. If ``run`` is 1 when the reset ends, a new run starts with empty heads.
    * - ``spi_cs_n`` high
      - the SPI bit counter, shift register, frame phase and ``spi_miso`` register, asynchronously

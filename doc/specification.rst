@@ -36,7 +36,7 @@ SPI loads the tables and registers and reads status, counters and the monitor re
      - memory
    * - ``u_link_rx_a`` .. ``_d`` (``ctp_link_rx``)
      - link
-     - capture registers at the pads, word assembly at the FIFO
+     - capture registers at the pads, word assembly, wrap count and epoch
      -
    * - ``u_fifo_a`` .. ``_d`` (``ctp_link_fifo``)
      - link, core
@@ -307,8 +307,17 @@ A captured frame bit starts a word, and the next three bytes complete it, most s
 A frame bit in the middle of a word drops the partial word and starts a new one.
 The complete word is written one link cycle after its last byte is captured, so a link writes at most one word every four link cycles.
 
+The receiver also keeps the link's wrap count (5 bits) and epoch (3 bits), which the merge needs to extend each word's time (Merge, below).
+The count steps by one when a word's 18-bit time is smaller than the time of the word before it on the link.
+It follows every word that arrives, whether the FIFO writes it, drops it or has its write side in reset, and only ``rst_n`` clears the receiver.
+The epoch steps each time the merge reports a long stall.
+The receiver writes the epoch and the count into bits 31:24 of every marker, whose channel bits carry nothing else.
+
 The FIFO holds 256 words, which is 10.24 us of a link at full rate.
 A word that finds the FIFO full is dropped, and a dropped hit (time over threshold not zero) is counted in ``DROPPED_X``.
+After a word that was not written, and after the epoch has moved, the writer puts a marker with the epoch, the count and the hit's time in front of the next hit, and writes the hit one link cycle later.
+The pair needs two free entries, so a hit that finds fewer is dropped and counted as well.
+Every gap in a link's written words is therefore followed by a marker.
 The writer writes, drops and counts nothing until both sides of the FIFO are out of reset.
 
 The read side sees a new write pointer three core cycles after the link domain moves it (two synchronizer stages and a binary register).
@@ -323,15 +332,24 @@ While ``CTRL.run`` is low, and for a link that is not eligible, every FIFO word 
 
 Extended time:
 
-- Each link keeps a 2-bit wrap count. When a word's 18-bit time is smaller than the link's previous word time, the count steps by one. The extended time is {wrap, time}, 20 bits.
-- Every comparison in the merge, the reorder stage and the cluster builder is the sign of a 20-bit difference, which is valid while the compared times lie within 2^19 u (8.19 us).
-- The first word read into a head in a run is the reference. Every link's first word takes the wrap count that puts it within 2^17 u (2.05 us) of the reference.
-- The front end must keep its backlog (the time of its oldest unsent word behind its newest sent one) below 4 us, and at run start every link's first word must lie within 2 us of the others. Under that rule the choice of reference changes no difference between extended times, and the earliest head by 18-bit signed difference is popped first.
+- The merge follows each link's count and epoch on every word that it reads, merged or discarded. A marker sets them, and a hit steps the count as the receiver does.
+- The extended time of a word is {wrap, time}, 23 bits, where the merge's wrap count of the link moves by as much as the receiver's count. It therefore stays right across every gap in the link's written words: a link reset of any length, words dropped at a full FIFO, and a link that joins while running.
+- The first word read into a head in a run is the reference, with wrap count 0. Every other link's first word before the first pop takes the wrap count that puts it within 2^17 u (2.05 us) of the reference.
+- A link that joins after the first pop (enabled while running) takes the wrap count that puts its first word in the 2^18 u that end 3,072 u (48 ns) after the last popped time, because its front end may run up to 4 us behind the stream.
+- Within an epoch, every comparison in the merge is the sign of a 23-bit difference, valid while the compared times lie within 2^22 u (65.5 us). The reorder stage and the cluster builder compare 20-bit differences, valid within 2^19 u (8.19 us).
+- The front end must keep its backlog (the time of its oldest unsent word behind its newest sent one) below 4 us, and at run start every link's first word must lie within 2 us of the others.
+
+Long stalls:
+
+- When the merge has popped nothing for 4,096 core cycles while running (25.6 us at 160 MHz, 29.8 us at 137.5 MHz), it tells every receiver to step its epoch. Every FIFO of a link with words has then been full for more than 11 us, so every word written afterwards is later than every word written before. A shorter stall leaves at most about 50 us between the words of one epoch.
+- Heads compare by epoch first, and a later epoch ranks after an earlier one, for up to three epochs apart.
+- Where the popped word lies 2^18 u or more after the last passed time in the same epoch, the merge first passes markers 2^17 u apart, one per cycle, while the word waits. The reorder stage and the cluster builder then see the time move in steps that they can compare.
+- Before the first word of a new epoch passes, the merge passes two markers 2^17 u apart and waits until the reorder stage and the cluster builder are empty, because the time may then jump by any amount.
 
 Selection:
 
 - The merge pops only when every eligible link has a head, so the merged stream is in raw-time order.
-- It pops the head with the smallest extended time. Ties go to the lower link (A before B before C before D).
+- It pops the head of the earliest epoch with the smallest extended time. Ties go to the lower link (A before B before C before D).
 - A link that has had no head for ``LINK_TIMEOUT`` core cycles while running is lost. It leaves the merge and sets ``STATUS.link_lost`` until the next run start (a rise of ``run``, or the end of ``CTRL.core_reset`` with ``run`` at 1). ``LINK_TIMEOUT`` = 0 turns this off.
 - The raw stream time S is the extended time of the last popped word, hit or marker. Hits are counted per link at the pop.
 - While the stream time stands still, a word at time S on one link waits for as long as a lower link keeps sending words at S, since each of them wins the tie. It is popped once that link's time moves on.
@@ -352,7 +370,7 @@ A hold stops the whole merge pipeline and loses nothing.
 When ``CTRL.run`` falls the merge stops popping.
 The words in flight reach the reorder stage, which then releases everything in corrected-time order regardless of S.
 Only then does the merge report drained.
-When ``run`` rises the heads, wrap counts, lost flags and the reference are cleared.
+When ``run`` rises the heads, the merge's wrap counts, the lost flags and the reference are cleared. The receivers' counts and epochs are kept.
 
 Cluster builder
 ~~~~~~~~~~~~~~~

@@ -214,6 +214,10 @@ module chervil_ctp #(
   logic       rst_n_lnk_b;
   logic       rst_n_lnk_c;
   logic       rst_n_lnk_d;
+  logic       rst_n_rx_a;                // receivers, which a link reset does not clear
+  logic       rst_n_rx_b;
+  logic       rst_n_rx_c;
+  logic       rst_n_rx_d;
   logic       rst_n_sys;
 
   // SOFT RESET REQUESTS
@@ -242,6 +246,10 @@ module chervil_ctp #(
   ctp_reset_sync u_rst_lnk_b (.clk(clk_lnk_b), .rst_n_in(rst_n_pad && !soft_link_reset[1]), .rst_n_pad(rst_n_pad), .scan_mode(scan_mode_pad), .rst_n_out(rst_n_lnk_b));
   ctp_reset_sync u_rst_lnk_c (.clk(clk_lnk_c), .rst_n_in(rst_n_pad && !soft_link_reset[2]), .rst_n_pad(rst_n_pad), .scan_mode(scan_mode_pad), .rst_n_out(rst_n_lnk_c));
   ctp_reset_sync u_rst_lnk_d (.clk(clk_lnk_d), .rst_n_in(rst_n_pad && !soft_link_reset[3]), .rst_n_pad(rst_n_pad), .scan_mode(scan_mode_pad), .rst_n_out(rst_n_lnk_d));
+  ctp_reset_sync u_rst_rx_a (.clk(clk_lnk_a), .rst_n_in(rst_n_pad), .rst_n_pad(rst_n_pad), .scan_mode(scan_mode_pad), .rst_n_out(rst_n_rx_a));
+  ctp_reset_sync u_rst_rx_b (.clk(clk_lnk_b), .rst_n_in(rst_n_pad), .rst_n_pad(rst_n_pad), .scan_mode(scan_mode_pad), .rst_n_out(rst_n_rx_b));
+  ctp_reset_sync u_rst_rx_c (.clk(clk_lnk_c), .rst_n_in(rst_n_pad), .rst_n_pad(rst_n_pad), .scan_mode(scan_mode_pad), .rst_n_out(rst_n_rx_c));
+  ctp_reset_sync u_rst_rx_d (.clk(clk_lnk_d), .rst_n_in(rst_n_pad), .rst_n_pad(rst_n_pad), .scan_mode(scan_mode_pad), .rst_n_out(rst_n_rx_d));
   ctp_reset_sync u_rst_sys (.clk(clk_sys_tree), .rst_n_in(rst_n_pad && !soft_out_reset), .rst_n_pad(rst_n_pad), .scan_mode(scan_mode_pad), .rst_n_out(rst_n_sys));
 
   // CORE RESET STAGES
@@ -259,53 +267,66 @@ module chervil_ctp #(
   ctp_reset_stage u_rst_core_pipe_out_fifo (.clk(clk_core_pad), .rst_n_in(rst_n_core_pipe), .rst_n_pad(rst_n_pad), .scan_mode(scan_mode_pad), .rst_n_out(rst_n_out_fifo));
 
   // LINK RECEIVERS
+  logic        epoch_toggle;
   logic        lnk_a_wr_en;
   logic [31:0] lnk_a_wr_data;
+  logic [7:0]  lnk_a_wr_tag;
   logic        lnk_b_wr_en;
   logic [31:0] lnk_b_wr_data;
+  logic [7:0]  lnk_b_wr_tag;
   logic        lnk_c_wr_en;
   logic [31:0] lnk_c_wr_data;
+  logic [7:0]  lnk_c_wr_tag;
   logic        lnk_d_wr_en;
   logic [31:0] lnk_d_wr_data;
+  logic [7:0]  lnk_d_wr_tag;
 
   ctp_link_rx u_link_rx_a (
-    .clk       (clk_lnk_a),
-    .rst_n     (rst_n_lnk_a),
-    .scan_en   (scan_en_pad),
-    .pad_data  (lnk_a_data_pad),
-    .pad_frame (lnk_a_frame_pad),
-    .wr_en     (lnk_a_wr_en),
-    .wr_data   (lnk_a_wr_data)
+    .clk          (clk_lnk_a),
+    .rst_n        (rst_n_rx_a),
+    .scan_en      (scan_en_pad),
+    .pad_data     (lnk_a_data_pad),
+    .pad_frame    (lnk_a_frame_pad),
+    .epoch_toggle (epoch_toggle),
+    .wr_en        (lnk_a_wr_en),
+    .wr_data      (lnk_a_wr_data),
+    .wr_tag       (lnk_a_wr_tag)
   );
 
   ctp_link_rx u_link_rx_b (
-    .clk       (clk_lnk_b),
-    .rst_n     (rst_n_lnk_b),
-    .scan_en   (scan_en_pad),
-    .pad_data  (lnk_b_data_pad),
-    .pad_frame (lnk_b_frame_pad),
-    .wr_en     (lnk_b_wr_en),
-    .wr_data   (lnk_b_wr_data)
+    .clk          (clk_lnk_b),
+    .rst_n        (rst_n_rx_b),
+    .scan_en      (scan_en_pad),
+    .pad_data     (lnk_b_data_pad),
+    .pad_frame    (lnk_b_frame_pad),
+    .epoch_toggle (epoch_toggle),
+    .wr_en        (lnk_b_wr_en),
+    .wr_data      (lnk_b_wr_data),
+    .wr_tag       (lnk_b_wr_tag)
   );
 
   ctp_link_rx u_link_rx_c (
-    .clk       (clk_lnk_c),
-    .rst_n     (rst_n_lnk_c),
-    .scan_en   (scan_en_pad),
-    .pad_data  (lnk_c_data_pad),
-    .pad_frame (lnk_c_frame_pad),
-    .wr_en     (lnk_c_wr_en),
-    .wr_data   (lnk_c_wr_data)
+    .clk          (clk_lnk_c),
+    .rst_n        (rst_n_rx_c),
+    .scan_en      (scan_en_pad),
+    .pad_data     (lnk_c_data_pad),
+    .pad_frame    (lnk_c_frame_pad),
+    .epoch_toggle (epoch_toggle),
+    .wr_en        (lnk_c_wr_en),
+    .wr_data      (lnk_c_wr_data),
+    .wr_tag       (lnk_c_wr_tag)
   );
 
   ctp_link_rx u_link_rx_d (
-    .clk       (clk_lnk_d),
-    .rst_n     (rst_n_lnk_d),
-    .scan_en   (scan_en_pad),
-    .pad_data  (lnk_d_data_pad),
-    .pad_frame (lnk_d_frame_pad),
-    .wr_en     (lnk_d_wr_en),
-    .wr_data   (lnk_d_wr_data)
+    .clk          (clk_lnk_d),
+    .rst_n        (rst_n_rx_d),
+    .scan_en      (scan_en_pad),
+    .pad_data     (lnk_d_data_pad),
+    .pad_frame    (lnk_d_frame_pad),
+    .epoch_toggle (epoch_toggle),
+    .wr_en        (lnk_d_wr_en),
+    .wr_data      (lnk_d_wr_data),
+    .wr_tag       (lnk_d_wr_tag)
   );
 
   // LINK FIFOS
@@ -319,6 +340,7 @@ module chervil_ctp #(
     .wr_rst_n    (rst_n_lnk_a),
     .wr_en       (lnk_a_wr_en),
     .wr_data     (lnk_a_wr_data),
+    .wr_tag      (lnk_a_wr_tag),
     .clk         (clk_core_pad),
     .rd_rst_n    (rst_n_fifo_a),
     .rd_valid    (link_valid[0]),
@@ -333,6 +355,7 @@ module chervil_ctp #(
     .wr_rst_n    (rst_n_lnk_b),
     .wr_en       (lnk_b_wr_en),
     .wr_data     (lnk_b_wr_data),
+    .wr_tag      (lnk_b_wr_tag),
     .clk         (clk_core_pad),
     .rd_rst_n    (rst_n_fifo_b),
     .rd_valid    (link_valid[1]),
@@ -347,6 +370,7 @@ module chervil_ctp #(
     .wr_rst_n    (rst_n_lnk_c),
     .wr_en       (lnk_c_wr_en),
     .wr_data     (lnk_c_wr_data),
+    .wr_tag      (lnk_c_wr_tag),
     .clk         (clk_core_pad),
     .rd_rst_n    (rst_n_fifo_c),
     .rd_valid    (link_valid[2]),
@@ -361,6 +385,7 @@ module chervil_ctp #(
     .wr_rst_n    (rst_n_lnk_d),
     .wr_en       (lnk_d_wr_en),
     .wr_data     (lnk_d_wr_data),
+    .wr_tag      (lnk_d_wr_tag),
     .clk         (clk_core_pad),
     .rd_rst_n    (rst_n_fifo_d),
     .rd_valid    (link_valid[3]),
@@ -414,6 +439,7 @@ module chervil_ctp #(
   logic [3:0]  link_lost;
   logic [3:0]  hit_popped;
   logic        reorder_overflow;
+  logic        cluster_empty;
 
   ctp_merge #(
     .REORDER_DEPTH (REORDER_DEPTH)
@@ -434,10 +460,12 @@ module chervil_ctp #(
     .hit_tot          (hit_tot),
     .cluster_time     (cluster_time),
     .hold             (hold),
+    .cluster_empty    (cluster_empty),
     .drained          (merge_drained),
     .link_lost        (link_lost),
     .hit_popped       (hit_popped),
     .reorder_overflow (reorder_overflow),
+    .epoch_toggle     (epoch_toggle),
     .tbl_req          (merge_tbl_req),
     .tbl_write        (tbl_write),
     .tbl_addr         (tbl_addr),
@@ -456,7 +484,6 @@ module chervil_ctp #(
   logic [7:0]  close_hits;
   logic [13:0] close_energy;
   logic [1:0]  close_reason;
-  logic        cluster_empty;
   logic        forced_close;
   logic        aged_close;
   logic        due_wait_valid;

@@ -4,6 +4,7 @@ module ctp_link_fifo (
   input  logic        wr_rst_n,
   input  logic        wr_en,
   input  logic [31:0] wr_data,
+  input  logic [7:0]  wr_tag,
   input  logic        clk,
   input  logic        rd_rst_n,
   output logic        rd_valid,
@@ -117,17 +118,44 @@ module ctp_link_fifo (
   // WRITE SIDE
   // The writer stays idle until the read side is out of reset, and it clears its
   // pointer and drop count while the read side is in reset.
-  logic       full;
-  logic       write_accept;
-  logic       write_drop;
-  logic [8:0] write_pointer_next;
-  logic [3:0] drop_count_reg;
-  logic [3:0] drop_count_next;
-  logic [3:0] drop_gray_reg;
+  // After a word that was not written, or when the receiver's epoch has moved, the read
+  // side cannot follow the wrap count and epoch from the word times alone. The writer
+  // therefore puts a marker with both in front of the next hit, and writes the hit one
+  // cycle later. Both need room, so such a hit is dropped unless two entries are free.
+  logic        full;
+  logic        room_for_two;
+  logic        word_is_hit;
+  logic        resync_pending_reg;
+  logic [2:0]  written_epoch_reg;
+  logic        resync;
+  logic        held_valid_reg;
+  logic [31:0] held_data_reg;
+  logic        insert_marker;
+  logic        write_word;
+  logic        write_accept;
+  logic        write_drop;
+  logic        write_miss;
+  logic [31:0] write_data;
+  logic [8:0]  write_pointer_next;
+  logic [8:0]  write_fill;
+  logic [3:0]  drop_count_reg;
+  logic [3:0]  drop_count_next;
+  logic [3:0]  drop_gray_reg;
 
-  assign full = (write_pointer_reg[8] != read_pointer_seen_reg[8]) && (write_pointer_reg[7:0] == read_pointer_seen_reg[7:0]);
-  assign write_accept = wr_en && read_alive_sync && !full;
-  assign write_drop = wr_en && read_alive_sync && full && (wr_data[5:0] != 6'd0);
+  assign write_fill = write_pointer_reg - read_pointer_seen_reg;
+  assign full = write_fill[8];
+  assign room_for_two = (write_fill < 9'd255);
+  assign word_is_hit = (wr_data[5:0] != 6'd0);
+
+  assign resync = resync_pending_reg || (wr_tag[7:5] != written_epoch_reg);
+  assign insert_marker = wr_en && read_alive_sync && resync && word_is_hit && room_for_two;
+  assign write_word = wr_en && read_alive_sync && !full && !(resync && word_is_hit);
+  assign write_accept = held_valid_reg || insert_marker || write_word;
+  assign write_miss = wr_en && !insert_marker && !write_word;
+  assign write_drop = write_miss && read_alive_sync && word_is_hit;
+  assign write_data = held_valid_reg ? held_data_reg :
+                      insert_marker  ? {wr_tag, wr_data[23:6], 6'd0} :
+                                       wr_data;
   assign write_pointer_next = write_pointer_reg + 9'd1;
   assign drop_count_next = drop_count_reg + 4'd1;
 
@@ -136,7 +164,7 @@ module ctp_link_fifo (
   logic write_clk;
   logic write_load;
 
-  assign write_load = wr_en || !read_alive_sync || !wr_rst_n;
+  assign write_load = wr_en || held_valid_reg || !read_alive_sync || !wr_rst_n;
 
   ctp_clock_gate u_cg_write (
     .clk         (wr_clk),
@@ -151,11 +179,17 @@ module ctp_link_fifo (
       write_gray_reg <= '0;
       drop_count_reg <= '0;
       drop_gray_reg <= '0;
+      resync_pending_reg <= 1'b1;
+      written_epoch_reg <= '0;
+      held_valid_reg <= 1'b0;
     end else if (!read_alive_sync) begin
       write_pointer_reg <= '0;
       write_gray_reg <= '0;
       drop_count_reg <= '0;
       drop_gray_reg <= '0;
+      resync_pending_reg <= 1'b1;
+      written_epoch_reg <= '0;
+      held_valid_reg <= 1'b0;
     end else begin
       if (write_accept) begin
         write_pointer_reg <= write_pointer_next;
@@ -165,7 +199,27 @@ module ctp_link_fifo (
         drop_count_reg <= drop_count_next;
         drop_gray_reg <= count_to_gray(drop_count_next);
       end
+      if (write_miss) begin
+        resync_pending_reg <= 1'b1;
+      end else if (insert_marker || write_word) begin
+        resync_pending_reg <= 1'b0;
+        written_epoch_reg <= wr_tag[7:5];
+      end
+      held_valid_reg <= insert_marker;
     end
+  end
+
+  logic held_clk;
+
+  ctp_clock_gate u_cg_held (
+    .clk         (wr_clk),
+    .enable      (insert_marker),
+    .test_enable (scan_en),
+    .gclk        (held_clk)
+  );
+
+  always_ff @(posedge held_clk) begin
+    held_data_reg <= wr_data;
   end
 
   // MEMORY
@@ -176,7 +230,7 @@ module ctp_link_fifo (
     .wr_clk    (wr_clk),
     .wr_enable (write_accept),
     .wr_addr   (write_pointer_reg[7:0]),
-    .wr_data   (wr_data),
+    .wr_data   (write_data),
     .rd_clk    (clk),
     .rd_enable (read_issue),
     .rd_addr   (read_pointer_reg[7:0]),

@@ -24,12 +24,14 @@ module ctp_merge #(
   output logic [5:0]    hit_tot,
   output logic [19:0]   cluster_time,
   input  logic          hold,
+  input  logic          cluster_empty,
 
   // status
   output logic          drained,
   output logic [3:0]    link_lost,
   output logic [3:0]    hit_popped,
   output logic          reorder_overflow,
+  output logic          epoch_toggle,
 
   // skew table access
   input  logic          tbl_req,
@@ -60,11 +62,13 @@ module ctp_merge #(
   logic [3:0]  head_valid;
   logic [7:0]  head_channel [4];
   logic [5:0]  head_tot [4];
-  logic [19:0] head_time [4];
+  logic [22:0] head_time [4];
+  logic [2:0]  head_epoch [4];
   logic [3:0]  first_take;
   logic [17:0] word_time [4];
   logic [3:0]  pop;
-  logic [19:0] base_time;
+  logic [22:0] base_time;
+  logic        base_popped;
 
   for (genvar x = 0; x < 4; x++) begin : g_link
     ctp_merge_link u_link (
@@ -79,6 +83,7 @@ module ctp_merge #(
       .fifo_data    (link_data[32 * x +: 32]),
       .fifo_ready   (link_ready[x]),
       .base_time    (base_time),
+      .base_popped  (base_popped),
       .first_take   (first_take[x]),
       .word_time    (word_time[x]),
       .pop          (pop[x]),
@@ -87,6 +92,7 @@ module ctp_merge #(
       .head_channel (head_channel[x]),
       .head_tot     (head_tot[x]),
       .head_time    (head_time[x]),
+      .head_epoch   (head_epoch[x]),
       .lost         (link_lost[x])
     );
   end
@@ -96,7 +102,7 @@ module ctp_merge #(
   // words are popped, the last popped time serves, so a link that joins late
   // still lands next to the stream.
   logic        base_valid;
-  logic [19:0] base_last;
+  logic [22:0] base_last;
   logic [17:0] first_time;
 
   always_comb begin
@@ -108,21 +114,25 @@ module ctp_merge #(
     end
   end
 
-  assign base_time = base_valid ? base_last : {2'b00, first_time};
+  assign base_time = base_valid ? base_last : {5'd0, first_time};
 
   // SELECTION
-  // Every pair is compared at once. Ties go to the lower link.
+  // Every pair is compared at once. A head of a later epoch ranks after every head of an
+  // earlier one, and within an epoch the times decide. Ties go to the lower link.
   logic [3:0]  beats [4];
   logic [3:0]  winner;
   logic        all_heads;
   logic        pop_now;
+  logic        pop_held;
 
   for (genvar i = 0; i < 4; i++) begin : g_row
     for (genvar j = 0; j < 4; j++) begin : g_col
       if (i < j) begin : g_upper
-        logic signed [19:0] delta;
+        logic signed [22:0] delta;
+        logic [2:0]         epoch_delta;
         assign delta = head_time[j] - head_time[i];
-        assign beats[i][j] = delta >= 20'sd0;
+        assign epoch_delta = head_epoch[j] - head_epoch[i];
+        assign beats[i][j] = (epoch_delta == 3'd0) ? (delta >= 23'sd0) : !epoch_delta[2];
       end else if (i > j) begin : g_lower
         assign beats[i][j] = !beats[j][i];
       end else begin : g_diagonal
@@ -138,7 +148,7 @@ module ctp_merge #(
   end
 
   assign all_heads = &(head_valid | ~eligible) && |eligible;
-  assign pop_now = run && advance && all_heads;
+  assign pop_now = run && advance && all_heads && !pop_held;
   assign pop = {4{pop_now}} & winner;
 
   // POP STAGE
@@ -146,20 +156,24 @@ module ctp_merge #(
   logic        pop_hit;
   logic [7:0]  pop_channel;
   logic [5:0]  pop_tot;
-  logic [19:0] pop_time;
+  logic [22:0] pop_time;
+  logic [2:0]  pop_epoch;
   logic [7:0]  sel_channel;
   logic [5:0]  sel_tot;
-  logic [19:0] sel_time;
+  logic [22:0] sel_time;
+  logic [2:0]  sel_epoch;
 
   always_comb begin
     sel_channel = '0;
     sel_tot = '0;
     sel_time = '0;
+    sel_epoch = '0;
     for (int x = 0; x < 4; x++) begin
       if (winner[x]) begin
         sel_channel = sel_channel | head_channel[x];
         sel_tot = sel_tot | head_tot[x];
         sel_time = sel_time | head_time[x];
+        sel_epoch = sel_epoch | head_epoch[x];
       end
     end
   end
@@ -189,12 +203,15 @@ module ctp_merge #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       base_valid <= 1'b0;
+      base_popped <= 1'b0;
       hit_popped <= '0;
     end else begin
       if (!run) begin
         base_valid <= 1'b0;
+        base_popped <= 1'b0;
       end else if (pop_now) begin
         base_valid <= 1'b1;
+        base_popped <= 1'b1;
       end else if (!base_valid && |first_take) begin
         base_valid <= 1'b1;
       end
@@ -211,7 +228,7 @@ module ctp_merge #(
       if (pop_now) begin
         base_last <= sel_time;
       end else if (!base_valid && |first_take) begin
-        base_last <= {2'b00, first_time};
+        base_last <= {5'd0, first_time};
       end
     end
   end
@@ -220,7 +237,7 @@ module ctp_merge #(
     if (!rst_n) begin
       pop_valid <= 1'b0;
       pop_hit <= 1'b0;
-    end else if (advance) begin
+    end else if (advance && !pop_held) begin
       pop_valid <= pop_now;
       pop_hit <= pop_now && sel_tot != '0;
     end
@@ -230,6 +247,104 @@ module ctp_merge #(
     pop_channel <= sel_channel;
     pop_tot <= sel_tot;
     pop_time <= sel_time;
+    pop_epoch <= sel_epoch;
+  end
+
+  // TIME STEPS
+  // The stages after the merge compare 20-bit times. Where the popped word lies 2^18 u
+  // or more after the last passed time, markers 2^17 u apart are passed first, one per
+  // cycle, and the popped word waits. The first word of a later epoch follows a stall of
+  // unknown length, so two markers 2^17 u apart close the earlier epoch's windows, and
+  // the word passes once the reorder stage and the cluster builder are empty.
+  logic        pass_valid;
+  logic [22:0] pass_time;
+  logic [2:0]  pass_epoch;
+  logic [22:0] pass_distance;
+  logic        epoch_change;
+  logic        step_needed;
+  logic [1:0]  drain_steps;
+  logic        downstream_empty;
+  logic        send_step;
+  logic        send_none;
+  logic        send_word;
+  logic [22:0] step_time;
+  logic [22:0] pass_next;
+
+  assign pass_distance = pop_time - pass_time;
+  assign epoch_change = pop_valid && pass_valid && (pop_epoch != pass_epoch);
+  assign step_needed = pop_valid && pass_valid && !epoch_change && !pass_distance[22]
+                       && (pass_distance[21:18] != 4'd0);
+  assign send_step = step_needed || (epoch_change && !drain_steps[1]);
+  assign send_none = epoch_change && drain_steps[1] && !downstream_empty;
+  assign send_word = pop_valid && !send_step && !send_none;
+  assign pop_held = send_step || send_none;
+  assign step_time = pass_time + 23'd131072;
+  assign pass_next = send_step ? step_time : pop_time;
+
+  logic clk_pass;
+
+  ctp_clock_gate u_cg_pass (
+    .clk         (clk),
+    .enable      ((advance && pop_valid && !send_none) || !rst_n),
+    .test_enable (scan_en),
+    .gclk        (clk_pass)
+  );
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pass_valid <= 1'b0;
+      drain_steps <= '0;
+    end else if (!run) begin
+      pass_valid <= 1'b0;
+      drain_steps <= '0;
+    end else if (advance && pop_valid && !send_none) begin
+      pass_valid <= 1'b1;
+      if (send_word) begin
+        drain_steps <= '0;
+      end else if (epoch_change) begin
+        drain_steps <= drain_steps + 2'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk_pass or negedge rst_n) begin
+    if (!rst_n) begin
+      pass_time <= '0;
+      pass_epoch <= '0;
+    end else begin
+      pass_time <= pass_next;
+      if (send_word) begin
+        pass_epoch <= pop_epoch;
+      end
+    end
+  end
+
+  // STALL WATCH
+  // A stall of 4,096 cycles (25.6 us at 160 MHz) outlasts the 10.24 us that fills every link
+  // FIFO, so every word written after it is later than every word written before it. The
+  // receivers then step their epoch.
+  logic [12:0] stall_cycles;
+  logic        clk_stall;
+
+  ctp_clock_gate u_cg_stall (
+    .clk         (clk),
+    .enable      ((run && !stall_cycles[12]) || pop_now || (stall_cycles != 13'd0) || !rst_n),
+    .test_enable (scan_en),
+    .gclk        (clk_stall)
+  );
+
+  always_ff @(posedge clk_stall or negedge rst_n) begin
+    if (!rst_n) begin
+      stall_cycles <= '0;
+      epoch_toggle <= 1'b0;
+    end else if (!run || pop_now) begin
+      stall_cycles <= '0;
+    end else if (!stall_cycles[12]) begin
+      stall_cycles <= stall_cycles + 13'd1;
+      if (stall_cycles == 13'd4095) begin
+        epoch_toggle <= !epoch_toggle;
+      end
+    end
   end
 
   // SKEW TABLE
@@ -317,8 +432,8 @@ module ctp_merge #(
       read_valid <= 1'b0;
       read_hit <= 1'b0;
     end else if (advance) begin
-      read_valid <= pop_valid;
-      read_hit <= pop_hit;
+      read_valid <= pop_valid && !send_none;
+      read_hit <= pop_hit && send_word;
     end
   end
 
@@ -334,7 +449,7 @@ module ctp_merge #(
   always_ff @(posedge clk_read) begin
     read_channel <= pop_channel;
     read_tot <= pop_tot;
-    read_time <= pop_time;
+    read_time <= pass_next[19:0];
   end
 
   // SKEW STAGE
@@ -441,6 +556,9 @@ module ctp_merge #(
     .overflow       (reorder_overflow),
     .empty          (reorder_empty)
   );
+
+  assign downstream_empty = !read_valid && !skew_valid && !word_valid && reorder_empty && !hit_valid
+                            && cluster_empty;
 
   // DRAIN STATUS
   always_ff @(posedge clk or negedge rst_n) begin

@@ -14,7 +14,8 @@ module ctp_merge_link (
   output logic         fifo_ready,
 
   // alignment of the first word of a run
-  input  logic [19:0]  base_time,
+  input  logic [22:0]  base_time,
+  input  logic         base_popped,
   output logic         first_take,
   output logic [17:0]  word_time,
 
@@ -24,73 +25,115 @@ module ctp_merge_link (
   output logic         head_valid,
   output logic [7:0]   head_channel,
   output logic [5:0]   head_tot,
-  output logic [19:0]  head_time,
+  output logic [22:0]  head_time,
+  output logic [2:0]   head_epoch,
   output logic         lost
 );
 
   logic        seen;
-  logic [17:0] last_time;
-  logic [1:0]  wrap;
   logic        take;
-  logic [1:0]  new_wrap;
-  logic [19:0] new_time;
+  logic        read;
+  logic [22:0] new_time;
   logic        spare_valid;
   logic [7:0]  spare_channel;
   logic [5:0]  spare_tot;
-  logic [19:0] spare_time;
+  logic [22:0] spare_time;
+  logic [2:0]  spare_epoch;
 
   assign eligible = enable && !lost;
   assign word_time = fifo_data[23:6];
 
   // Words of a link outside the merge are read and dropped.
   assign fifo_ready = !run || !eligible || !spare_valid;
-  assign take = fifo_valid && fifo_ready && run && eligible;
+  assign read = fifo_valid && fifo_ready;
+  assign take = read && run && eligible;
   assign first_take = take && !seen;
 
-  // EXTENDED TIME
-  // The first word of a run takes the wrap count that puts it within 2^17 of
-  // the base. The wrap count of the base moves by one when the 18-bit
-  // difference crosses the wrap point.
-  logic signed [17:0] base_delta;
-  logic               base_borrow;
-  logic               base_ahead;
-  logic [1:0]         base_step;
+  // RECEIVER COUNT AND EPOCH
+  // Every word read follows the receiver's wrap count and epoch, whether it is merged or
+  // dropped. A marker carries both in its channel bits, and the writer puts one in front
+  // of the first hit after every gap, so both stay right across drops and link resets.
+  logic        word_marker;
+  logic [17:0] last_time;
+  logic [4:0]  wrap;
+  logic [2:0]  epoch;
+  logic [4:0]  word_wrap;
+  logic [2:0]  word_epoch;
 
-  assign base_delta = word_time - base_time[17:0];
-  assign base_borrow = word_time < base_time[17:0];
-  assign base_ahead = base_delta >= 18'sd0;
-
-  always_comb begin
-    if (base_borrow && base_ahead) begin
-      base_step = 2'd1;
-    end else if (!base_borrow && !base_ahead) begin
-      base_step = 2'd3;
-    end else begin
-      base_step = 2'd0;
-    end
-
-    if (seen) begin
-      new_wrap = wrap + {1'b0, word_time < last_time};
-    end else begin
-      new_wrap = base_time[19:18] + base_step;
-    end
-  end
-
-  assign new_time = {new_wrap, word_time};
+  assign word_marker = (fifo_data[5:0] == 6'd0);
+  assign word_wrap = word_marker ? fifo_data[28:24] : wrap + {4'd0, word_time < last_time};
+  assign word_epoch = word_marker ? fifo_data[31:29] : epoch;
 
   // The gate is open during reset, because a two-state simulator starts with
   // the reset already low and its flops take the reset only on a clock edge.
-  logic clk_time;
-  logic time_load;
+  logic clk_wrap;
 
-  assign time_load = take || !rst_n;
-
-  ctp_clock_gate u_cg_time (
+  ctp_clock_gate u_cg_wrap (
     .clk         (clk),
-    .enable      (time_load),
+    .enable      (read || !rst_n),
     .test_enable (scan_en),
-    .gclk        (clk_time)
+    .gclk        (clk_wrap)
   );
+
+  always_ff @(posedge clk_wrap or negedge rst_n) begin
+    if (!rst_n) begin
+      last_time <= '0;
+      wrap <= '0;
+      epoch <= '0;
+    end else begin
+      last_time <= word_time;
+      wrap <= word_wrap;
+      epoch <= word_epoch;
+    end
+  end
+
+  // ALIGNMENT
+  // The first word of a run lies within 2^17 u of the base. A link that joins after
+  // the first pop is placed in the 2^18 u that end 3,072 u (48 ns) after the last popped
+  // time, because its front end may run up to 4 us behind the stream. Later words step
+  // the merge's wrap count by as much as the receiver's count moves.
+  logic        base_borrow;
+  logic [17:0] base_distance;
+  logic        base_ahead;
+  logic [4:0]  base_wrap;
+  logic [4:0]  aligned_wrap;
+  logic [4:0]  merge_wrap;
+  logic [4:0]  new_wrap;
+
+  assign base_distance = word_time - base_time[17:0];
+  assign base_borrow = word_time < base_time[17:0];
+  assign base_ahead = base_popped ? (base_distance < 18'd3072) : !base_distance[17];
+  assign base_wrap = base_time[22:18];
+
+  always_comb begin
+    if (base_borrow && base_ahead) begin
+      aligned_wrap = base_wrap + 5'd1;
+    end else if (!base_borrow && !base_ahead) begin
+      aligned_wrap = base_wrap - 5'd1;
+    end else begin
+      aligned_wrap = base_wrap;
+    end
+  end
+
+  assign new_wrap = seen ? merge_wrap + (word_wrap - wrap) : aligned_wrap;
+  assign new_time = {new_wrap, word_time};
+
+  logic clk_merge_wrap;
+
+  ctp_clock_gate u_cg_merge_wrap (
+    .clk         (clk),
+    .enable      (take || !rst_n),
+    .test_enable (scan_en),
+    .gclk        (clk_merge_wrap)
+  );
+
+  always_ff @(posedge clk_merge_wrap or negedge rst_n) begin
+    if (!rst_n) begin
+      merge_wrap <= '0;
+    end else begin
+      merge_wrap <= new_wrap;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -99,16 +142,6 @@ module ctp_merge_link (
       seen <= 1'b0;
     end else if (take) begin
       seen <= 1'b1;
-    end
-  end
-
-  always_ff @(posedge clk_time or negedge rst_n) begin
-    if (!rst_n) begin
-      last_time <= '0;
-      wrap <= '0;
-    end else begin
-      last_time <= word_time;
-      wrap <= new_wrap;
     end
   end
 
@@ -158,10 +191,12 @@ module ctp_merge_link (
       head_channel <= spare_channel;
       head_tot <= spare_tot;
       head_time <= spare_time;
+      head_epoch <= spare_epoch;
     end else begin
       head_channel <= fifo_data[31:24];
       head_tot <= fifo_data[5:0];
       head_time <= new_time;
+      head_epoch <= word_epoch;
     end
   end
 
@@ -169,6 +204,7 @@ module ctp_merge_link (
     spare_channel <= fifo_data[31:24];
     spare_tot <= fifo_data[5:0];
     spare_time <= new_time;
+    spare_epoch <= word_epoch;
   end
 
   // TIMEOUT

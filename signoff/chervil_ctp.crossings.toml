@@ -31,6 +31,11 @@ scheme = "synchroniser"
 from = ["u_tpmon.ready"]
 reason = "tpmon has no clock. Its ready is a level held until the acknowledge and passes a two-stage synchronizer into the core."
 
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_merge.epoch_toggle"]
+reason = "Epoch toggle of the merge, which moves once per long stall (at most once per 4,096 core cycles). Each link receiver takes it through a two-stage synchronizer and steps its epoch on the change."
+
 # HELD DATA
 [[crossing]]
 scheme = "qualified"
