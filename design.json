@@ -100,10 +100,7 @@
       "+test=dr10_monitor",
       "+test=resets",
       "+test=r4_out_full",
-      "+test=reorder_overflow",
-      "+test=gap_link_reset",
-      "+test=gap_hold_drops",
-      "+test=gap_join"
+      "+test=reorder_overflow"
     ]
   },
   "spec": "doc/specification.rst",

@@ -1055,7 +1055,7 @@ Verification plan
 
 The testbench drives the chip at its pins only. Every event on the output link is compared with the reference model, which runs on the same hit stream, and the registers, counters and ``irq`` are read over SPI at 10 MHz.
 Each link clock and ``clk_sys`` comes from its own oscillator (Clocking), and the traffic, the oscillators and the noise follow ``+seed``.
-Sign-off runs the fifteen runs below at seed 1 on the RTL and on the gate-level netlists, and ``make bench-sweep`` runs them at seeds 1 to 40.
+Sign-off runs the twelve runs below at seed 1 on the RTL and on the gate-level netlists, and ``make bench-sweep`` runs them at seeds 1 to 40.
 
 .. list-table::
    :header-rows: 1
@@ -1076,9 +1076,9 @@ Sign-off runs the fifteen runs below at seed 1 on the RTL and on the gate-level 
    * - ``dr06_spi``
      - frames after reset, reset values, bursts, back-to-back frames, incomplete words, unknown commands and addresses, pulse bits, table access while idle and while running
    * - ``dr08_soft_resets``
-     - the output link, link and core pipeline soft resets at several offsets, with the words and events after each
+     - the output link, link and core pipeline soft resets at several offsets, with the words and events after each, then the phases of ``gap_link_reset`` and ``gap_hold_drops`` (below)
    * - ``dr09_restart``
-     - run, stop and restart with tables reloaded, a disabled link and a lost link
+     - run, stop and restart with tables reloaded, a disabled link and a lost link, then the phase of ``gap_join`` (below)
    * - ``dr10_monitor``
      - the monitor handshake in each state, timeouts, late answers, periodic conversions and the temperature term
    * - ``resets``
@@ -1087,6 +1087,15 @@ Sign-off runs the fifteen runs below at seed 1 on the RTL and on the gate-level 
      - every slot open with the output FIFO full, the skid register, drops at the link FIFOs, a scan capture, and ``DROPPED_A`` and ``DROPPED_C`` past 65,535 (read in full, cleared and read again)
    * - ``reorder_overflow``
      - reorder overflows, inserts inside a crystal's list, a held merge on a full stage, and ``REORDER_OVERFLOWS`` or ``FORCED_CLOSES`` read at 65,535 and 65,536
+
+Sign-off allows twelve runs, so the three gap phases run at the end of two of them, and ``make bench-gaps`` also runs each on its own:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - phase
+     - what it checks
    * - ``gap_link_reset``
      - link C in reset for about 7.4 us while running, a hit of link A late in the reset ahead of a later hit of link C after it, and traffic on every link across the reset: events in opening-time order, no dropped hit
    * - ``gap_hold_drops``
