@@ -301,8 +301,10 @@ bench:
 # SEED SWEEP
 # Every bench run at each seed of SWEEP_SEEDS (first:last), outside sign-off, on the same sources
 # and cell models. The link oscillators, the traffic and the noise all follow the seed.
+# SWEEP_DESIGN=design_160.json runs them at the 160 MHz grade's core period.
 SWEEP_DIR := $(BUILD)/sweep
 SWEEP_SEEDS ?= 1:20
+SWEEP_DESIGN ?= design.json
 SWEEP_JOBS ?= 8
 SWEEP_TESTS ?=
 SWEEP_FILES = model/ctp_model_pkg.sv tb/ctp_tb_monitor_pkg.sv tb/ctp_tb_pkg.sv views/tpmon/tpmon_model.sv \
@@ -312,8 +314,8 @@ bench-sweep:
 	@rm -rf $(SWEEP_DIR)/runs && mkdir -p $(SWEEP_DIR)
 	$(call SWEEP_BUILD,ctp_tb,$(SWEEP_DIR)/obj) -Imodel -Itb -Irtl $(SWEEP_FILES) > $(SWEEP_DIR)/build.log 2>&1 \
 	  || { tail -20 $(SWEEP_DIR)/build.log; exit 1; }
-	python3 tb/sweep.py --bench $(SWEEP_DIR)/obj/bench --out $(SWEEP_DIR)/runs --seeds $(SWEEP_SEEDS) \
-	  --jobs $(SWEEP_JOBS) $(if $(SWEEP_TESTS),--tests $(SWEEP_TESTS))
+	python3 tb/sweep.py --bench $(SWEEP_DIR)/obj/bench --design $(SWEEP_DESIGN) --out $(SWEEP_DIR)/runs \
+	  --seeds $(SWEEP_SEEDS) --jobs $(SWEEP_JOBS) $(if $(SWEEP_TESTS),--tests $(SWEEP_TESTS))
 
 # LONG COUNTER RUN
 # The bench's counters_long run, outside sign-off's twelve: every statistics counter past 65,535
@@ -331,12 +333,14 @@ bench-counters:
 	  grep -q '^BENCH PASS' $(COUNTERS_DIR)/run.log && ! grep -q 'BENCH FAIL\|%Error' $(COUNTERS_DIR)/run.log
 
 # GAPS IN A LINK'S WORDS
-# The three gap runs outside sign-off, with the chip built at each of GAPS_SLOTS event slots and
-# run at both grades' core periods (the period of design.json and of design_160.json).
+# The three gap runs of sign-off and gap_long_stalls, which is kept out of sign-off for its
+# 1.9 ms of simulated time, with the chip built at each of GAPS_SLOTS event slots and run at both
+# grades' core periods (the period of design.json and of design_160.json).
 GAPS_DIR := $(BUILD)/gaps
 GAPS_SLOTS ?= 4 16
 GAPS_SEED ?= 1
 GAPS_TESTS := gap_link_reset,gap_hold_drops,gap_join
+GAPS_EXTRA := gap_long_stalls
 
 bench-gaps:
 	@rm -rf $(GAPS_DIR) && mkdir -p $(GAPS_DIR)
@@ -347,7 +351,7 @@ bench-gaps:
 	@status=0; for slots in $(GAPS_SLOTS); do for design in design.json design_160.json; do \
 	  echo "EVENT_SLOTS $$slots, $$design"; \
 	  python3 tb/sweep.py --bench $(GAPS_DIR)/obj_$$slots/bench --design $$design --tests $(GAPS_TESTS) \
-	    --seeds $(GAPS_SEED):$(GAPS_SEED) --jobs 3 --out $(GAPS_DIR)/runs_$${slots}_$$(basename $$design .json) \
+	    --extra $(GAPS_EXTRA) --seeds $(GAPS_SEED):$(GAPS_SEED) --jobs 3 --out $(GAPS_DIR)/runs_$${slots}_$$(basename $$design .json) \
 	    || status=1; \
 	done; done; exit $$status
 

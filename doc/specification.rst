@@ -1122,9 +1122,21 @@ Outside sign-off:
    * - ``make bench-sweep``
      - the sign-off runs at seeds 1 to 40
    * - ``make bench-gaps``
-     - the three gap runs with the chip built at 4 and 16 event slots, each at both grades' core periods
+     - the three gap runs and ``gap_long_stalls`` with the chip built at 4 and 16 event slots, each at both grades' core periods
    * - ``make forced-rate``
      - the model alone, forced closes per million pulses against the slot count
+
+``gap_long_stalls`` is kept out of sign-off because it simulates 1.87 ms. Under single photons at about 97 Mhits/s it has four cases, each compared with its own model:
+
+- ``CTRL.out_reset`` held for 1 ms
+- link C in reset for 120 us while links A, B and D run
+- two output link resets of 80 us with 5.7 us between them, so the link FIFOs can hold words from three epochs
+- link D enabled 6 us after an output link reset of 80 us, with its front end 1 us behind, while the merge still works off the backlog
+
+The link FIFOs drop hits in every case. Every event that leaves must be a sent hit's and must leave ahead of each window opened after the next hit of its crystal. After each case, 160 slow photons are sent, and every one of their events must leave.
+The link reset lasts 120 us because that leaves the other links' newest words between 2^22 u and 2^23 u before link C's next word, where a 23-bit comparison without the epoch puts them in the wrong order.
+With the stall counter made never to fire, the run fails in all four cases.
+On the current RTL the first three cases pass and the fourth fails. The join rule places the joining link's first word close to the last popped time, but after a stall that time trails the front ends by the whole backlog.
 
 Four mutants of sign-off's draw are caught by no run of the twelve, each for a reason given in the pending list of sign-off: two that only the bound checkers see, a high counter bit that needs 262,144 drops, and an enable term that no reachable state can tell apart.
 
