@@ -459,7 +459,7 @@ A table entry address is {crystal, class, energy bin}.
      - clear counters and latency registers
 
 A write to ``CTRL`` sets every RW field, so a command is written together with the current ``run``, reset and enable values.
-``link_enable`` takes effect at once and is meant to be changed while idle. A link disabled while running leaves the merge and its FIFO is drained. A link enabled while running joins at the last popped time and holds the merge until its first word arrives. Its first word read after the enable is placed in the 4.048 us before and 48 ns after the last popped time at that read, since its front end may run up to 4 us behind. The joining link's words that are older than the last popped time are merged at once, ahead of every later word, and the stream time steps back to them.
+``link_enable`` takes effect at once and is meant to be changed while idle. A link disabled while running leaves the merge and its FIFO is drained. A link enabled while running joins once the merge keeps up with the links, that is in the first cycle in which the merge lacks a head and has popped within the last 64 core cycles; until then its words are read and discarded, and counted neither in ``HITS_X`` nor in ``DROPPED_X``. It then holds the merge until its first word arrives. That word is placed in the 4.048 us before and 48 ns after the last popped time, since its front end may run up to 4 us behind. The joining link's words that are older than the last popped time are merged at once, ahead of every later word, and the stream time steps back to them.
 
 .. list-table:: STATUS (0x0002)
    :header-rows: 1

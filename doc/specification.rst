@@ -335,7 +335,7 @@ Extended time:
 - The merge follows each link's count and epoch on every word that it reads, merged or discarded. A marker sets them, and a hit steps the count as the receiver does.
 - The extended time of a word is {wrap, time}, 23 bits, where the merge's wrap count of the link moves by as much as the receiver's count. It therefore stays right across every gap in the link's written words: a link reset of any length, words dropped at a full FIFO, and a link that joins while running.
 - The first word read into a head in a run is the reference, with wrap count 0. Every other link's first word before the first pop takes the wrap count that puts it within 2^17 u (2.05 us) of the reference.
-- A link that joins after the first pop (enabled while running) takes the wrap count that puts its first word in the 2^18 u that end 3,072 u (48 ns) after the last popped time, because its front end may run up to 4 us behind the stream.
+- A link that joins after the first pop (enabled while running) waits until the merge keeps up with the links: a cycle in which some eligible link has no head and the merge has popped within the last 64 cycles. After a hold or a stall the last popped time trails the front ends until then. Its words are read and discarded meanwhile. Its first word then takes the wrap count that puts it in the 2^18 u that end 3,072 u (48 ns) after the last popped time, because its front end may run up to 4 us behind the stream.
 - Within an epoch, every comparison in the merge is the sign of a 23-bit difference, valid while the compared times lie within 2^22 u (65.5 us). The reorder stage and the cluster builder compare 20-bit differences, valid within 2^19 u (8.19 us).
 - The front end must keep its backlog (the time of its oldest unsent word behind its newest sent one) below 4 us, and at run start every link's first word must lie within 2 us of the others.
 

@@ -69,6 +69,8 @@ module ctp_merge #(
   logic [3:0]  pop;
   logic [22:0] base_time;
   logic        base_popped;
+  logic        merge_idle;
+  logic [12:0] stall_cycles;
 
   for (genvar x = 0; x < 4; x++) begin : g_link
     ctp_merge_link u_link (
@@ -84,6 +86,7 @@ module ctp_merge #(
       .fifo_ready   (link_ready[x]),
       .base_time    (base_time),
       .base_popped  (base_popped),
+      .merge_idle   (merge_idle),
       .first_take   (first_take[x]),
       .word_time    (word_time[x]),
       .pop          (pop[x]),
@@ -96,6 +99,7 @@ module ctp_merge #(
       .lost         (link_lost[x])
     );
   end
+
 
   // ALIGNMENT BASE
   // The first word taken in a run is the reference, with wrap count 0. Once
@@ -148,6 +152,10 @@ module ctp_merge #(
   end
 
   assign all_heads = &(head_valid | ~eligible) && |eligible;
+
+  // A joining link waits until the merge keeps up with the links: it lacks a head and has
+  // popped within the last 64 cycles. The last popped time is then close to the front ends'.
+  assign merge_idle = !all_heads && (stall_cycles[12:6] == 7'd0);
   assign pop_now = run && advance && all_heads && !pop_held;
   assign pop = {4{pop_now}} & winner;
 
@@ -323,7 +331,6 @@ module ctp_merge #(
   // A stall of 4,096 cycles (25.6 us at 160 MHz) outlasts the 10.24 us that fills every link
   // FIFO, so every word written after it is later than every word written before it. The
   // receivers then step their epoch.
-  logic [12:0] stall_cycles;
   logic        clk_stall;
 
   ctp_clock_gate u_cg_stall (

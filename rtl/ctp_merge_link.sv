@@ -16,6 +16,7 @@ module ctp_merge_link (
   // alignment of the first word of a run
   input  logic [22:0]  base_time,
   input  logic         base_popped,
+  input  logic         merge_idle,
   output logic         first_take,
   output logic [17:0]  word_time,
 
@@ -40,7 +41,23 @@ module ctp_merge_link (
   logic [22:0] spare_time;
   logic [2:0]  spare_epoch;
 
-  assign eligible = enable && !lost;
+  // JOIN
+  // A link enabled after the first pop joins only once the merge keeps up with the links,
+  // so that the last popped time is close to the front ends' time. Until then its words
+  // are read and dropped.
+  logic joined;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      joined <= 1'b0;
+    end else if (!run || !enable) begin
+      joined <= 1'b0;
+    end else if (!base_popped || merge_idle) begin
+      joined <= 1'b1;
+    end
+  end
+
+  assign eligible = enable && !lost && (joined || !base_popped);
   assign word_time = fifo_data[23:6];
 
   // Words of a link outside the merge are read and dropped.
