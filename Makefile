@@ -333,14 +333,14 @@ bench-counters:
 	  grep -q '^BENCH PASS' $(COUNTERS_DIR)/run.log && ! grep -q 'BENCH FAIL\|%Error' $(COUNTERS_DIR)/run.log
 
 # GAPS IN A LINK'S WORDS
-# The three gap runs of sign-off and gap_long_stalls, which is kept out of sign-off for its
-# 1.9 ms of simulated time, with the chip built at each of GAPS_SLOTS event slots and run at both
-# grades' core periods (the period of design.json and of design_160.json).
+# The three gap phases, which sign-off runs at the end of dr08_soft_resets and dr09_restart, and
+# gap_long_stalls, which is kept out of sign-off for its 1.9 ms of simulated time, each on its
+# own, with the chip built at each of GAPS_SLOTS event slots and run at both grades' core periods
+# (the period of design.json and of design_160.json).
 GAPS_DIR := $(BUILD)/gaps
 GAPS_SLOTS ?= 4 16
 GAPS_SEED ?= 1
-GAPS_TESTS := gap_link_reset,gap_hold_drops,gap_join
-GAPS_EXTRA := gap_long_stalls
+GAPS_TESTS := gap_link_reset,gap_hold_drops,gap_join,gap_long_stalls
 
 bench-gaps:
 	@rm -rf $(GAPS_DIR) && mkdir -p $(GAPS_DIR)
@@ -351,7 +351,7 @@ bench-gaps:
 	@status=0; for slots in $(GAPS_SLOTS); do for design in design.json design_160.json; do \
 	  echo "EVENT_SLOTS $$slots, $$design"; \
 	  python3 tb/sweep.py --bench $(GAPS_DIR)/obj_$$slots/bench --design $$design --tests $(GAPS_TESTS) \
-	    --extra $(GAPS_EXTRA) --seeds $(GAPS_SEED):$(GAPS_SEED) --jobs 3 --out $(GAPS_DIR)/runs_$${slots}_$$(basename $$design .json) \
+	    --seeds $(GAPS_SEED):$(GAPS_SEED) --jobs 3 --out $(GAPS_DIR)/runs_$${slots}_$$(basename $$design .json) \
 	    || status=1; \
 	done; done; exit $$status
 
