@@ -1099,7 +1099,7 @@ Sign-off allows twelve runs, so the three gap phases run at the end of two of th
    * - ``gap_link_reset``
      - link C in reset for about 7.4 us while running, a hit of link A late in the reset ahead of a later hit of link C after it, and traffic on every link across the reset: events in opening-time order, no dropped hit
    * - ``gap_hold_drops``
-     - output link resets of 12.6, 14.0, 16.3 and 40 us under single photons at about 97 Mhits/s, with link A's front end 1 us behind: the link FIFOs drop hits, and every event that leaves is a sent hit's and leaves ahead of each window opened after the next hit of its crystal
+     - output link resets of 12.6, 14.0, 16.3 and 100 us under single photons at about 97 Mhits/s, with link A's front end 1 us behind: the link FIFOs drop hits, and every event that leaves is a sent hit's and leaves ahead of each window opened after the next hit of its crystal. Photons also arrive across the release of the 100 us reset, whose written words then follow the words held in the link FIFOs by about 90 us. That is more than 2^22 u, so only the epoch keeps them in order.
    * - ``gap_join``
      - link D enabled while A to C run, its front end 3 us behind: its first hit leaves ahead of every window opened after the join, and the stream after it stays in order
 
