@@ -392,7 +392,8 @@ signoff: $(SYNTH_DIR)/$(TOP).v $(ROUTE_DIR)/$(TOP).def $(GDS_DIR)/$(TOP).gds $(G
 
 # CORRELATION
 # The flow's timing of the routed layout, extracted as sign-off extracts it, against the
-# figures of sign-off's last whole run on the same build at the flow's grade (160 MHz).
+# figures of sign-off's last whole run on the same build at the flow's grade (160 MHz), and how
+# early the capture clocks of the worst 100 clk_core setup paths arrive.
 CORRELATION_DIR := $(BUILD)/correlation
 
 correlation: $(ROUTE_DIR)/$(TOP).def
@@ -405,6 +406,8 @@ correlation: $(ROUTE_DIR)/$(TOP).def
 	    > $(CORRELATION_DIR)/$$mode/correlation.rst || exit 1; \
 	  echo "$$mode mode:"; cat $(CORRELATION_DIR)/$$mode/correlation.rst; \
 	done
+	python3 flow/capture_early.py --nominal $(CORRELATION_DIR)/func/clk_core_worst_nominal.rpt \
+	  --derated $(CORRELATION_DIR)/func/clk_core_worst_derated.rpt
 
 # CONTINUOUS INTEGRATION
 # The steps run in this order, and the first failure stops the run.

@@ -53,3 +53,15 @@ foreach {group from to} $groups {
 }
 close $file
 source $project/flow/clock_report.tcl
+
+# CAPTURE CLOCK EARLY
+# The worst 100 clk_core setup paths at slow, once with the constraints' derates and once
+# without them, for flow/capture_early.py.
+if {$mode eq "func"} {
+  report_checks -path_delay max -corner slow -path_group clk_core -group_path_count 100 \
+    -endpoint_path_count 1 -digits 3 > $out_dir/clk_core_worst_derated.rpt
+  set_timing_derate -early 1.0
+  set_timing_derate -late 1.0
+  report_checks -path_delay max -corner slow -path_group clk_core -group_path_count 100 \
+    -endpoint_path_count 1 -digits 3 > $out_dir/clk_core_worst_nominal.rpt
+}
