@@ -1136,7 +1136,8 @@ Outside sign-off:
 The link FIFOs drop hits in every case. Every event that leaves must be a sent hit's and must leave ahead of each window opened after the next hit of its crystal. After each case, 160 slow photons are sent, and every one of their events must leave.
 The link reset lasts 120 us because that leaves the other links' newest words between 2^22 u and 2^23 u before link C's next word, where a 23-bit comparison without the epoch puts them in the wrong order.
 With the stall counter made never to fire, the run fails in all four cases.
-On the current RTL the first three cases pass and the fourth fails. The join rule places the joining link's first word close to the last popped time, but after a stall that time trails the front ends by the whole backlog.
+
+Every hit of links A to C must be counted in ``HITS_X`` or ``DROPPED_X``. Link D's words are read and discarded until the merge keeps up with the links (Merge, Extended time), which no pin shows. The merge has caught up by the time the output drains after the stall, so the hits that link D sent before then may be missing from both of its counters, and every slow photon of link D after the case must be counted. The order and content checks are the same for all four links. At seeds 1 to 3 all 41 hits that link D sends in the fourth case arrive before the merge has worked off the backlog and are discarded, so its join is exercised by the slow photons.
 
 Four mutants of sign-off's draw are caught by no run of the twelve, each for a reason given in the pending list of sign-off: two that only the bound checkers see, a high counter bit that needs 262,144 drops, and an enable term that no reachable state can tell apart.
 
