@@ -28,7 +28,7 @@ within it keeps every margin on this sheet. ``out_clk`` is generated inside the 
 
 .. generated begin: clocks
 
-.. list-table:: Clocks as constrained, run release_1_5 (build/final17), both grades, both modes
+.. list-table:: Clocks as constrained, run release_1_6 (build/final18), both grades, both modes
    :header-rows: 1
    :widths: 8 12 7 20 11 10 12 14 14
 
@@ -146,7 +146,7 @@ link's clock and its data.
 
 The constraints of this run give every link input a window from 2 ns before to 1.5 ns after the rising edge of its clock at the pads (input delay 8 ns max and 1.5 ns min, period 10 ns).
 
-.. list-table:: Link inputs at the pads, run release_1_5 (build/final17), both grades, func mode
+.. list-table:: Link inputs at the pads, run release_1_6 (build/final18), both grades, func mode
    :header-rows: 1
    :widths: 6 16 11 11 13 13 30
 
@@ -159,60 +159,60 @@ The constraints of this run give every link input a window from 2 ns before to 1
      - worst ports (setup, hold)
    * - A
      - slow_1p08V_125C
-     - 0.89
-     - 0.78
-     - 1.11
-     - 0.72
-     - ``lnk_a_data[1]``, ``lnk_a_data[0]``
+     - 0.81
+     - 0.81
+     - 1.19
+     - 0.69
+     - ``lnk_a_data[0]``, ``lnk_a_data[7]``
    * - A
      - fast_1p32V_m40C
      - 1.34
-     - 1.22
+     - 1.21
      - 0.66
-     - 0.28
-     - ``lnk_a_data[1]``, ``lnk_a_frame``
+     - 0.29
+     - ``lnk_a_data[1]``, ``lnk_a_data[7]``
    * - B
      - slow_1p08V_125C
-     - 0.91
-     - 0.83
-     - 1.09
-     - 0.67
-     - ``lnk_b_data[0]``, ``lnk_b_data[1]``
+     - 0.93
+     - 0.75
+     - 1.07
+     - 0.75
+     - ``lnk_b_data[1]``, ``lnk_b_frame``
    * - B
+     - fast_1p32V_m40C
+     - 1.37
+     - 1.19
+     - 0.63
+     - 0.31
+     - ``lnk_b_data[1]``, ``lnk_b_frame``
+   * - C
+     - slow_1p08V_125C
+     - 0.97
+     - 0.60
+     - 1.03
+     - 0.90
+     - ``lnk_c_data[4]``, ``lnk_c_data[7]``
+   * - C
      - fast_1p32V_m40C
      - 1.35
-     - 1.24
+     - 1.16
      - 0.65
-     - 0.26
-     - ``lnk_b_data[0]``, ``lnk_b_data[1]``
-   * - C
-     - slow_1p08V_125C
-     - 0.91
-     - 0.78
-     - 1.09
-     - 0.72
-     - ``lnk_c_data[1]``, ``lnk_c_data[1]``
-   * - C
-     - fast_1p32V_m40C
-     - 1.36
-     - 1.19
-     - 0.64
-     - 0.31
-     - ``lnk_c_data[7]``, ``lnk_c_data[1]``
+     - 0.34
+     - ``lnk_c_data[4]``, ``lnk_c_data[3]``
    * - D
      - slow_1p08V_125C
      - 0.89
-     - 0.81
+     - 0.57
      - 1.11
-     - 0.69
-     - ``lnk_d_data[1]``, ``lnk_d_data[2]``
+     - 0.93
+     - ``lnk_d_data[1]``, ``lnk_d_frame``
    * - D
      - fast_1p32V_m40C
-     - 1.36
-     - 1.20
-     - 0.64
-     - 0.30
-     - ``lnk_d_data[1]``, ``lnk_d_data[1]``
+     - 1.35
+     - 1.10
+     - 0.65
+     - 0.40
+     - ``lnk_d_data[1]``, ``lnk_d_frame``
 
 .. generated end: link_inputs
 
@@ -228,7 +228,7 @@ pins, before the board adds its own skew between the lines.
 
 The FPGA needs 2.5 ns of setup and 1.5 ns of hold against the rising edge of ``out_clk`` at the pins, with 10 pF on every output (output delay 2.5 ns max and -1.5 ns min).
 
-.. list-table:: Output link at the pins, run release_1_5 (build/final17), both grades, func mode
+.. list-table:: Output link at the pins, run release_1_6 (build/final18), both grades, func mode
    :header-rows: 1
    :widths: 16 20 20 14 14 14
 
@@ -239,17 +239,17 @@ The FPGA needs 2.5 ns of setup and 1.5 ns of hold against the rising edge of ``o
      - valid after out_clk (ns)
      - valid window (ns)
    * - slow_1p08V_125C
-     - 1.45 (``out_data[15]``)
-     - 2.20 (``out_data[12]``)
-     - 3.95
-     - 3.70
-     - 7.65
+     - 1.50 (``out_data[10]``)
+     - 2.19 (``out_frame``)
+     - 4.00
+     - 3.69
+     - 7.69
    * - fast_1p32V_m40C
-     - 1.86 (``out_data[15]``)
-     - 2.73 (``out_data[3]``)
-     - 4.36
-     - 4.23
-     - 8.59
+     - 1.89 (``out_data[10]``)
+     - 2.72 (``out_frame``)
+     - 4.39
+     - 4.22
+     - 8.61
 
 .. generated end: output_link
 
@@ -266,7 +266,7 @@ is not stated. The host changes it half a period after the edge that samples it.
 
 SPI is mode 0 up to 10 MHz (period 100 ns). The constraints of this run let the host change ``spi_mosi`` and ``spi_cs_n`` from 0 to 15 ns after the falling edge of ``spi_sclk`` at the pad, and the host samples ``spi_miso`` on the rising edge with 15 ns of setup and 0 ns of hold. Every figure includes the constraints' clock uncertainty (3 ns setup, 0.05 ns hold).
 
-.. list-table:: SPI at the pads, run release_1_5 (build/final17), both grades, func mode
+.. list-table:: SPI at the pads, run release_1_6 (build/final18), both grades, func mode
    :header-rows: 1
    :widths: 50 25 25
 
@@ -274,29 +274,29 @@ SPI is mode 0 up to 10 MHz (period 100 ns). The constraints of this run let the 
      - slow_1p08V_125C
      - fast_1p32V_m40C
    * - ``spi_mosi`` setup margin
-     - 28.58
-     - 30.69
+     - 29.58
+     - 31.03
    * - ``spi_mosi`` latest change after the falling edge
-     - 43.58
-     - 45.69
+     - 44.58
+     - 46.03
    * - ``spi_cs_n`` recovery margin (its fall before the next clock edge)
-     - 28.27
-     - 30.53
+     - 28.41
+     - 30.55
    * - ``spi_cs_n`` removal margin (its fall after the clock edge before it)
-     - 1.59
-     - 0.58
+     - 2.06
+     - 0.78
    * - ``spi_miso`` setup margin at the host
-     - 22.54
-     - 28.20
+     - 22.79
+     - 28.26
    * - ``spi_miso`` valid after the falling edge, at most
-     - 9.46
-     - 3.80
+     - 9.21
+     - 3.74
    * - ``spi_miso`` hold margin at the host
-     - 57.65
-     - 52.87
+     - 57.59
+     - 52.86
    * - ``spi_miso`` held after the falling edge, at least
-     - 7.70
-     - 2.92
+     - 7.64
+     - 2.91
 
 .. generated end: spi
 
@@ -362,7 +362,7 @@ not use (the link clocks, ``clk_sys`` and the SPI pins) are driven on the same t
 
 .. generated begin: scan_timeplate
 
-.. list-table:: Tester timeplate, and the constraints of run release_1_5 (build/final17), both grades, shift mode
+.. list-table:: Tester timeplate, and the constraints of run release_1_6 (build/final18), both grades, shift mode
    :header-rows: 1
    :widths: 46 27 27
 
@@ -389,7 +389,7 @@ not use (the link clocks, ``clk_sys`` and the SPI pins) are driven on the same t
 
 .. generated begin: scan_chains
 
-.. list-table:: Scan chains, run release_1_5 (build/final17), both grades, routed layout
+.. list-table:: Scan chains, run release_1_6 (build/final18), both grades, routed layout
    :header-rows: 1
    :widths: 10 20 20 16 16 18
 
@@ -402,50 +402,50 @@ not use (the link clocks, ``clk_sys`` and the SPI pins) are driven on the same t
    * - 0
      - ``lnk_a_data[0]``
      - ``out_data[0]``
-     - 916
-     - 916
+     - 969
+     - 969
      - 4
    * - 1
      - ``lnk_a_data[1]``
      - ``out_data[1]``
-     - 919
-     - 919
+     - 971
+     - 971
      - 1
    * - 2
      - ``lnk_b_data[0]``
      - ``out_data[2]``
-     - 916
-     - 916
+     - 969
+     - 969
      - 1
    * - 3
      - ``lnk_b_data[1]``
      - ``out_data[3]``
-     - 918
-     - 918
+     - 971
+     - 971
      - 1
    * - 4
      - ``lnk_c_data[0]``
      - ``out_data[4]``
-     - 916
-     - 916
+     - 968
+     - 968
      - 1
    * - 5
      - ``lnk_c_data[1]``
      - ``out_data[5]``
-     - 919
-     - 919
+     - 971
+     - 971
      - 1
    * - 6
      - ``lnk_d_data[0]``
      - ``out_data[6]``
-     - 917
-     - 917
+     - 969
+     - 969
      - 1
    * - 7
      - ``lnk_d_data[1]``
      - ``out_data[7]``
-     - 917
-     - 917
+     - 971
+     - 971
      - 1
 
 .. generated end: scan_chains
@@ -455,7 +455,7 @@ bit for half a cycle.
 
 .. generated begin: scan_lockups
 
-.. list-table:: Lockup latches, run release_1_5 (build/final17), both grades, routed layout
+.. list-table:: Lockup latches, run release_1_6 (build/final18), both grades, routed layout
    :header-rows: 1
    :widths: 22 8 35 35
 
@@ -465,12 +465,12 @@ bit for half a cycle.
      - before the flip-flop
    * - ``scan_lockup_0_0``
      - 0
-     - ``u_link_rx_a.word_reg[15]$_DFF_P_``
+     - ``u_link_rx_a.last_time_reg[9]$_DFF_PN0_``
      - ``u_spi.miso_reg$_DFF_PN0_``
    * - ``scan_lockup_0_1``
      - 0
      - ``u_spi.miso_reg$_DFF_PN0_``
-     - ``u_spi.req_addr[15]$_DFFE_PN0P_``
+     - ``u_spi.req_addr[3]$_DFFE_PN0P_``
    * - ``scan_lockup_0_2``
      - 0
      - ``u_spi.bit_count[1]$_DFF_PN0_``
@@ -478,41 +478,41 @@ bit for half a cycle.
    * - ``scan_lockup_0_3``
      - 0
      - ``u_out_tx.tx_data_reg[15]$_DFF_PN0_``
-     - ``u_fifo_b.fetch_data_reg[0]$_DFF_P_``
+     - ``u_fifo_b.fetch_data_reg[1]$_DFF_P_``
    * - ``scan_lockup_1_4``
      - 1
      - ``u_link_rx_a.data_capture_reg[7]$_DFF_PN0_``
-     - ``u_fifo_d.queue_data_reg[12]$_DFFE_PP_``
+     - ``u_fifo_d.read_gray_reg[7]$_DFF_PN0_``
    * - ``scan_lockup_2_5``
      - 2
-     - ``u_fifo_b.read_pointer_seen_reg[1]$_DFF_PN0_``
-     - ``u_cluster.skid_tot[5]$_DFFE_PN0P_``
+     - ``u_fifo_b.write_gray_reg[8]$_DFFE_PN0P_``
+     - ``u_merge.pass_time[21]$_DFF_PN0_``
    * - ``scan_lockup_3_6``
      - 3
      - ``u_rst_lnk_b.stage2_reg$_DFF_PN0_``
-     - ``u_estimate.time_recip_reg[5]$_DFF_P_``
+     - ``u_estimate.event_word_reg[32]$_DFF_PN0_``
    * - ``scan_lockup_4_7``
      - 4
-     - ``u_link_rx_c.word_reg[31]$_DFF_P_``
-     - ``u_estimate.side_product_reg[2]$_DFF_P_``
+     - ``u_link_rx_c.word_reg[4]$_DFF_P_``
+     - ``u_cluster.g_slot[3].u_slot.entry_tot[4][2]$_DFFE_PP_``
    * - ``scan_lockup_5_8``
      - 5
-     - ``u_rst_lnk_c.stage2_reg$_DFF_PN0_``
-     - ``u_cluster.g_slot[3].u_slot.entry_offset[7][1]$_DFFE_PP_``
+     - ``u_fifo_c.u_sync_read_pointer.stage2_reg[0]$_DFF_PN0_``
+     - ``u_estimate.stamp_table_reg[2]$_DFF_P_``
    * - ``scan_lockup_6_9``
      - 6
-     - ``u_fifo_d.write_pointer_reg[1]$_DFFE_PN0P_``
-     - ``u_classify.d1_reg[49]$_DFF_P_``
+     - ``u_fifo_d.held_data_reg[16]$_DFF_P_``
+     - ``u_regs.rsp_rdata[6]$_DFFE_PN0P_``
    * - ``scan_lockup_7_10``
      - 7
      - ``u_rst_lnk_d.stage2_reg$_DFF_PN0_``
-     - ``u_regs.g_counter[8].u_counter.high_reg[9]$_DFF_PN0_``
+     - ``u_regs.g_counter[11].u_counter.high_reg[4]$_DFF_PN0_``
 
 .. generated end: scan_lockups
 
 .. generated begin: scan_ports
 
-.. list-table:: Scan margins at the pads in ns, worst port in parentheses, run release_1_5 (build/final17), both grades, shift mode
+.. list-table:: Scan margins at the pads in ns, worst port in parentheses, run release_1_6 (build/final18), both grades, shift mode
    :header-rows: 1
    :widths: 20 20 20 20 20
 
@@ -522,25 +522,25 @@ bit for half a cycle.
      - setup, fast_1p32V_m40C
      - hold, fast_1p32V_m40C
    * - tester inputs, setup and hold
-     - 4.47 (``scan_en``)
-     - 12.84 (``scan_en``)
-     - 7.20 (``scan_en``)
-     - 14.04 (``scan_en``)
+     - 3.66 (``scan_en``)
+     - 12.91 (``scan_en``)
+     - 6.91 (``scan_en``)
+     - 14.06 (``scan_en``)
    * - ``rst_n``, recovery
-     - 3.22 (``rst_n``)
+     - 4.73 (``rst_n``)
      - not a hold check
-     - 6.74 (``rst_n``)
+     - 7.18 (``rst_n``)
      - not a hold check
    * - scan-out, ``out_data[7:0]``
-     - 18.47 (``out_data[6]``)
-     - 7.67 (``out_data[2]``)
-     - 24.55 (``out_data[6]``)
-     - 2.96 (``out_data[2]``)
+     - 17.55 (``out_data[7]``)
+     - 7.68 (``out_data[0]``)
+     - 24.25 (``out_data[7]``)
+     - 3.00 (``out_data[0]``)
    * - other outputs
-     - 19.26 (``spi_miso``)
-     - 7.20 (``irq``)
-     - 24.94 (``spi_miso``)
-     - 2.78 (``irq``)
+     - 19.44 (``spi_miso``)
+     - 7.41 (``irq``)
+     - 24.98 (``spi_miso``)
+     - 2.86 (``irq``)
 
 .. generated end: scan_ports
 
@@ -553,7 +553,7 @@ with the supplies fed only at their pads.
 
 .. generated begin: supplies
 
-.. list-table:: Supply currents at the sustained workload (test=workload), run release_1_5 (build/final17), 137.5 MHz grade, func mode, typ_1p20V_25C
+.. list-table:: Supply currents at the sustained workload (test=workload), run release_1_6 (build/final18), 137.5 MHz grade, func mode, typ_1p20V_25C
    :header-rows: 1
    :widths: 18 12 12 12 46
 
@@ -564,8 +564,8 @@ with the supplies fed only at their pads.
      - drawn by
    * - ``VDD`` (core)
      - 1.20
-     - 19.60
-     - 16.33
+     - 20.40
+     - 17.00
      - cells and SRAMs
    * - ``IOVDD`` (I/O)
      - 3.30
@@ -578,9 +578,9 @@ with the supplies fed only at their pads.
      - 1.50
      - the monitor's Liberty view, an estimate
 
-The power check gives 50.94 mW in all. Of that, 16.33 mW is switching power that it counts on the two analog pads, which carry only the monitor's supply, so it is left out of the table above.
+The power check gives 51.77 mW in all. Of that, 16.33 mW is switching power that it counts on the two analog pads, which carry only the monitor's supply, so it is left out of the table above.
 
-.. list-table:: Supply currents at the sustained workload (test=workload), run release_1_5 (build/final17), 160 MHz grade, func mode, typ_1p20V_25C
+.. list-table:: Supply currents at the sustained workload (test=workload), run release_1_6 (build/final18), 160 MHz grade, func mode, typ_1p20V_25C
    :header-rows: 1
    :widths: 18 12 12 12 46
 
@@ -591,8 +591,8 @@ The power check gives 50.94 mW in all. Of that, 16.33 mW is switching power that
      - drawn by
    * - ``VDD`` (core)
      - 1.20
-     - 21.10
-     - 17.58
+     - 21.80
+     - 18.17
      - cells and SRAMs
    * - ``IOVDD`` (I/O)
      - 3.30
@@ -605,13 +605,13 @@ The power check gives 50.94 mW in all. Of that, 16.33 mW is switching power that
      - 1.50
      - the monitor's Liberty view, an estimate
 
-The power check gives 52.40 mW in all. Of that, 16.33 mW is switching power that it counts on the two analog pads, which carry only the monitor's supply, so it is left out of the table above.
+The power check gives 53.16 mW in all. Of that, 16.33 mW is switching power that it counts on the two analog pads, which carry only the monitor's supply, so it is left out of the table above.
 
 .. generated end: supplies
 
 .. generated begin: ir_drop
 
-.. list-table:: Static IR drop at the sustained workload, run release_1_5 (build/final17), both grades, typical corner
+.. list-table:: Static IR drop at the sustained workload, run release_1_6 (build/final18), both grades, typical corner
    :header-rows: 1
    :widths: 8 10 12 12 16 50
 
@@ -623,38 +623,38 @@ The power check gives 52.40 mW in all. Of that, 16.33 mW is switching power that
      - worst point (um)
    * - 137.5 MHz
      - ``VDD``
-     - 2.34
-     - 0.195
+     - 1.83
+     - 0.153
      - 3%
-     - ``rebuffer5168`` at (538.631, 778.957)
+     - ``clkbuf_3_1_0__00668_`` at (539.63, 779.011)
    * - 160 MHz
      - ``VDD``
-     - 2.58
-     - 0.215
+     - 1.95
+     - 0.163
      - 3%
-     - ``rebuffer5168`` at (538.631, 778.957)
+     - ``clkbuf_4_1_0__00668_`` at (538.19, 779.011)
    * - 137.5 MHz
      - ``VSS``
-     - 1.45
-     - 0.121
+     - 1.40
+     - 0.117
      - 3%
-     - ``clkbuf_12_3__f__00558_`` at (553.324, 774.523)
+     - ``clkbuf_0__00612_`` at (683.501, 562.933)
    * - 160 MHz
      - ``VSS``
-     - 1.60
-     - 0.133
+     - 1.52
+     - 0.126
      - 3%
-     - ``clkbuf_14_9__f__00558_`` at (1688.12, 1341.6)
+     - ``_39381_`` at (1244.08, 904.104)
    * - both
      - ``AVDD``
-     - 0.20
-     - 0.017
+     - 0.25
+     - 0.021
      - 3%
      - ``u_tpmon`` at (2024.72, 2086.62)
    * - both
      - ``AVSS``
-     - 0.20
-     - 0.017
+     - 0.25
+     - 0.021
      - 3%
      - ``u_tpmon`` at (2064.72, 2086.62)
 
@@ -667,32 +667,32 @@ Sources
 
 The figures above were read from these files:
 
-- ``build/final17/signoff/full/report.json``
-- ``build/final17/signoff/full/timing/func/slow_1p08V_125C/effective.sdc``
-- ``build/final17/signoff/full/timing/shift/slow_1p08V_125C/effective.sdc``
-- ``build/final17/signoff/full/timing/func/slow_1p08V_125C/sta.tsv``
-- ``build/final17/signoff/full/timing/func/fast_1p32V_m40C/sta.tsv``
+- ``build/final18/signoff/full/report.json``
+- ``build/final18/signoff/full/timing/func/slow_1p08V_125C/effective.sdc``
+- ``build/final18/signoff/full/timing/shift/slow_1p08V_125C/effective.sdc``
+- ``build/final18/signoff/full/timing/func/slow_1p08V_125C/sta.tsv``
+- ``build/final18/signoff/full/timing/func/fast_1p32V_m40C/sta.tsv``
 - ``signoff/chervil_ctp.limits.toml``
-- ``build/final17/checks/scan_shift/trace.rpt``
-- ``build/final17/signoff/full/layout/final.def``
-- ``build/final17/signoff/full/timing/shift/slow_1p08V_125C/sta.tsv``
-- ``build/final17/signoff/full/timing/shift/fast_1p32V_m40C/sta.tsv``
-- ``build/final17/signoff/full/ir/VDD.log``
-- ``build/final17/signoff/full/ir/AVDD.log``
-- ``build/final17/signoff/full/power/instances.tsv``
-- ``build/final17/signoff/full/power/power.tcl``
+- ``build/final18/checks/scan_shift/trace.rpt``
+- ``build/final18/signoff/full/layout/final.def``
+- ``build/final18/signoff/full/timing/shift/slow_1p08V_125C/sta.tsv``
+- ``build/final18/signoff/full/timing/shift/fast_1p32V_m40C/sta.tsv``
+- ``build/final18/signoff/full/ir/VDD.log``
+- ``build/final18/signoff/full/ir/AVDD.log``
+- ``build/final18/signoff/full/power/instances.tsv``
+- ``build/final18/signoff/full/power/power.tcl``
 - ``/opt/pdk/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib``
-- ``build/final17/signoff/full_160/report.json``
-- ``build/final17/signoff/full_160/timing/func/slow_1p08V_125C/effective.sdc``
-- ``build/final17/signoff/full_160/timing/shift/slow_1p08V_125C/effective.sdc``
-- ``build/final17/signoff/full_160/timing/func/slow_1p08V_125C/sta.tsv``
-- ``build/final17/signoff/full_160/timing/func/fast_1p32V_m40C/sta.tsv``
+- ``build/final18/signoff/full_160/report.json``
+- ``build/final18/signoff/full_160/timing/func/slow_1p08V_125C/effective.sdc``
+- ``build/final18/signoff/full_160/timing/shift/slow_1p08V_125C/effective.sdc``
+- ``build/final18/signoff/full_160/timing/func/slow_1p08V_125C/sta.tsv``
+- ``build/final18/signoff/full_160/timing/func/fast_1p32V_m40C/sta.tsv``
 - ``signoff/chervil_ctp_160.limits.toml``
-- ``build/final17/signoff/full_160/timing/shift/slow_1p08V_125C/sta.tsv``
-- ``build/final17/signoff/full_160/timing/shift/fast_1p32V_m40C/sta.tsv``
-- ``build/final17/signoff/full_160/ir/VDD.log``
-- ``build/final17/signoff/full_160/ir/AVDD.log``
-- ``build/final17/signoff/full_160/power/instances.tsv``
-- ``build/final17/signoff/full_160/power/power.tcl``
+- ``build/final18/signoff/full_160/timing/shift/slow_1p08V_125C/sta.tsv``
+- ``build/final18/signoff/full_160/timing/shift/fast_1p32V_m40C/sta.tsv``
+- ``build/final18/signoff/full_160/ir/VDD.log``
+- ``build/final18/signoff/full_160/ir/AVDD.log``
+- ``build/final18/signoff/full_160/power/instances.tsv``
+- ``build/final18/signoff/full_160/power/power.tcl``
 
 .. generated end: sources

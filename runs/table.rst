@@ -65,6 +65,8 @@ s160 [10]_            2026-12-25  uncommitted  droute    +0.468    0.000     +0.
 gate_clones [10]_     2026-12-25  uncommitted  droute    +0.472    0.000     +0.077    0         0            1,683,947 (55%)
 sram_buffers [10]_    2026-12-25  uncommitted  droute    +0.420    0.000     +0.080    0         0            1,661,367 (55%)
 release_1_5 [10]_     2026-12-25  bfb8335      droute    +0.420    0.000     +0.080    0         0            1,661,367 (55%)
+gap_mend [11]_        2026-12-25  uncommitted  droute    +0.439    0.000     +0.078    0         0            -- [6]_
+release_1_6 [11]_     2026-12-25  6353349      droute    +0.360    0.000     +0.080    0         0            1,661,586 (55%)
 ====================  ==========  ===========  ========  ========  ========  ========  ========  ===========  ======================
 
 .. [1] The output link with ideal clocks. The figure without it was 0.000 ns.
@@ -92,6 +94,9 @@ release_1_5 [10]_     2026-12-25  bfb8335      droute    +0.420    0.000     +0.
    ``gate_clones`` and ``sram_buffers`` are its clock tree trials; ``sram_buffers`` is the
    release flow, and ``release_1_5`` its closing run (``runs/release_1_5.rst``), whose routed
    DEF equals ``sram_buffers``' byte for byte.
+.. [11] At the 160 MHz grade, in ``runs/release_1_6.rst``. ``gap_mend`` is the mended merge
+   before the join waited for the merge to keep up (the RTL of 5b9a302), and ``release_1_6``
+   the closing run of the RTL of f4fced4.
 
 The ``outline_*`` rows are the floorplan experiments on the fixed outline, judged by region
 of the congestion map in the record of that name (``runs/outline_floorplan.rst``). The
