@@ -409,19 +409,19 @@ Release 1.6 answers them; its run record gives the figures.
      - A link reset of 7.4 us while running: the link's first word after the reset followed its last word before by more than 2^18 u, its wrap count stepped once where two steps were due, and its hits overtook hits of other links up to 4 us older.
      - high
      - The receiver keeps the link's wrap count through a link reset and writes it into every marker. The writer puts a marker in front of the first hit after any gap, and the merge follows the count on every word it reads (specification, Link receiver and link FIFO; Merge, Extended time).
-     - ``gap_link_reset``
+     - ``gap_link_reset`` (at the end of ``dr08_soft_resets``), and a 120 us link reset in ``gap_long_stalls`` (``make bench-gaps``)
      - fixed
    * - E-2
      - A merge hold of 12 to 17 us (output link reset) with the link FIFOs dropping: the gap left by the dropped words exceeded 2^18 u, and a link's later words were merged 4.096 us early. A longer hold leaves a gap of any length, beyond any fixed width of extended time.
      - high
      - The same count across dropped words. The merge steps its passed time in 2^17 u markers across a gap within an epoch, and a stall of 4,096 cycles steps every receiver's epoch, so that words written after the stall rank after every earlier word whatever its length (specification, Merge, Long stalls).
-     - ``gap_hold_drops``
+     - ``gap_hold_drops`` (at the end of ``dr08_soft_resets``, holds up to 100 us), and a 1 ms hold and two 80 us holds in ``gap_long_stalls``
      - fixed
    * - E-3
      - A link enabled while running with its front end 3 us behind: its first word was placed within 2^17 u of the last popped time, 1.1 us ahead instead of 3 us behind, and every later word ranked 4.096 us late.
      - high
-     - A joining link's first word is placed in the 2^18 u that end 48 ns after the last popped time. Its words older than that time are merged at once (interface, CTRL).
-     - ``gap_join``
+     - A joining link waits until the merge keeps up with the links, and its first word is then placed in the 2^18 u that end 48 ns after the last popped time. Its words older than that time are merged at once (interface, CTRL).
+     - ``gap_join`` (at the end of ``dr09_restart``), and a join 6 us after an 80 us hold in ``gap_long_stalls``
      - fixed
    * - E-4
      - The AVDD and AVSS via stacks started 1 um inside the monitor keep-out on Metal3 to Metal5 and their cuts. The floorplan check compared only VDD and VSS with the keep-out.
