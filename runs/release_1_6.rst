@@ -125,6 +125,12 @@ Runs
   clock more than 0.2 ns early in nominal arrivals (largest 0.179 ns); in derated arrivals
   less the reconvergence credit 52 do (largest 0.329 ns, a CTRL register bit to a merge
   spare entry), against 22 (largest 0.342 ns) in release 1.5.
+- Release runs: ``signoff run signoff/NAME.toml -D build=build/final18 --release --out
+  build/final18/signoff/release_NAME`` for each configuration, side by side after the closing
+  run: SIGNOFF PASS, 31 passed (record 19 of 19), at 137.5 MHz and at 160 MHz, frozen,
+  rebuilt and levels not applicable, without the extra DRC rules as the command does at this
+  size (591 rules with density). Mutants 29 of 30 and 17 of 20 as in the closing run; the
+  bench's runs took 96 s and 124 s.
 - CI dry run of ``.ci/run`` from a clean clone of 49b30d4 with an empty ``HOME`` and a plain
   ``PATH``, at low priority beside the closing run: EXIT=0 in 1,774 s.
 
