@@ -15,6 +15,7 @@
     "rtl/ctp_merge.sv",
     "rtl/ctp_merge_link.sv",
     "rtl/ctp_merge_reorder.sv",
+    "rtl/ctp_range_lag.sv",
     "rtl/ctp_monitor_if.sv",
     "rtl/ctp_out_fifo.sv",
     "rtl/ctp_out_tx.sv",

@@ -153,7 +153,7 @@ Framing and rules
 - Each link sends a word every four link cycles, with markers when it has no hit.
 - Each link's words are in non-decreasing time, modulo 2^18.
 - The front end keeps its backlog (the time of its oldest unsent word behind its newest sent one) below 4 us.
-- At run start every link's first word lies within 2 us of the first words of the other links.
+- At run start the first word of every link that sends, enabled or not, lies within 2 us of the first words of the other links. A front end that starts sending during a run starts within 2 us of the stream.
 
 A word that finds its link FIFO full is dropped. After a word that was not written, the chip writes a marker of its own in front of the next hit, so that hit is dropped unless two entries are free. A dropped hit is counted in ``DROPPED_X`` and sets ``STATUS.dropped_hit``, and a dropped marker is not counted.
 
@@ -459,7 +459,7 @@ A table entry address is {crystal, class, energy bin}.
      - clear counters and latency registers
 
 A write to ``CTRL`` sets every RW field, so a command is written together with the current ``run``, reset and enable values.
-``link_enable`` takes effect at once and is meant to be changed while idle. A link disabled while running leaves the merge and its FIFO is drained. A link enabled while running joins once the merge keeps up with the links, that is in the first cycle in which the merge lacks a head and has popped within the last 64 core cycles; until then its words are read and discarded, and counted neither in ``HITS_X`` nor in ``DROPPED_X``. It then holds the merge until its first word arrives. That word is placed in the 4.048 us before and 48 ns after the last popped time, since its front end may run up to 4 us behind. The joining link's words that are older than the last popped time are merged at once, ahead of every later word, and the stream time steps back to them.
+``link_enable`` takes effect at once and is meant to be changed while idle. A link disabled while running leaves the merge and its FIFO is drained. A link enabled while running joins once the merge keeps up with the links, that is in the first cycle in which the merge lacks a head and has popped within the last 64 core cycles; until then its words are read and discarded, and counted neither in ``HITS_X`` nor in ``DROPPED_X``. It then holds the merge until its first word arrives. The chip follows every link's time on every word that it reads, enabled or not, from the link's first word in the run, so the joining link's words keep their own time for any backlog of its front end up to 4 us. The joining link's words that are older than the last popped time are merged at once, ahead of every later word, and the stream time steps back to them.
 
 .. list-table:: STATUS (0x0002)
    :header-rows: 1

@@ -333,18 +333,26 @@ While ``CTRL.run`` is low, and for a link that is not eligible, every FIFO word 
 Extended time:
 
 - The merge follows each link's count and epoch on every word that it reads, merged or discarded. A marker sets them, and a hit steps the count as the receiver does.
-- The extended time of a word is {wrap, time}, 23 bits, where the merge's wrap count of the link moves by as much as the receiver's count. It therefore stays right across every gap in the link's written words: a link reset of any length, words dropped at a full FIFO, and a link that joins while running.
-- The first word read into a head in a run is the reference, with wrap count 0. Every other link's first word before the first pop takes the wrap count that puts it within 2^17 u (2.05 us) of the reference.
-- A link that joins after the first pop (enabled while running) waits until the merge keeps up with the links: a cycle in which some eligible link has no head and the merge has popped within the last 64 cycles. After a hold or a stall the last popped time trails the front ends until then. Its words are read and discarded meanwhile. Its first word then takes the wrap count that puts it in the 2^18 u that end 3,072 u (48 ns) after the last popped time, because its front end may run up to 4 us behind the stream.
-- Within an epoch, every comparison in the merge is the sign of a 23-bit difference, valid while the compared times lie within 2^22 u (65.5 us). The reorder stage and the cluster builder compare 20-bit differences, valid within 2^19 u (8.19 us).
-- The front end must keep its backlog (the time of its oldest unsent word behind its newest sent one) below 4 us, and at run start every link's first word must lie within 2 us of the others.
+- The extended time of a word is {wrap, time}, 23 bits, where the merge's wrap count of the link moves by as much as the receiver's count on every word that the merge reads from the link, merged or discarded, enabled or not. It therefore stays right across every gap in the link's written words (a link reset of any length, words dropped at a full FIFO) and across the time that a link spends disabled.
+- The first word read into a head in a run is the reference, with wrap count 0. The first word that any other link reads in the run, merged or discarded, takes the wrap count that puts it within 2^17 u (2.05 us) of the reference, or of the last popped time once the merge has popped. After the first pop this alignment waits for a cycle in which the merge keeps up with the links, and the link's words are discarded unaligned until then.
+- A link that is enabled while running (a join) waits until the merge keeps up with the links: a cycle in which some eligible link has no head and the merge has popped within the last 64 cycles. Its words are read and discarded meanwhile. Its words keep the extended time that the merge has followed, so they are placed right whatever the front end's backlog.
+- Within an epoch, every comparison in the merge is the sign of a 23-bit difference, valid while the compared times lie within 2^22 u (65.5 us). The stages after the merge compare 20-bit differences (Time range, below).
+- The front end must keep its backlog (the time of its oldest unsent word behind its newest sent one) below 4 us, and at run start the first word of every link that sends, enabled or not, must lie within 2 us of the others. A front end that starts sending during a run must start within 2 us of the stream.
 
 Long stalls:
 
 - When the merge has popped nothing for 4,096 core cycles while running (25.6 us at 160 MHz, 29.8 us at 137.5 MHz), it tells every receiver to step its epoch. Every FIFO of a link with words has then been full for more than 11 us, so every word written afterwards is later than every word written before. A shorter stall leaves at most about 50 us between the words of one epoch.
 - Heads compare by epoch first, and a later epoch ranks after an earlier one, for up to three epochs apart.
-- Where the popped word lies 2^18 u or more after the last passed time in the same epoch, the merge first passes markers 2^17 u apart, one per cycle, while the word waits. The reorder stage and the cluster builder then see the time move in steps that they can compare.
-- Before the first word of a new epoch passes, the merge passes two markers 2^17 u apart and waits until the reorder stage and the cluster builder are empty, because the time may then jump by any amount.
+- Where the popped word lies 2^17 u or more after the last passed time in the same epoch, the merge first passes markers 2^17 u apart, one per cycle, while the word waits. A pass therefore never moves the stream time forward by more than 2^17 u.
+- Before the first word of a new epoch passes, the merge passes markers 2^17 u apart for as long as a hit is in flight, held in the reorder stage or open as a window, and then waits until the pipeline is empty, because the time may then jump by any amount.
+
+Time range:
+
+- The reorder stage and the cluster builder compare 20-bit differences, which are valid while the compared times lie within 2^19 u (8.19 us). The merge keeps them there by a range hold.
+- Each hit after the pass stage (in the pipeline, in the reorder stage, at the reorder output and at the cluster builder's input) and each open window's opening time is compared with the last passed time by bits 19:15. While any of them lies more than 2^17 u behind it, the merge passes nothing, neither word nor marker. The flag is registered, so at most one more pass follows.
+- Every hit and window behind the hold can leave without a new word: such a hit is final (c <= S + ``MIN_SKEW`` for any ``MIN_SKEW`` of -2^15 or more) and such a window is due for any ``HOLDOFF``. A due window that waits for an output FIFO entry is no longer overtaken by hits' own closes, because no new hit arrives.
+- With passes of at most 2^17 u, a held time lies less than 5 x 2^15 + 2 x 2^17 u (6.66 us) behind the stream time, and a skew moves a corrected time by at most 2^15 u, so every compared pair stays within 7.17 us. A join may step the stream time back by less than 4 us (the front end's backlog), which leaves every pair within 5.1 us the other way.
+
 
 Selection:
 
@@ -366,6 +374,7 @@ T never decreases except after a reorder overflow.
 
 The cluster builder can hold the merge, and it does so only while the hit at its input needs a slot to close and no output FIFO entry is free.
 A hold stops the whole merge pipeline and loses nothing.
+The range hold (Time range, above) stops only the pass stage, and the words behind it wait in the link FIFOs.
 
 When ``CTRL.run`` falls the merge stops popping.
 The words in flight reach the reorder stage, which then releases everything in corrected-time order regardless of S.
@@ -415,6 +424,8 @@ At most one slot closes per cycle.
 The hit's own close (a forced close or a hit after the due time) takes the cycle first.
 Otherwise the oldest candidate closes (smallest o, ties to the window that opened first), and the slot of the crystal that the cycle's hit belongs to waits for that hit.
 Because due is monotonic in o, the oldest open slot is due whenever any slot is due, so a forced close never overtakes a due slot.
+
+Every open window's opening time and the hits at the input are checked against the merge's last passed time (Merge, Time range). While one of them lies more than 2^17 u behind it the merge passes nothing, so T stays within 7.2 us of every open window, and a due window that waits for an output FIFO entry never takes a later hit of its crystal.
 
 A close that gives an event (n_w >= ``MIN_PHOTONS``) needs an output FIFO entry that is free and not claimed by an event in flight.
 The cluster builder keeps the count of events in flight between its closes and the FIFO writes and closes with an event only while the FIFO's free count exceeds it.

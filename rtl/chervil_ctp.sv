@@ -440,6 +440,8 @@ module chervil_ctp #(
   logic [3:0]  hit_popped;
   logic        reorder_overflow;
   logic        cluster_empty;
+  logic [4:0]  pass_top;
+  logic        cluster_lagging;
 
   ctp_merge #(
     .REORDER_DEPTH (REORDER_DEPTH)
@@ -461,6 +463,8 @@ module chervil_ctp #(
     .cluster_time     (cluster_time),
     .hold             (hold),
     .cluster_empty    (cluster_empty),
+    .pass_top         (pass_top),
+    .cluster_lagging  (cluster_lagging),
     .drained          (merge_drained),
     .link_lost        (link_lost),
     .hit_popped       (hit_popped),
@@ -504,6 +508,8 @@ module chervil_ctp #(
     .hit_tot        (hit_tot),
     .cluster_time   (cluster_time),
     .hold           (hold),
+    .pass_top       (pass_top),
+    .lagging        (cluster_lagging),
     .run            (run),
     .merge_drained  (merge_drained),
     .holdoff        (holdoff),

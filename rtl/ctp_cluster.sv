@@ -13,6 +13,8 @@ module ctp_cluster #(
   input  logic [5:0]   hit_tot,
   input  logic [19:0]  cluster_time,
   output logic         hold,
+  input  logic [4:0]   pass_top,     // merge's last passed time, bits 19:15
+  output logic         lagging,
 
   // control and configuration
   input  logic         run,
@@ -491,5 +493,35 @@ module ctp_cluster #(
   end
 
   assign empty = !(|busy) && !beat_hit && !(skid_valid && skid_hit) && !close_valid;
+
+  // RANGE
+  // Open windows and the hits at the input are checked against the merge's last passed time,
+  // which the merge then holds until they close.
+  logic [N+1:0] behind;
+
+  for (genvar s = 0; s < N; s++) begin : g_behind
+    ctp_range_lag u_lag (
+      .pass_top (pass_top),
+      .held     (busy[s]),
+      .held_top (slot_open_time[s][19:15]),
+      .behind   (behind[s])
+    );
+  end
+
+  ctp_range_lag u_lag_beat (
+    .pass_top (pass_top),
+    .held     (beat_hit),
+    .held_top (beat_time[19:15]),
+    .behind   (behind[N])
+  );
+
+  ctp_range_lag u_lag_skid (
+    .pass_top (pass_top),
+    .held     (skid_valid && skid_hit),
+    .held_top (skid_time[19:15]),
+    .behind   (behind[N + 1])
+  );
+
+  assign lagging = |behind;
 
 endmodule

@@ -25,6 +25,8 @@ module ctp_merge #(
   output logic [19:0]   cluster_time,
   input  logic          hold,
   input  logic          cluster_empty,
+  output logic [4:0]    pass_top,          // last passed time, bits 19:15
+  input  logic          cluster_lagging,
 
   // status
   output logic          drained,
@@ -68,6 +70,7 @@ module ctp_merge #(
   logic [17:0] word_time [4];
   logic [3:0]  pop;
   logic [22:0] base_time;
+  logic        base_ready;
   logic        base_popped;
   logic        merge_idle;
   logic [12:0] stall_cycles;
@@ -85,6 +88,7 @@ module ctp_merge #(
       .fifo_data    (link_data[32 * x +: 32]),
       .fifo_ready   (link_ready[x]),
       .base_time    (base_time),
+      .base_ready   (base_ready),
       .base_popped  (base_popped),
       .merge_idle   (merge_idle),
       .first_take   (first_take[x]),
@@ -103,8 +107,7 @@ module ctp_merge #(
 
   // ALIGNMENT BASE
   // The first word taken in a run is the reference, with wrap count 0. Once
-  // words are popped, the last popped time serves, so a link that joins late
-  // still lands next to the stream.
+  // words are popped, the last popped time serves.
   logic        base_valid;
   logic [22:0] base_last;
   logic [17:0] first_time;
@@ -119,6 +122,7 @@ module ctp_merge #(
   end
 
   assign base_time = base_valid ? base_last : {5'd0, first_time};
+  assign base_ready = base_valid || |first_take;
 
   // SELECTION
   // Every pair is compared at once. A head of a later epoch ranks after every head of an
@@ -259,41 +263,44 @@ module ctp_merge #(
   end
 
   // TIME STEPS
-  // The stages after the merge compare 20-bit times. Where the popped word lies 2^18 u
-  // or more after the last passed time, markers 2^17 u apart are passed first, one per
-  // cycle, and the popped word waits. The first word of a later epoch follows a stall of
-  // unknown length, so two markers 2^17 u apart close the earlier epoch's windows, and
-  // the word passes once the reorder stage and the cluster builder are empty.
+  // The stages after the merge compare 20-bit times. Where the popped word lies 2^17 u or
+  // more after the last passed time in its epoch, markers 2^17 u apart are passed first, one
+  // per cycle, while the word waits. The first word of a later epoch follows a stall of
+  // unknown length, so markers are passed until the reorder stage and the cluster builder
+  // have nothing left, and the word passes once the pipeline is empty.
   logic        pass_valid;
   logic [22:0] pass_time;
   logic [2:0]  pass_epoch;
   logic [22:0] pass_distance;
   logic        epoch_change;
   logic        step_needed;
-  logic [1:0]  drain_steps;
+  logic        drain_busy;
   logic        downstream_empty;
+  logic        range_hold;
+  logic        reorder_lagging;
   logic        send_step;
-  logic        send_none;
   logic        send_word;
+  logic        send_any;
   logic [22:0] step_time;
   logic [22:0] pass_next;
 
   assign pass_distance = pop_time - pass_time;
   assign epoch_change = pop_valid && pass_valid && (pop_epoch != pass_epoch);
   assign step_needed = pop_valid && pass_valid && !epoch_change && !pass_distance[22]
-                       && (pass_distance[21:18] != 4'd0);
-  assign send_step = step_needed || (epoch_change && !drain_steps[1]);
-  assign send_none = epoch_change && drain_steps[1] && !downstream_empty;
-  assign send_word = pop_valid && !send_step && !send_none;
-  assign pop_held = send_step || send_none;
+                       && (pass_distance[21:17] != 5'd0);
+  assign send_step = !range_hold && (step_needed || (epoch_change && drain_busy));
+  assign send_word = pop_valid && !range_hold && !step_needed && !(epoch_change && !downstream_empty);
+  assign send_any = send_step || send_word;
+  assign pop_held = pop_valid && !send_word;
   assign step_time = pass_time + 23'd131072;
   assign pass_next = send_step ? step_time : pop_time;
+  assign pass_top = pass_time[19:15];
 
   logic clk_pass;
 
   ctp_clock_gate u_cg_pass (
     .clk         (clk),
-    .enable      ((advance && pop_valid && !send_none) || !rst_n),
+    .enable      ((advance && send_any) || !rst_n),
     .test_enable (scan_en),
     .gclk        (clk_pass)
   );
@@ -301,17 +308,10 @@ module ctp_merge #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pass_valid <= 1'b0;
-      drain_steps <= '0;
     end else if (!run) begin
       pass_valid <= 1'b0;
-      drain_steps <= '0;
-    end else if (advance && pop_valid && !send_none) begin
+    end else if (advance && send_any) begin
       pass_valid <= 1'b1;
-      if (send_word) begin
-        drain_steps <= '0;
-      end else if (epoch_change) begin
-        drain_steps <= drain_steps + 2'd1;
-      end
     end
   end
 
@@ -439,7 +439,7 @@ module ctp_merge #(
       read_valid <= 1'b0;
       read_hit <= 1'b0;
     end else if (advance) begin
-      read_valid <= pop_valid && !send_none;
+      read_valid <= send_any;
       read_hit <= pop_hit && send_word;
     end
   end
@@ -448,7 +448,7 @@ module ctp_merge #(
 
   ctp_clock_gate u_cg_read (
     .clk         (clk),
-    .enable      (advance && pop_valid),
+    .enable      (advance && send_any),
     .test_enable (scan_en),
     .gclk        (clk_read)
   );
@@ -560,12 +560,50 @@ module ctp_merge #(
     .hit_time       (hit_time),
     .hit_tot        (hit_tot),
     .cluster_time   (cluster_time),
+    .pass_top       (pass_top),
+    .lagging        (reorder_lagging),
     .overflow       (reorder_overflow),
     .empty          (reorder_empty)
   );
 
   assign downstream_empty = !read_valid && !skew_valid && !word_valid && reorder_empty && !hit_valid
                             && cluster_empty;
+  assign drain_busy = read_hit || skew_hit || word_hit || !reorder_empty || hit_valid || !cluster_empty;
+
+  // RANGE
+  // Nothing passes while a hit after this stage, held or open as a window, lies more than
+  // 2^17 u behind the last passed time. Every such hit is final and every such window is due,
+  // so they leave without new words, and no compared pair reaches 2^19 u.
+  logic [2:0] pipe_behind;
+
+  ctp_range_lag u_lag_read (
+    .pass_top (pass_top),
+    .held     (read_hit),
+    .held_top (read_time[19:15]),
+    .behind   (pipe_behind[0])
+  );
+
+  ctp_range_lag u_lag_skew (
+    .pass_top (pass_top),
+    .held     (skew_hit),
+    .held_top (skew_time[19:15]),
+    .behind   (pipe_behind[1])
+  );
+
+  ctp_range_lag u_lag_word (
+    .pass_top (pass_top),
+    .held     (word_hit),
+    .held_top (word_corrected[19:15]),
+    .behind   (pipe_behind[2])
+  );
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      range_hold <= 1'b0;
+    end else begin
+      range_hold <= |pipe_behind || reorder_lagging || cluster_lagging;
+    end
+  end
 
   // DRAIN STATUS
   always_ff @(posedge clk or negedge rst_n) begin

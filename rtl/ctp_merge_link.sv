@@ -15,6 +15,7 @@ module ctp_merge_link (
 
   // alignment of the first word of a run
   input  logic [22:0]  base_time,
+  input  logic         base_ready,
   input  logic         base_popped,
   input  logic         merge_idle,
   output logic         first_take,
@@ -34,6 +35,7 @@ module ctp_merge_link (
   logic        seen;
   logic        take;
   logic        read;
+  logic        follow;
   logic [22:0] new_time;
   logic        spare_valid;
   logic [7:0]  spare_channel;
@@ -42,9 +44,8 @@ module ctp_merge_link (
   logic [2:0]  spare_epoch;
 
   // JOIN
-  // A link enabled after the first pop joins only once the merge keeps up with the links,
-  // so that the last popped time is close to the front ends' time. Until then its words
-  // are read and dropped.
+  // A link enabled after the first pop joins only once the merge keeps up with the links.
+  // Until then its words are read and dropped, but their times are still followed.
   logic joined;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -105,10 +106,11 @@ module ctp_merge_link (
   end
 
   // ALIGNMENT
-  // The first word of a run lies within 2^17 u of the base. A link that joins after
-  // the first pop is placed in the 2^18 u that end 3,072 u (48 ns) after the last popped
-  // time, because its front end may run up to 4 us behind the stream. Later words step
-  // the merge's wrap count by as much as the receiver's count moves.
+  // The first word that a link reads in a run, merged or dropped, takes the wrap count that
+  // puts it within 2^17 u of the base: the run's first word before the first pop, the last
+  // popped time after it, and then only while the merge keeps up. From there on the merge's
+  // wrap count of the link steps by as much as the receiver's count on every word read, so
+  // a link that joins later keeps its words' times whatever its backlog.
   logic        base_borrow;
   logic [17:0] base_distance;
   logic        base_ahead;
@@ -119,7 +121,7 @@ module ctp_merge_link (
 
   assign base_distance = word_time - base_time[17:0];
   assign base_borrow = word_time < base_time[17:0];
-  assign base_ahead = base_popped ? (base_distance < 18'd3072) : !base_distance[17];
+  assign base_ahead = !base_distance[17];
   assign base_wrap = base_time[22:18];
 
   always_comb begin
@@ -134,12 +136,13 @@ module ctp_merge_link (
 
   assign new_wrap = seen ? merge_wrap + (word_wrap - wrap) : aligned_wrap;
   assign new_time = {new_wrap, word_time};
+  assign follow = read && run && (seen || take || (base_ready && (!base_popped || merge_idle)));
 
   logic clk_merge_wrap;
 
   ctp_clock_gate u_cg_merge_wrap (
     .clk         (clk),
-    .enable      (take || !rst_n),
+    .enable      (follow || !rst_n),
     .test_enable (scan_en),
     .gclk        (clk_merge_wrap)
   );
@@ -155,9 +158,9 @@ module ctp_merge_link (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       seen <= 1'b0;
-    end else if (!run || !eligible) begin
+    end else if (!run) begin
       seen <= 1'b0;
-    end else if (take) begin
+    end else if (follow) begin
       seen <= 1'b1;
     end
   end

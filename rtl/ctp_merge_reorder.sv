@@ -25,6 +25,10 @@ module ctp_merge_reorder #(
   output logic [5:0]   hit_tot,
   output logic [19:0]  cluster_time,
 
+  // range of the held times against the last passed time
+  input  logic [4:0]   pass_top,
+  output logic         lagging,
+
   output logic         overflow,
   output logic         empty
 );
@@ -215,5 +219,28 @@ module ctp_merge_reorder #(
   end
 
   assign empty = !filled[0];
+
+  // RANGE
+  // Held entries and the released hit are compared by their top five bits with the last
+  // passed time, so the merge can stop before any of them falls 2^19 u behind.
+  logic [DEPTH:0] behind;
+
+  for (genvar k = 0; k < DEPTH; k++) begin : g_behind
+    ctp_range_lag u_lag (
+      .pass_top (pass_top),
+      .held     (filled[k]),
+      .held_top (entry_time[k][19:15]),
+      .behind   (behind[k])
+    );
+  end
+
+  ctp_range_lag u_lag_hit (
+    .pass_top (pass_top),
+    .held     (hit_valid),
+    .held_top (hit_time[19:15]),
+    .behind   (behind[DEPTH])
+  );
+
+  assign lagging = |behind;
 
 endmodule
