@@ -333,14 +333,14 @@ bench-counters:
 	  grep -q '^BENCH PASS' $(COUNTERS_DIR)/run.log && ! grep -q 'BENCH FAIL\|%Error' $(COUNTERS_DIR)/run.log
 
 # GAPS IN A LINK'S WORDS
-# The three gap phases, which sign-off runs at the end of dr08_soft_resets and dr09_restart, and
-# gap_long_stalls, which is kept out of sign-off for its 1.9 ms of simulated time, each on its
-# own, with the chip built at each of GAPS_SLOTS event slots and run at both grades' core periods
-# (the period of design.json and of design_160.json).
+# The gap phases that sign-off runs at the end of dr08_soft_resets and dr09_restart, and those kept
+# out of it (gap_long_stalls for its 1.9 ms of simulated time, gap_out_reset_long, which needs 16
+# event slots, and gap_hold_sweep), each on its own, with the chip built at each of GAPS_SLOTS
+# event slots and run at both grades' core periods (the period of design.json and of design_160.json).
 GAPS_DIR := $(BUILD)/gaps
 GAPS_SLOTS ?= 4 16
 GAPS_SEED ?= 1
-GAPS_TESTS := gap_link_reset,gap_hold_drops,gap_join,gap_long_stalls
+GAPS_TESTS := gap_link_reset,gap_hold_drops,gap_join,gap_long_stalls,gap_reset_windows,gap_reset_reorder,gap_out_reset_long,gap_hold_sweep,gap_join_quiet
 
 bench-gaps:
 	@rm -rf $(GAPS_DIR) && mkdir -p $(GAPS_DIR)

@@ -1087,9 +1087,9 @@ Sign-off runs the twelve runs below at seed 1 on the RTL and on the gate-level n
    * - ``dr06_spi``
      - frames after reset, reset values, bursts, back-to-back frames, incomplete words, unknown commands and addresses, pulse bits, table access while idle and while running
    * - ``dr08_soft_resets``
-     - the output link, link and core pipeline soft resets at several offsets, with the words and events after each, then the phases of ``gap_link_reset`` and ``gap_hold_drops`` (below)
+     - the output link, link and core pipeline soft resets at several offsets, with the words and events after each, then the phases of ``gap_link_reset``, ``gap_hold_drops``, ``gap_reset_windows`` and ``gap_reset_reorder`` (below)
    * - ``dr09_restart``
-     - run, stop and restart with tables reloaded, a disabled link and a lost link, then the phase of ``gap_join`` (below)
+     - run, stop and restart with tables reloaded, a disabled link and a lost link, then the phases of ``gap_join`` and ``gap_join_quiet`` (below)
    * - ``dr10_monitor``
      - the monitor handshake in each state, timeouts, late answers, periodic conversions and the temperature term
    * - ``resets``
@@ -1099,7 +1099,7 @@ Sign-off runs the twelve runs below at seed 1 on the RTL and on the gate-level n
    * - ``reorder_overflow``
      - reorder overflows, inserts inside a crystal's list, a held merge on a full stage, and ``REORDER_OVERFLOWS`` or ``FORCED_CLOSES`` read at 65,535 and 65,536
 
-Sign-off allows twelve runs, so the three gap phases run at the end of two of them, and ``make bench-gaps`` also runs each on its own:
+Sign-off allows twelve runs, so the gap phases run at the end of two of them, and ``make bench-gaps`` also runs each on its own:
 
 .. list-table::
    :header-rows: 1
@@ -1110,9 +1110,15 @@ Sign-off allows twelve runs, so the three gap phases run at the end of two of th
    * - ``gap_link_reset``
      - link C in reset for about 7.4 us while running, a hit of link A late in the reset ahead of a later hit of link C after it, and traffic on every link across the reset: events in opening-time order, no dropped hit
    * - ``gap_hold_drops``
-     - output link resets of 12.6, 14.0, 16.3 and 100 us under single photons at about 97 Mhits/s, with link A's front end 1 us behind: the link FIFOs drop hits, and every event that leaves is a sent hit's and leaves ahead of each window opened after the next hit of its crystal. Photons also arrive across the release of the 100 us reset, whose written words then follow the words held in the link FIFOs by about 90 us. That is more than 2^22 u, so only the epoch keeps them in order.
+     - output link resets of 12.6, 14.0, 16.3, 100 and 19.9 us under single photons at about 97 Mhits/s, with link A's front end 1 us behind: the link FIFOs drop hits, and every event that leaves is a sent hit's and leaves ahead of each window opened after the next hit of its crystal. Photons also arrive across the release of the 100 us reset, whose written words then follow the words held in the link FIFOs by about 90 us. That is more than 2^22 u, so only the epoch keeps them in order. After the 19.9 us reset, which is shorter than a long stall, the merge steps the stream time more than 2^19 u across the gap while due windows wait for the output FIFO.
+   * - ``gap_reset_windows``
+     - link C in reset for 21 to 23 us while every crystal receives a photon each 1.2 us, with ``HOLDOFF`` at 65535, so a window is open at the gap for almost every crystal. The other FIFOs drop hits. Every event that leaves holds a single photon with its own time over threshold, and only dropped hits may be missing. The close reason is not compared, since the model also merges the hits that the chip drops.
+   * - ``gap_reset_reorder``
+     - the same reset with ``HOLDOFF`` at 0, sub-pixel 15 of every crystal at a skew of 250 ns, and its photons every 40 ns on links A, B and D while their FIFOs fill, so six or seven hits wait in the reorder stage at the gap: one event for each photon, in each crystal's order
    * - ``gap_join``
-     - link D enabled while A to C run, its front end 3 us behind: its first hit leaves ahead of every window opened after the join, and the stream after it stays in order
+     - link D enabled while A to C run, its front end falling 3 us behind after the first pop: its first hit leaves ahead of every window opened after the join, and the stream after it stays in order
+   * - ``gap_join_quiet``
+     - link D, whose front end runs at detector time and sends also while disabled, joins eight times. About 1.1 us after each join a photon of crystal 3 on link D and one 100 u later on link A must give one event of both (energy 33), and pulses of eight photons on every link must not be split.
 
 In ``r4_out_full`` the links A and C send hits back to back while B and D stay silent, so the merge pops nothing and each of their FIFOs drops one hit per link word.
 65,536 drops take at least 2.6 ms of link time, so that phase is about a quarter of the twelve runs' simulated time.
@@ -1133,11 +1139,13 @@ Outside sign-off:
    * - ``make bench-sweep``
      - the sign-off runs at seeds 1 to 40
    * - ``make bench-gaps``
-     - the three gap runs and ``gap_long_stalls`` with the chip built at 4 and 16 event slots, each at both grades' core periods
+     - the gap phases of sign-off, ``gap_long_stalls``, ``gap_out_reset_long`` and ``gap_hold_sweep`` with the chip built at 4 and 16 event slots, each at both grades' core periods
    * - ``make forced-rate``
      - the model alone, forced closes per million pulses against the slot count
 
-``gap_long_stalls`` is kept out of sign-off because it simulates 1.87 ms. Under single photons at about 97 Mhits/s it has four cases, each compared with its own model:
+``gap_out_reset_long`` holds the output link in reset for 36 to 46 us under single photons that go on for about 20 us after each release, so the epoch steps. The link FIFOs fill with hits only, dense ones first and then sparser ones from a front-end backlog of about 1.3 us, so that they span more than 9 us of stream time. After the release every slot is due while the hits' own closes take each free entry of the output FIFO, and crystals 1, 6 and 11 get no photon for 8.5 us of that stream time. It needs 16 event slots to show a fault. ``gap_hold_sweep`` holds it for eight lengths from 12.0 to 16.9 us and for 19.9 us. Both check as ``gap_hold_drops`` does.
+
+``gap_long_stalls`` is kept out of sign-off because it simulates 1.87 ms. Under single photons at about 97 Mhits/s (73 Mhits/s in the fourth case, whose photons travel on three links, so that each front end keeps its backlog below 4 us) it has four cases, each compared with its own model:
 
 - ``CTRL.out_reset`` held for 1 ms
 - link C in reset for 120 us while links A, B and D run
