@@ -422,7 +422,7 @@ Release 1.6 answers them; its run record gives the figures.
      - high
      - A joining link waits until the merge keeps up with the links, and its first word is then placed in the 2^18 u that end 48 ns after the last popped time. Its words older than that time are merged at once (interface, CTRL).
      - ``gap_join`` (at the end of ``dr09_restart``), and a join 6 us after an 80 us hold in ``gap_long_stalls``
-     - fixed
+     - fixed, and the placement replaced in release 1.7 (F-5)
    * - E-4
      - The AVDD and AVSS via stacks started 1 um inside the monitor keep-out on Metal3 to Metal5 and their cuts. The floorplan check compared only VDD and VSS with the keep-out.
      - medium
@@ -435,3 +435,57 @@ Release 1.6 answers them; its run record gives the figures.
      - Each statement corrected or added where it belongs.
      - reading only
      - fixed
+
+Review of release 1.6
+---------------------
+
+Release 1.6 was read against the specification with legal input that moves the stream time far: link resets and output link resets while windows are open or hits are held, and joins of a link without backlog.
+F-1 to F-5 come from that reading, and F-6 from timing release 1.6's layout with the metal fill read in as grounded metal.
+Release 1.7 answers them; its run record gives the figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 7 25 20 16
+
+   * - case
+     - failing case
+     - severity
+     - fix
+     - test
+     - status
+   * - F-1
+     - A link reset of about 22 us while running, with HOLDOFF 65535 and windows open across the gap: the merge's 2^17 u steps, one per cycle, left open windows 2^19 u or more behind the stream time, and a window took later photons of its crystal as late hits.
+     - high
+     - The merge passes nothing while a hit after its pass stage or an open window lies more than 2^17 u behind the last passed time, and a pass moves the time by at most 2^17 u (specification, Merge, Time range).
+     - ``gap_reset_windows`` (at the end of ``dr08_soft_resets``)
+     - fixed
+   * - F-2
+     - The same gap with hits held in the reorder stage: two entries read as later than the threshold and stayed while later hits passed them.
+     - high
+     - The same range hold, which counts the reorder entries and its output.
+     - ``gap_reset_reorder`` (at the end of ``dr08_soft_resets``)
+     - fixed
+   * - F-3
+     - An output link reset of about 41 us with 16 event slots under single photons at about 97 Mhits/s: a due window waited for an output FIFO entry while hits' own closes took every entry, the stream time moved on, and the window took later photons of its crystal.
+     - high
+     - The same range hold. Once the window lies 2^17 u behind, no new hit arrives and the window takes the next entry.
+     - ``gap_out_reset_long`` (``make bench-gaps``, 16 slots)
+     - fixed
+   * - F-4
+     - Output link resets of 12 to 17 us and of 19.9 us (the case of E-2): a due window was left behind by the steps across a link's drop gap and took up to 30 photons.
+     - high
+     - The same range hold.
+     - a 19.9 us hold added to ``gap_hold_drops``, and ``gap_hold_sweep`` (``make bench-gaps``)
+     - fixed
+   * - F-5
+     - A link enabled while running with no backlog: its first word lay up to 79 ns after the last popped time, outside the 48 ns that E-3's placement allowed, and its words ranked 4.096 us early for the rest of the run.
+     - high
+     - The merge follows every link's wrap count on every word it reads, enabled or not, from the link's first word in the run, so a join needs no placement (specification, Merge, Extended time; interface, CTRL).
+     - ``gap_join_quiet`` (at the end of ``dr09_restart``)
+     - fixed
+   * - F-6
+     - With the fill read in as grounded metal, func setup at slow at 160 MHz fell to -0.129 ns on release 1.6's layout.
+     - medium
+     - The fill bound is timed on the new layout (``flow/fill_timing.py``).
+     - ``flow/fill_timing.py --grade 160``
+     - see the run record
