@@ -28,7 +28,7 @@ within it keeps every margin on this sheet. ``out_clk`` is generated inside the 
 
 .. generated begin: clocks
 
-.. list-table:: Clocks as constrained, run release_1_6 (build/final18), both grades, both modes
+.. list-table:: Clocks as constrained, run release_1_7 (build/final19), both grades, both modes
    :header-rows: 1
    :widths: 8 12 7 20 11 10 12 14 14
 
@@ -146,7 +146,7 @@ link's clock and its data.
 
 The constraints of this run give every link input a window from 2 ns before to 1.5 ns after the rising edge of its clock at the pads (input delay 8 ns max and 1.5 ns min, period 10 ns).
 
-.. list-table:: Link inputs at the pads, run release_1_6 (build/final18), both grades, func mode
+.. list-table:: Link inputs at the pads, run release_1_7 (build/final19), both grades, func mode
    :header-rows: 1
    :widths: 6 16 11 11 13 13 30
 
@@ -159,60 +159,60 @@ The constraints of this run give every link input a window from 2 ns before to 1
      - worst ports (setup, hold)
    * - A
      - slow_1p08V_125C
-     - 0.81
-     - 0.81
-     - 1.19
-     - 0.69
-     - ``lnk_a_data[0]``, ``lnk_a_data[7]``
+     - 0.93
+     - 0.77
+     - 1.07
+     - 0.73
+     - ``lnk_a_frame``, ``lnk_a_data[2]``
    * - A
      - fast_1p32V_m40C
-     - 1.34
-     - 1.21
-     - 0.66
-     - 0.29
-     - ``lnk_a_data[1]``, ``lnk_a_data[7]``
-   * - B
-     - slow_1p08V_125C
-     - 0.93
-     - 0.75
-     - 1.07
-     - 0.75
-     - ``lnk_b_data[1]``, ``lnk_b_frame``
-   * - B
-     - fast_1p32V_m40C
      - 1.37
-     - 1.19
+     - 1.20
      - 0.63
-     - 0.31
-     - ``lnk_b_data[1]``, ``lnk_b_frame``
-   * - C
+     - 0.30
+     - ``lnk_a_frame``, ``lnk_a_data[0]``
+   * - B
      - slow_1p08V_125C
-     - 0.97
+     - 1.02
+     - 0.78
+     - 0.98
+     - 0.72
+     - ``lnk_b_data[6]``, ``lnk_b_data[7]``
+   * - B
+     - fast_1p32V_m40C
+     - 1.40
+     - 1.21
      - 0.60
-     - 1.03
-     - 0.90
-     - ``lnk_c_data[4]``, ``lnk_c_data[7]``
+     - 0.29
+     - ``lnk_b_data[6]``, ``lnk_b_data[7]``
+   * - C
+     - slow_1p08V_125C
+     - 0.83
+     - 0.66
+     - 1.17
+     - 0.84
+     - ``lnk_c_data[0]``, ``lnk_c_data[2]``
    * - C
      - fast_1p32V_m40C
      - 1.35
-     - 1.16
+     - 1.13
      - 0.65
-     - 0.34
-     - ``lnk_c_data[4]``, ``lnk_c_data[3]``
+     - 0.37
+     - ``lnk_c_data[6]``, ``lnk_c_data[2]``
    * - D
      - slow_1p08V_125C
-     - 0.89
-     - 0.57
-     - 1.11
-     - 0.93
-     - ``lnk_d_data[1]``, ``lnk_d_frame``
+     - 0.52
+     - 0.69
+     - 1.48
+     - 0.81
+     - ``lnk_d_data[0]``, ``lnk_d_data[6]``
    * - D
      - fast_1p32V_m40C
-     - 1.35
-     - 1.10
-     - 0.65
-     - 0.40
-     - ``lnk_d_data[1]``, ``lnk_d_frame``
+     - 1.16
+     - 1.22
+     - 0.84
+     - 0.28
+     - ``lnk_d_data[0]``, ``lnk_d_data[6]``
 
 .. generated end: link_inputs
 
@@ -228,7 +228,7 @@ pins, before the board adds its own skew between the lines.
 
 The FPGA needs 2.5 ns of setup and 1.5 ns of hold against the rising edge of ``out_clk`` at the pins, with 10 pF on every output (output delay 2.5 ns max and -1.5 ns min).
 
-.. list-table:: Output link at the pins, run release_1_6 (build/final18), both grades, func mode
+.. list-table:: Output link at the pins, run release_1_7 (build/final19), both grades, func mode
    :header-rows: 1
    :widths: 16 20 20 14 14 14
 
@@ -239,16 +239,16 @@ The FPGA needs 2.5 ns of setup and 1.5 ns of hold against the rising edge of ``o
      - valid after out_clk (ns)
      - valid window (ns)
    * - slow_1p08V_125C
-     - 1.50 (``out_data[10]``)
-     - 2.19 (``out_frame``)
-     - 4.00
-     - 3.69
-     - 7.69
+     - 1.38 (``out_data[15]``)
+     - 2.21 (``out_data[8]``)
+     - 3.88
+     - 3.71
+     - 7.59
    * - fast_1p32V_m40C
-     - 1.89 (``out_data[10]``)
-     - 2.72 (``out_frame``)
-     - 4.39
-     - 4.22
+     - 1.87 (``out_data[15]``)
+     - 2.73 (``out_data[8]``)
+     - 4.37
+     - 4.23
      - 8.61
 
 .. generated end: output_link
@@ -266,7 +266,7 @@ is not stated. The host changes it half a period after the edge that samples it.
 
 SPI is mode 0 up to 10 MHz (period 100 ns). The constraints of this run let the host change ``spi_mosi`` and ``spi_cs_n`` from 0 to 15 ns after the falling edge of ``spi_sclk`` at the pad, and the host samples ``spi_miso`` on the rising edge with 15 ns of setup and 0 ns of hold. Every figure includes the constraints' clock uncertainty (3 ns setup, 0.05 ns hold).
 
-.. list-table:: SPI at the pads, run release_1_6 (build/final18), both grades, func mode
+.. list-table:: SPI at the pads, run release_1_7 (build/final19), both grades, func mode
    :header-rows: 1
    :widths: 50 25 25
 
@@ -274,29 +274,29 @@ SPI is mode 0 up to 10 MHz (period 100 ns). The constraints of this run let the 
      - slow_1p08V_125C
      - fast_1p32V_m40C
    * - ``spi_mosi`` setup margin
-     - 29.58
-     - 31.03
+     - 28.47
+     - 30.62
    * - ``spi_mosi`` latest change after the falling edge
-     - 44.58
-     - 46.03
+     - 43.47
+     - 45.62
    * - ``spi_cs_n`` recovery margin (its fall before the next clock edge)
-     - 28.41
-     - 30.55
+     - 27.46
+     - 30.13
    * - ``spi_cs_n`` removal margin (its fall after the clock edge before it)
-     - 2.06
-     - 0.78
+     - 2.59
+     - 1.02
    * - ``spi_miso`` setup margin at the host
-     - 22.79
-     - 28.26
+     - 23.15
+     - 28.40
    * - ``spi_miso`` valid after the falling edge, at most
-     - 9.21
-     - 3.74
+     - 8.85
+     - 3.60
    * - ``spi_miso`` hold margin at the host
-     - 57.59
-     - 52.86
+     - 57.27
+     - 52.74
    * - ``spi_miso`` held after the falling edge, at least
-     - 7.64
-     - 2.91
+     - 7.32
+     - 2.79
 
 .. generated end: spi
 
@@ -362,7 +362,7 @@ not use (the link clocks, ``clk_sys`` and the SPI pins) are driven on the same t
 
 .. generated begin: scan_timeplate
 
-.. list-table:: Tester timeplate, and the constraints of run release_1_6 (build/final18), both grades, shift mode
+.. list-table:: Tester timeplate, and the constraints of run release_1_7 (build/final19), both grades, shift mode
    :header-rows: 1
    :widths: 46 27 27
 
@@ -389,7 +389,7 @@ not use (the link clocks, ``clk_sys`` and the SPI pins) are driven on the same t
 
 .. generated begin: scan_chains
 
-.. list-table:: Scan chains, run release_1_6 (build/final18), both grades, routed layout
+.. list-table:: Scan chains, run release_1_7 (build/final19), both grades, routed layout
    :header-rows: 1
    :widths: 10 20 20 16 16 18
 
@@ -414,8 +414,8 @@ not use (the link clocks, ``clk_sys`` and the SPI pins) are driven on the same t
    * - 2
      - ``lnk_b_data[0]``
      - ``out_data[2]``
-     - 969
-     - 969
+     - 968
+     - 968
      - 1
    * - 3
      - ``lnk_b_data[1]``
@@ -426,8 +426,8 @@ not use (the link clocks, ``clk_sys`` and the SPI pins) are driven on the same t
    * - 4
      - ``lnk_c_data[0]``
      - ``out_data[4]``
-     - 968
-     - 968
+     - 969
+     - 969
      - 1
    * - 5
      - ``lnk_c_data[1]``
@@ -438,8 +438,8 @@ not use (the link clocks, ``clk_sys`` and the SPI pins) are driven on the same t
    * - 6
      - ``lnk_d_data[0]``
      - ``out_data[6]``
-     - 969
-     - 969
+     - 968
+     - 968
      - 1
    * - 7
      - ``lnk_d_data[1]``
@@ -455,7 +455,7 @@ bit for half a cycle.
 
 .. generated begin: scan_lockups
 
-.. list-table:: Lockup latches, run release_1_6 (build/final18), both grades, routed layout
+.. list-table:: Lockup latches, run release_1_7 (build/final19), both grades, routed layout
    :header-rows: 1
    :widths: 22 8 35 35
 
@@ -465,54 +465,54 @@ bit for half a cycle.
      - before the flip-flop
    * - ``scan_lockup_0_0``
      - 0
-     - ``u_link_rx_a.last_time_reg[9]$_DFF_PN0_``
+     - ``u_link_rx_a.last_time_reg[2]$_DFF_PN0_``
      - ``u_spi.miso_reg$_DFF_PN0_``
    * - ``scan_lockup_0_1``
      - 0
      - ``u_spi.miso_reg$_DFF_PN0_``
-     - ``u_spi.req_addr[3]$_DFFE_PN0P_``
+     - ``u_spi.req_addr[2]$_DFFE_PN0P_``
    * - ``scan_lockup_0_2``
      - 0
-     - ``u_spi.bit_count[1]$_DFF_PN0_``
+     - ``u_spi.shift_reg[22]$_DFF_PN0_``
      - ``u_out_tx.tx_data_reg[0]$_DFF_PN0_``
    * - ``scan_lockup_0_3``
      - 0
      - ``u_out_tx.tx_data_reg[15]$_DFF_PN0_``
-     - ``u_fifo_b.fetch_data_reg[1]$_DFF_P_``
+     - ``u_fifo_b.fetch_data_reg[3]$_DFF_P_``
    * - ``scan_lockup_1_4``
      - 1
      - ``u_link_rx_a.data_capture_reg[7]$_DFF_PN0_``
-     - ``u_fifo_d.read_gray_reg[7]$_DFF_PN0_``
+     - ``u_merge.u_reorder.entry[1][21]$_DFFE_PP_``
    * - ``scan_lockup_2_5``
      - 2
-     - ``u_fifo_b.write_gray_reg[8]$_DFFE_PN0P_``
-     - ``u_merge.pass_time[21]$_DFF_PN0_``
+     - ``u_fifo_b.write_pointer_reg[0]$_DFFE_PN0P_``
+     - ``u_cluster.g_slot[1].u_slot.open_time[17]$_DFF_P_``
    * - ``scan_lockup_3_6``
      - 3
-     - ``u_rst_lnk_b.stage2_reg$_DFF_PN0_``
-     - ``u_estimate.event_word_reg[32]$_DFF_PN0_``
+     - ``u_link_rx_b.data_capture_reg[7]$_DFF_PN0_``
+     - ``u_cluster.g_slot[2].u_slot.same_crystal$_DFFE_PN0P_``
    * - ``scan_lockup_4_7``
      - 4
-     - ``u_link_rx_c.word_reg[4]$_DFF_P_``
-     - ``u_cluster.g_slot[3].u_slot.entry_tot[4][2]$_DFFE_PP_``
+     - ``u_fifo_c.held_data_reg[2]$_DFF_P_``
+     - ``u_cluster.g_slot[0].u_slot.entry_tot[2][3]$_DFFE_PP_``
    * - ``scan_lockup_5_8``
      - 5
-     - ``u_fifo_c.u_sync_read_pointer.stage2_reg[0]$_DFF_PN0_``
-     - ``u_estimate.stamp_table_reg[2]$_DFF_P_``
+     - ``u_rst_rx_c.stage2_reg$_DFF_PN0_``
+     - ``u_estimate.product_reg[7]$_DFF_P_``
    * - ``scan_lockup_6_9``
      - 6
-     - ``u_fifo_d.held_data_reg[16]$_DFF_P_``
-     - ``u_regs.rsp_rdata[6]$_DFFE_PN0P_``
+     - ``u_link_rx_d.word_reg[21]$_DFF_P_``
+     - ``u_estimate.g_divide[0].u_divide.remainder_out[10]$_DFF_P_``
    * - ``scan_lockup_7_10``
      - 7
      - ``u_rst_lnk_d.stage2_reg$_DFF_PN0_``
-     - ``u_regs.g_counter[11].u_counter.high_reg[4]$_DFF_PN0_``
+     - ``u_fifo_a.fetch_data_reg[25]$_DFF_P_``
 
 .. generated end: scan_lockups
 
 .. generated begin: scan_ports
 
-.. list-table:: Scan margins at the pads in ns, worst port in parentheses, run release_1_6 (build/final18), both grades, shift mode
+.. list-table:: Scan margins at the pads in ns, worst port in parentheses, run release_1_7 (build/final19), both grades, shift mode
    :header-rows: 1
    :widths: 20 20 20 20 20
 
@@ -522,25 +522,25 @@ bit for half a cycle.
      - setup, fast_1p32V_m40C
      - hold, fast_1p32V_m40C
    * - tester inputs, setup and hold
-     - 3.66 (``scan_en``)
-     - 12.91 (``scan_en``)
-     - 6.91 (``scan_en``)
-     - 14.06 (``scan_en``)
+     - 2.81 (``scan_en``)
+     - 12.53 (``scan_en``)
+     - 6.69 (``scan_en``)
+     - 13.90 (``scan_en``)
    * - ``rst_n``, recovery
-     - 4.73 (``rst_n``)
+     - 3.24 (``rst_n``)
      - not a hold check
-     - 7.18 (``rst_n``)
+     - 6.76 (``rst_n``)
      - not a hold check
    * - scan-out, ``out_data[7:0]``
-     - 17.55 (``out_data[7]``)
-     - 7.68 (``out_data[0]``)
+     - 17.61 (``out_data[7]``)
+     - 7.96 (``out_data[0]``)
      - 24.25 (``out_data[7]``)
-     - 3.00 (``out_data[0]``)
+     - 3.14 (``out_data[0]``)
    * - other outputs
-     - 19.44 (``spi_miso``)
-     - 7.41 (``irq``)
-     - 24.98 (``spi_miso``)
-     - 2.86 (``irq``)
+     - 19.11 (``spi_miso``)
+     - 7.53 (``irq``)
+     - 24.82 (``spi_miso``)
+     - 2.95 (``irq``)
 
 .. generated end: scan_ports
 
@@ -553,7 +553,7 @@ with the supplies fed only at their pads.
 
 .. generated begin: supplies
 
-.. list-table:: Supply currents at the sustained workload (test=workload), run release_1_6 (build/final18), 137.5 MHz grade, func mode, typ_1p20V_25C
+.. list-table:: Supply currents at the sustained workload (test=workload), run release_1_7 (build/final19), 137.5 MHz grade, func mode, typ_1p20V_25C
    :header-rows: 1
    :widths: 18 12 12 12 46
 
@@ -564,12 +564,12 @@ with the supplies fed only at their pads.
      - drawn by
    * - ``VDD`` (core)
      - 1.20
-     - 20.40
-     - 17.00
+     - 20.90
+     - 17.42
      - cells and SRAMs
    * - ``IOVDD`` (I/O)
      - 3.30
-     - 13.22
+     - 13.23
      - 4.01
      - 68 signal pads, each output into its load; an upper bound, since part of each pad's internal power is drawn from ``VDD``
    * - ``AVDD`` (monitor)
@@ -578,9 +578,9 @@ with the supplies fed only at their pads.
      - 1.50
      - the monitor's Liberty view, an estimate
 
-The power check gives 51.77 mW in all. Of that, 16.33 mW is switching power that it counts on the two analog pads, which carry only the monitor's supply, so it is left out of the table above.
+The power check gives 52.29 mW in all. Of that, 16.33 mW is switching power that it counts on the two analog pads, which carry only the monitor's supply, so it is left out of the table above.
 
-.. list-table:: Supply currents at the sustained workload (test=workload), run release_1_6 (build/final18), 160 MHz grade, func mode, typ_1p20V_25C
+.. list-table:: Supply currents at the sustained workload (test=workload), run release_1_7 (build/final19), 160 MHz grade, func mode, typ_1p20V_25C
    :header-rows: 1
    :widths: 18 12 12 12 46
 
@@ -591,12 +591,12 @@ The power check gives 51.77 mW in all. Of that, 16.33 mW is switching power that
      - drawn by
    * - ``VDD`` (core)
      - 1.20
-     - 21.80
-     - 18.17
+     - 22.40
+     - 18.67
      - cells and SRAMs
    * - ``IOVDD`` (I/O)
      - 3.30
-     - 13.22
+     - 13.23
      - 4.01
      - 68 signal pads, each output into its load; an upper bound, since part of each pad's internal power is drawn from ``VDD``
    * - ``AVDD`` (monitor)
@@ -605,13 +605,13 @@ The power check gives 51.77 mW in all. Of that, 16.33 mW is switching power that
      - 1.50
      - the monitor's Liberty view, an estimate
 
-The power check gives 53.16 mW in all. Of that, 16.33 mW is switching power that it counts on the two analog pads, which carry only the monitor's supply, so it is left out of the table above.
+The power check gives 53.78 mW in all. Of that, 16.33 mW is switching power that it counts on the two analog pads, which carry only the monitor's supply, so it is left out of the table above.
 
 .. generated end: supplies
 
 .. generated begin: ir_drop
 
-.. list-table:: Static IR drop at the sustained workload, run release_1_6 (build/final18), both grades, typical corner
+.. list-table:: Static IR drop at the sustained workload, run release_1_7 (build/final19), both grades, typical corner
    :header-rows: 1
    :widths: 8 10 12 12 16 50
 
@@ -623,28 +623,28 @@ The power check gives 53.16 mW in all. Of that, 16.33 mW is switching power that
      - worst point (um)
    * - 137.5 MHz
      - ``VDD``
-     - 1.83
-     - 0.153
+     - 1.71
+     - 0.142
      - 3%
-     - ``clkbuf_3_1_0__00668_`` at (539.63, 779.011)
+     - ``clkbuf_leaf_11__00611_`` at (550.32, 626.972)
    * - 160 MHz
      - ``VDD``
-     - 1.95
-     - 0.163
+     - 1.80
+     - 0.150
      - 3%
-     - ``clkbuf_4_1_0__00668_`` at (538.19, 779.011)
+     - ``clkbuf_16_7_0__00562_`` at (540.917, 702.627)
    * - 137.5 MHz
      - ``VSS``
-     - 1.40
-     - 0.117
+     - 1.45
+     - 0.121
      - 3%
-     - ``clkbuf_0__00612_`` at (683.501, 562.933)
+     - ``_51249_`` at (633.345, 699.563)
    * - 160 MHz
      - ``VSS``
-     - 1.52
-     - 0.126
+     - 1.57
+     - 0.131
      - 3%
-     - ``_39381_`` at (1244.08, 904.104)
+     - ``_51249_`` at (633.345, 699.563)
    * - both
      - ``AVDD``
      - 0.25
@@ -667,32 +667,32 @@ Sources
 
 The figures above were read from these files:
 
-- ``build/final18/signoff/full/report.json``
-- ``build/final18/signoff/full/timing/func/slow_1p08V_125C/effective.sdc``
-- ``build/final18/signoff/full/timing/shift/slow_1p08V_125C/effective.sdc``
-- ``build/final18/signoff/full/timing/func/slow_1p08V_125C/sta.tsv``
-- ``build/final18/signoff/full/timing/func/fast_1p32V_m40C/sta.tsv``
+- ``build/final19/signoff/full/report.json``
+- ``build/final19/signoff/full/timing/func/slow_1p08V_125C/effective.sdc``
+- ``build/final19/signoff/full/timing/shift/slow_1p08V_125C/effective.sdc``
+- ``build/final19/signoff/full/timing/func/slow_1p08V_125C/sta.tsv``
+- ``build/final19/signoff/full/timing/func/fast_1p32V_m40C/sta.tsv``
 - ``signoff/chervil_ctp.limits.toml``
-- ``build/final18/checks/scan_shift/trace.rpt``
-- ``build/final18/signoff/full/layout/final.def``
-- ``build/final18/signoff/full/timing/shift/slow_1p08V_125C/sta.tsv``
-- ``build/final18/signoff/full/timing/shift/fast_1p32V_m40C/sta.tsv``
-- ``build/final18/signoff/full/ir/VDD.log``
-- ``build/final18/signoff/full/ir/AVDD.log``
-- ``build/final18/signoff/full/power/instances.tsv``
-- ``build/final18/signoff/full/power/power.tcl``
+- ``build/final19/checks/scan_shift/trace.rpt``
+- ``build/final19/signoff/full/layout/final.def``
+- ``build/final19/signoff/full/timing/shift/slow_1p08V_125C/sta.tsv``
+- ``build/final19/signoff/full/timing/shift/fast_1p32V_m40C/sta.tsv``
+- ``build/final19/signoff/full/ir/VDD.log``
+- ``build/final19/signoff/full/ir/AVDD.log``
+- ``build/final19/signoff/full/power/instances.tsv``
+- ``build/final19/signoff/full/power/power.tcl``
 - ``/opt/pdk/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib``
-- ``build/final18/signoff/full_160/report.json``
-- ``build/final18/signoff/full_160/timing/func/slow_1p08V_125C/effective.sdc``
-- ``build/final18/signoff/full_160/timing/shift/slow_1p08V_125C/effective.sdc``
-- ``build/final18/signoff/full_160/timing/func/slow_1p08V_125C/sta.tsv``
-- ``build/final18/signoff/full_160/timing/func/fast_1p32V_m40C/sta.tsv``
+- ``build/final19/signoff/full_160/report.json``
+- ``build/final19/signoff/full_160/timing/func/slow_1p08V_125C/effective.sdc``
+- ``build/final19/signoff/full_160/timing/shift/slow_1p08V_125C/effective.sdc``
+- ``build/final19/signoff/full_160/timing/func/slow_1p08V_125C/sta.tsv``
+- ``build/final19/signoff/full_160/timing/func/fast_1p32V_m40C/sta.tsv``
 - ``signoff/chervil_ctp_160.limits.toml``
-- ``build/final18/signoff/full_160/timing/shift/slow_1p08V_125C/sta.tsv``
-- ``build/final18/signoff/full_160/timing/shift/fast_1p32V_m40C/sta.tsv``
-- ``build/final18/signoff/full_160/ir/VDD.log``
-- ``build/final18/signoff/full_160/ir/AVDD.log``
-- ``build/final18/signoff/full_160/power/instances.tsv``
-- ``build/final18/signoff/full_160/power/power.tcl``
+- ``build/final19/signoff/full_160/timing/shift/slow_1p08V_125C/sta.tsv``
+- ``build/final19/signoff/full_160/timing/shift/fast_1p32V_m40C/sta.tsv``
+- ``build/final19/signoff/full_160/ir/VDD.log``
+- ``build/final19/signoff/full_160/ir/AVDD.log``
+- ``build/final19/signoff/full_160/power/instances.tsv``
+- ``build/final19/signoff/full_160/power/power.tcl``
 
 .. generated end: sources

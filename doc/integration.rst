@@ -14,32 +14,34 @@ from one build and its sign-off run, so they are refreshed with it:
    make pads-doc BUILD=build/NAME
    make board-timing-doc BUILD=build/NAME RUN_NAME=RUN
 
-The figures below are from the closing sign-off of release 1.6, run ``release_1_6``, on the
-layout of ``build/final18``, which ``make signoff`` built from an empty folder by the whole
+The figures below are from the closing sign-off of release 1.7, run ``release_1_7``, on the
+layout of ``build/final19``, which ``make signoff`` built from an empty folder by the whole
 flow from the current RTL, on the 2,445 um outline fixed at RTL freeze, and signed off under
 both grades' configurations. Its verdicts and the release runs are given in the README.
 
-Release 1.6
+Release 1.7
 -----------
 
-Release 1.6 is a new layout of the same die from mended RTL, closed at the 160 MHz grade and
-signed off at both grades (``runs/release_1_6.rst``). The outline, the pad ring and its order,
-the bond pads, the ports, the register map and the monitor's place are those of release 1.5;
-every core cell, wire and clock tree is new. An integrator of release 1.5 takes every view
+Release 1.7 is a new layout of the same die from repaired RTL, closed at the 160 MHz grade and
+signed off at both grades (``runs/release_1_7.rst``). The outline, the pad ring and its order,
+the bond pads, the ports, the register map and the monitor's place are those of release 1.6;
+every core cell, wire and clock tree is new. An integrator of release 1.6 takes every view
 again, and the Liberty and SDC views of the grade at which the part will run (Speed grades,
 below). What changes at the ports (the interface specification gives each rule):
 
-- The chip ignores bits 31:24 of a link marker, as before, and keeps a link's order across a
-  link reset, drops at a full link FIFO and a stall of the merge of any length.
-- After a word that was not written, a hit needs two free entries of its link FIFO, so one
-  more hit may be dropped and counted in ``DROPPED_X`` at the end of a drop burst.
-- ``CTRL.link_reset`` and ``CTRL.core_reset`` no longer reset the link receivers.
-- A link enabled while running joins once the merge keeps up with the links; its words are
-  discarded until then, and counted in neither ``HITS_X`` nor ``DROPPED_X``.
-- The AVDD and AVSS via stacks start outside the monitor keep-out (Monitor, below).
+- The merge holds its stream time while a window or a held hit would fall more than 2^17 u
+  behind it, so after a link reset or an output link reset of any length every photon that
+  was not dropped leaves as its own event. The link FIFOs may drop a little more during such
+  a hold, and each dropped hit is counted in ``DROPPED_X``.
+- The chip follows every link's time on every word, enabled or not, from its first word in
+  the run. A link that joins while running keeps its words' times for any backlog up to 4 us.
+  Every link's first word at run start, enabled or not, must lie within 2 us of the others,
+  and every link must send a word at least every four link cycles, whether enabled or not.
 
-The workload power is 51.8 mW at 137.5 MHz and 53.2 mW at 160 MHz (50.9 and 52.4 mW in
-release 1.5); the supply currents in the board timing sheet and the pad list come from it.
+The workload power is 52.3 mW at 137.5 MHz and 53.8 mW at 160 MHz (51.8 and 53.2 mW in
+release 1.6); the supply currents in the board timing sheet and the pad list come from it.
+At 160 MHz the core takes 24.22 mW, 0.12 mW over the specification's 24.1 mW (README,
+Targets).
 
 Supplies and pads
 -----------------
@@ -78,8 +80,8 @@ reason.
 Power at the sustained workload
 -------------------------------
 
-With all four links at full rate, sign-off puts the chip at 51.8 mW at 137.5 MHz and 53.2 mW
-at 160 MHz at the typical corner, 29.6 mW of it in the pads (run ``release_1_6``). The board timing sheet splits that into the currents of the
+With all four links at full rate, sign-off puts the chip at 52.3 mW at 137.5 MHz and 53.8 mW
+at 160 MHz at the typical corner, 29.6 mW of it in the pads (run ``release_1_7``). The board timing sheet splits that into the currents of the
 three supplies and gives the static IR drop. The monitor's share rests on its Liberty view,
 so it is an estimate, and the current of the I/O supply is an upper bound.
 
@@ -88,7 +90,7 @@ Monitor
 
 ``u_tpmon`` is a 200 x 160 um macro placed R0 in the northeast corner of the core, with its
 east and north edges on those of the core and its 25 signal pins on its south edge. In the
-layout of run ``release_1_6`` its lower left corner is at (1894.72, 1934.12) um.
+layout of run ``release_1_7`` its lower left corner is at (1894.72, 1934.12) um.
 
 - A keep-out of 25 um round the macro holds no cells and no ``VDD`` or ``VSS`` straps.
   Metal1 to Metal5 are blocked over it, with a Metal2 opening under each signal pin, so
@@ -102,7 +104,7 @@ layout of run ``release_1_6`` its lower left corner is at (1894.72, 1934.12) um.
   no supply shape below TopMetal1 enters it (the floorplan check tests every supply net). Each has a supply port of its own
   name on its bond pad, as ``VDD`` and ``VSS`` have, which the netlist with supply pins and
   the LEF abstract carry. The analog pad's pad pin reaches
-  the core side, so neither net touches the ring's supply rails. LVS in run ``release_1_6``
+  the core side, so neither net touches the ring's supply rails. LVS in run ``release_1_7``
   shows that they reach only the monitor and their pads, and the project's analog supply
   check bounds the rails at 1.55 ohm each, 2.33 and 2.32 mV at 1.5 mA, against the
   chip's share of 12 mV of the 2% limit (``make analog-supply`` on the same layout).
@@ -148,21 +150,21 @@ Known limits and open items
 
    * - item
      - run that shows it
-   * - The design is about 55,900 placed cells (42,064 logic cells at synthesis) at
+   * - The design is about 57,100 placed cells (43,804 cells at synthesis) at
        ``EVENT_SLOTS`` = 4, against the plan's estimate of 31,000. This is a corrected
        estimate, not a miss: no legal slot count comes nearer.
-     - ``release_1_6`` (size), ``runs/event_slots.rst``
+     - ``release_1_7`` (size), ``runs/event_slots.rst``
    * - The power check counts switching power on the two analog pads, which carry only the
        monitor's supply. The board timing sheet leaves it out.
-     - ``release_1_6`` (power)
+     - ``release_1_7`` (power)
    * - Antenna rules are not checked on the inputs of ``bondpad_70x70`` and
        ``sg13g2_IOPadOut16mA``, whose LEF gives no gate area.
-     - ``release_1_6`` (antenna)
+     - ``release_1_7`` (antenna)
    * - Paths through ``sg13g2_IOPadAnalog`` are timed from its typical view only, and the
        monitor's timing and power come from hand-written views.
-     - ``release_1_6`` (slack, power)
+     - ``release_1_7`` (slack, power)
    * - The hold margin of ``spi_mosi`` is not reported apart by sign-off.
-     - ``release_1_6`` (board timing sheet)
+     - ``release_1_7`` (board timing sheet)
    * - Neither the board's skew between ``out_clk`` and the output data nor simultaneous
        switching of the 18 outputs on the east I/O supply pairs is checked.
      - not checked
@@ -245,8 +247,8 @@ a fault or when it cannot run, and each has a failing case that was seen to fail
 and constraints checks run once for each grade, each against the sign-off run of that grade
 (``make handoff-timing-160``, for example), and ``make handoff-check-bad`` also requires the
 137.5 MHz SDC views to fail against the 160 MHz run. These checks compare figures, so they pass
-whether or not the grade's slack is met. The status is that on ``build/final18`` (run
-``release_1_6``).
+whether or not the grade's slack is met. The status is that on ``build/final19`` (run
+``release_1_7``).
 
 .. list-table:: Hand-off checks
    :header-rows: 1
@@ -265,7 +267,7 @@ whether or not the grade's slack is met. The status is that on ``build/final18``
    * - Liberty, per corner
      - the port timing of the sign-off reports at the same corner, with the same parasitics
      - ``make handoff-timing``
-     - PASS at each grade, 78 figures at 3 corners, worst difference 0.009 ns
+     - missed at each grade on 1 of 92 figures at 3 corners: ``out_clk``'s forwarded maximum at typical, 0.0100 ns longer in the view (just beyond 0.01 ns); every other figure within 0.01 ns
    * - monitor abstract and Liberty
      - the placed macro in the routed layout and the GDS (size, orientation, pin positions),
        and the monitor pins of the interface specification

@@ -4,7 +4,7 @@ Pad list
 chervil-ctp has 88 pads, 22 on each edge of a die of 2,445 x 2,445 um: 68 signal pads and 20 supply pads.
 Every pad has a 70 x 70 um bond pad outside it, and the signal ports stand on the bond pads.
 
-This list is generated from the routed layout ``build/final18/route/chervil_ctp.def`` by ``make pads-doc BUILD=build/final18`` (``flow/pad_list.py``), which also checks the layout against the pad order of the floorplan. It is not edited by hand.
+This list is generated from the routed layout ``build/final19/route/chervil_ctp.def`` by ``make pads-doc BUILD=build/final19`` (``flow/pad_list.py``), which also checks the layout against the pad order of the floorplan. It is not edited by hand.
 
 Coordinates are the centres of the pad cell and of its bond pad in um, from the lower left corner of the die. Pads are numbered counter-clockwise from the northwest corner: down the west edge, along the south edge from west to east, up the east edge and along the north edge from east to west. The index counts along each edge in the same direction.
 

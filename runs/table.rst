@@ -67,6 +67,7 @@ sram_buffers [10]_    2026-12-25  uncommitted  droute    +0.420    0.000     +0.
 release_1_5 [10]_     2026-12-25  bfb8335      droute    +0.420    0.000     +0.080    0         0            1,661,367 (55%)
 gap_mend [11]_        2026-12-25  uncommitted  droute    +0.439    0.000     +0.078    0         0            -- [6]_
 release_1_6 [11]_     2026-12-25  6353349      droute    +0.360    0.000     +0.080    0         0            1,661,586 (55%)
+release_1_7 [12]_     2026-12-26  b49ec81      droute    +0.468    0.000     +0.077    0         0            1,663,561 (55%)
 ====================  ==========  ===========  ========  ========  ========  ========  ========  ===========  ======================
 
 .. [1] The output link with ideal clocks. The figure without it was 0.000 ns.
@@ -97,6 +98,9 @@ release_1_6 [11]_     2026-12-25  6353349      droute    +0.360    0.000     +0.
 .. [11] At the 160 MHz grade, in ``runs/release_1_6.rst``. ``gap_mend`` is the mended merge
    before the join waited for the merge to keep up (the RTL of 5b9a302), and ``release_1_6``
    the closing run of the RTL of f4fced4.
+.. [12] At the 160 MHz grade, in ``runs/release_1_7.rst``: the closing run of the RTL of
+   5403758 (range hold and followed links). The working build of the same commit gave the same
+   routed DEF byte for byte.
 
 The ``outline_*`` rows are the floorplan experiments on the fixed outline, judged by region
 of the congestion map in the record of that name (``runs/outline_floorplan.rst``). The
