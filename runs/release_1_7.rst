@@ -197,7 +197,12 @@ mismatches.
 Release runs
 ------------
 
-Not recorded at this commit.
+``signoff run signoff/NAME.toml -D build=build/final19 --release --out
+build/final19/signoff/release_NAME`` for each configuration, after the closing run (the
+160 MHz one started beside the end of the closing run's 137.5 MHz half): SIGNOFF PASS,
+31 passed (record 19 of 19), at 137.5 MHz and at 160 MHz, frozen, rebuilt and levels not
+applicable, without the extra DRC rules as the command does at this size. Mutants 28 of 30
+and 17 of 20 as in the closing run; the bench's runs took 122 s and 145 s.
 
 Not done
 --------
