@@ -35,8 +35,11 @@ below). What changes at the ports (the interface specification gives each rule):
   a hold, and each dropped hit is counted in ``DROPPED_X``.
 - The chip follows every link's time on every word, enabled or not, from its first word in
   the run. A link that joins while running keeps its words' times for any backlog up to 4 us.
-  Every link's first word at run start, enabled or not, must lie within 2 us of the others,
-  and every link must send a word at least every four link cycles, whether enabled or not.
+  Every link that sends, enabled or not, sends a word at least every four link cycles, and at
+  run start its first word lies within 2 us of the first words of the other links. A
+  disabled link may stay silent (an enabled one without words holds the merge), and a front
+  end may start sending during a run, connected or powered up while running; it then starts
+  within 1.9 us of the words that every other link sends at that time.
 
 The workload power is 52.3 mW at 137.5 MHz and 53.8 mW at 160 MHz (51.8 and 53.2 mW in
 release 1.6); the supply currents in the board timing sheet and the pad list come from it.

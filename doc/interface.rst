@@ -150,10 +150,10 @@ Framing and rules
 
 - A word is sent most significant byte first, one byte per rising edge of ``lnk_X_clk``, with ``lnk_X_frame`` high on the first byte.
 - A frame bit before the fourth byte of a word drops the partial word and starts a new one. The dropped part is not counted.
-- Each link sends a word every four link cycles, with markers when it has no hit, whether it is enabled or not. The chip follows each link's time over every word, so a link that stops sending for 4 us or more may be merged off by a multiple of 4.096 us until the next run start.
+- Each link that sends, sends a word every four link cycles, with markers when it has no hit, whether it is enabled or not. The chip follows each link's time over every word, so a link that stops sending for 4 us or more may be merged off by a multiple of 4.096 us until the next run start.
 - Each link's words are in non-decreasing time, modulo 2^18.
 - The front end keeps its backlog (the time of its oldest unsent word behind its newest sent one) below 4 us.
-- At run start the first word of every link that sends, enabled or not, lies within 2 us of the first words of the other links. A front end that starts sending during a run starts within 2 us of the stream.
+- At run start the first word of every link that sends, enabled or not, lies within 2 us of the first words of the other links. A front end that starts sending during a run starts within 1.9 us of the words that every other link sends at that time.
 
 A word that finds its link FIFO full is dropped. After a word that was not written, the chip writes a marker of its own in front of the next hit, so that hit is dropped unless two entries are free. A dropped hit is counted in ``DROPPED_X`` and sets ``STATUS.dropped_hit``, and a dropped marker is not counted.
 

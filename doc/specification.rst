@@ -337,7 +337,7 @@ Extended time:
 - The first word read into a head in a run is the reference, with wrap count 0. The first word that any other link reads in the run, merged or discarded, takes the wrap count that puts it within 2^17 u (2.05 us) of the reference, or of the last popped time once the merge has popped. After the first pop this alignment waits for a cycle in which the merge keeps up with the links, and the link's words are discarded unaligned until then.
 - A link that is enabled while running (a join) waits until the merge keeps up with the links: a cycle in which some eligible link has no head and the merge has popped within the last 64 cycles. Its words are read and discarded meanwhile. Its words keep the extended time that the merge has followed, so they are placed right whatever the front end's backlog.
 - Within an epoch, every comparison in the merge is the sign of a 23-bit difference, valid while the compared times lie within 2^22 u (65.5 us). The stages after the merge compare 20-bit differences (Time range, below).
-- The front end must keep its backlog (the time of its oldest unsent word behind its newest sent one) below 4 us, and at run start the first word of every link that sends, enabled or not, must lie within 2 us of the others. A front end that starts sending during a run must start within 2 us of the stream.
+- The front end must keep its backlog (the time of its oldest unsent word behind its newest sent one) below 4 us, and at run start the first word of every link that sends, enabled or not, must lie within 2 us of the others. A front end that starts sending during a run must start within 1.9 us of the words that every other link sends at that time. The chip places its first word within 2^17 u (2.05 us) of the last popped time, which trails those words by the word transfer, the clock crossing and the wait for every link's head; 1.9 us leaves 0.148 us for that trail.
 
 Long stalls:
 
