@@ -1085,9 +1085,9 @@ Sign-off runs the twelve runs below at seed 1 on the RTL and on the gate-level n
    * - ``dr05_due``
      - every slot due on one marker
    * - ``dr06_spi``
-     - frames after reset, reset values, bursts, back-to-back frames, incomplete words, unknown commands and addresses, pulse bits, table access while idle and while running
+     - frames after reset, reset values, all ones written to every configuration register, bursts, back-to-back frames, incomplete words, unknown commands and addresses, pulse bits, table access while idle and while running; reset values, all ones and the random bursts are compared as whole words, so an unlisted bit that reads 1 fails
    * - ``dr08_soft_resets``
-     - the output link, link and core pipeline soft resets at several offsets, with the words and events after each, then the phases of ``gap_link_reset``, ``gap_hold_drops``, ``gap_reset_windows`` and ``gap_reset_reorder`` (below)
+     - the output link, link and core pipeline soft resets at several offsets, with the words and events after each; eight core pipeline resets while windows close at the links' full word rate (a window closes in about 60 to 70% of core cycles), after each of which no event may leave the chip until new photons arrive; then the phases of ``gap_link_reset``, ``gap_hold_drops``, ``gap_reset_windows`` and ``gap_reset_reorder`` (below)
    * - ``dr09_restart``
      - run, stop and restart with tables reloaded, a disabled link and a lost link, then the phases of ``gap_join`` and ``gap_join_quiet`` (below)
    * - ``dr10_monitor``
