@@ -68,3 +68,14 @@ extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3
 [[fault]]
 patch = "tests/faults/age_order_tie.patch"
 fails = "bench"
+
+# The cluster builder's close register without its reset: dr08_soft_resets' core resets while
+# windows close show the event of the close in flight leaving the chip after the reset.
+[[fault]]
+patch = "tests/faults/close_valid_reset.patch"
+fails = "bench"
+
+# An unlisted bit of RISE_RANKS that reads 1: dr06_spi reads the registers as whole words.
+[[fault]]
+patch = "tests/faults/rise_ranks_unlisted.patch"
+fails = "bench"
