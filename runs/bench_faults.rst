@@ -82,8 +82,9 @@ Sign-off (``signoff run signoff/NAME.toml --only ...``, 4 threads):
   all-ones read and in the burst; ``age_order_tie`` fails ``dr01_slots`` as before.
 - ``faults`` at 160 MHz: 3 of 3 caught; ``close_valid_reset`` in 7 of 8 trials.
 - ``lock``, ``design``, ``coverage``, ``bench`` and ``mutants`` at 137.5 MHz, and ``lock``,
-  ``design`` and ``bench`` at 160 MHz (CI's checks): all pass. Mutants: the same five survivors
-  as release 1.7 (27, 28, 98, 104, 109).
+  ``design`` and ``bench`` at 160 MHz (CI's checks): all pass. Coverage 99.77% of lines and
+  98.63% of branches (release 1.7: 99.77% and 98.44%); mutants 28 of 30 and 17 of 20, the
+  same five survivors as release 1.7 (27, 28, 98, 104, 109).
 - ``gatesim`` on a layout built anew by the flow from this commit's RTL (``make
   BUILD=build/r41 gds``, release 1.7's RTL and flow): 24 of 24 items pass at each grade, the
   twelve runs on the synthesized and the final netlist from three random starts and from all
