@@ -92,3 +92,7 @@ Sign-off (``signoff run signoff/NAME.toml --only ...``, 4 threads):
 - Bench time: the twelve runs took 127 s against 119 s for d5d03a6's bench, the two run side by
   side at 137.5 MHz (``dr06_spi`` 6.8 to 8.4 s, ``dr08_soft_resets`` 28.1 to 30.4 s). Sign-off's
   guidance is 40 s (U-3, open).
+
+CI: ``.ci/run`` from a clean clone of 68a4f4b with an empty ``HOME`` and a plain ``PATH``,
+at low priority: exit 0 in 1,346 s; every selected sign-off check and project check passed,
+every failing case was rejected.
